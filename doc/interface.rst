@@ -1,0 +1,256 @@
+Rorqual-SWI interface
+=====================
+
+This page gives what is seen at the ports and registers of ``rorqual_swi`` and
+at the boundary of the ``swi_lane`` partition, fully enough to write a
+testbench from. Bit numbers count from 0. Times are at the ports.
+
+Top-level ports
+---------------
+
+Sensor lanes
+~~~~~~~~~~~~
+
+Each lane ``N`` (0 to 7, west to east on the south edge) has 35 pins.
+
+================= ===== ==============================================================
+Port              Dir   Description
+================= ===== ==============================================================
+``srxN_clk``      in    forwarded clock, 512 MHz; one row per cycle
+``srxN_data[31:0]`` in  columns ``64N+c``; rising edge: c = 0 to 31, falling edge:
+                        c = 32 to 63 (bit i is column ``64N+i`` or ``64N+32+i``)
+``srxN_ctl[1:0]`` in    rising edge: bit 0 row valid, bit 1 plane start;
+                        falling edge: bit 0 even parity of columns 0 to 31, bit 1
+                        even parity of columns 32 to 63 (of the same row)
+================= ===== ==============================================================
+
+Data and control are centre-aligned about each edge, with at least 330 ps of
+setup and 330 ps of hold at the pins. A row is the rising-edge half followed by
+the falling-edge half of one cycle. The row is taken only when the rising-edge
+``ctl[0]`` is 1; the falling-edge bits of a row that is not valid are
+ignored. A plane is a row with the plane-start bit set followed by 255 rows
+without it. Parity is even: the XOR of the 32 data bits and the parity bit
+is 0. A row whose parity fails is used as received and counted in
+``PARITY_COUNT``. The lanes need not be in phase; each has its own clock.
+
+AXI4-Stream to the ISP
+~~~~~~~~~~~~~~~~~~~~~~
+
+On ``core_clk``, west edge.
+
+====================== ===== =========================================================
+Port                   Dir   Description
+====================== ===== =========================================================
+``m_axis_tdata[255:0]`` out  one beat of counter words
+``m_axis_tvalid``      out
+``m_axis_tready``      in
+``m_axis_tlast``       out   last beat of a row
+``m_axis_tuser[15:0]`` out   [7:0] row number; [8] count4 complete; [9] count8
+                             complete; [10] count16 complete; [15:11] plane sequence
+                             number mod 32
+====================== ===== =========================================================
+
+A row has three beats for each lane that was active when its step issued, in
+lane order; beat ``b`` of lane ``k`` carries bits ``256b+255`` to ``256b`` of
+lane ``k``'s counter word (pixel ``i`` of the lane at bits ``12i+11`` to
+``12i``: count4 in [2:0], count8 in [6:3], count16 in [11:7]). TUSER is the
+same on every beat of a row. The plane sequence number counts the planes that
+the sequencer has stepped since the core reset, starting at 0. Window ``W`` is
+complete when at least ``W`` planes, the current one included, have been
+stepped since the windows restarted; a row whose step was in flight when a
+lane's FIFO was flushed leaves with all three flags cleared.
+
+Once ``m_axis_tvalid`` is high, it and TDATA, TLAST and TUSER hold until
+``m_axis_tready`` is high at a rising edge of ``core_clk``. ``m_axis_tvalid``
+is low while the core domain is in reset.
+
+AXI4-Lite
+~~~~~~~~~
+
+On ``cfg_clk`` (forwarded on ``cfg_clk_out``), west edge. Addresses are byte
+addresses; only 32-bit aligned accesses are defined (``awaddr[1:0]`` and
+``araddr[1:0]`` are ignored). There is no PROT.
+
+========================= ===== ====================================================
+Port                      Dir   Description
+========================= ===== ====================================================
+``s_axil_awaddr[11:0]``   in
+``s_axil_awvalid``        in
+``s_axil_awready``        out
+``s_axil_wdata[31:0]``    in
+``s_axil_wstrb[3:0]``     in    byte enables of the write
+``s_axil_wvalid``         in
+``s_axil_wready``         out
+``s_axil_bresp[1:0]``     out   OKAY (00), or SLVERR (10) for an address that is
+                                not a writable register
+``s_axil_bvalid``         out
+``s_axil_bready``         in
+``s_axil_araddr[11:0]``   in
+``s_axil_arvalid``        in
+``s_axil_arready``        out
+``s_axil_rdata[31:0]``    out
+``s_axil_rresp[1:0]``     out   OKAY (00), or SLVERR (10) for an unmapped address
+``s_axil_rvalid``         out
+``s_axil_rready``         in
+========================= ===== ====================================================
+
+A write is accepted when ``awvalid`` and ``wvalid`` are both high and no write
+response is waiting: ``awready`` and ``wready`` are then high together for one
+cycle, and the response follows on the next cycle. A read is accepted when
+``arvalid`` is high and no read response is waiting, and the data follow on
+the next cycle. One write and one read can be outstanding at once. While the
+CFG_CLK domain or the core domain is in reset, ``awready``, ``wready``,
+``arready``, ``bvalid`` and ``rvalid`` are low.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ===== ==========================================================
+Port                    Dir   Description
+======================= ===== ==========================================================
+``core_clk``            in    1.35 GHz, mid-west
+``cfg_clk_out``         out   CFG_CLK, core_clk divided by 2 (scan_clk in test mode)
+``core_rst_n``          in    asynchronous, active low, at least 20 ns
+``cfg_rst_n``           in    asynchronous, active low, at least 20 ns
+``srx_rst_n``           in    asynchronous, active low, at least 20 ns, all eight lanes
+``scan_clk``            in    100 MHz, shift mode only
+``test_mode``           in    1 selects ``scan_clk`` at every clock mux
+``scan_en``             in    1 shifts the chains and opens every clock gate
+``scan_in[39:0]``       in    chains 0 to 31: lane ``k`` has chains ``4k`` to ``4k+3``;
+                              chains 32 to 39: top level
+``scan_out[39:0]``      out   chain outputs, in the same order
+======================= ===== ==========================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. What each reset does
+alone is given in the specification's reset table.
+
+Registers
+---------
+
+================= ======== ====== ============ =========================================
+Name              Offset   Access Reset        Fields
+================= ======== ====== ============ =========================================
+``ID``            0x000    RO     0x53574901   block identifier
+``CTRL``          0x004    RW     0x00000000   [0] RUN
+``ROI_LANES``     0x008    RW     0x000000FF   [7:0] lane ``k`` active when bit ``k`` is 1
+``STATUS``        0x00C    RO     0x00000000   [0] RUN taken; [1] aligning; [2] windows
+                                               full (16 planes since the restart);
+                                               [15:8] lanes taken as active
+``ERR``           0x010    W1C    0x00000000   [7:0] OVERFLOW per lane; [15:8] LENGTH per
+                                               lane; [16] ALIGN; [17] SKEW
+``PARITY_COUNT``  0x014    RO/WC  0x00000000   [15:0] rows with a parity error,
+                                               saturating; a write of any value clears it
+``STEP_COUNT``    0x018    RO     0x00000000   [31:0] steps issued, wrapping
+``ROW_COUNT``     0x01C    RO     0x00000000   [31:0] output rows sent (TLAST beats),
+                                               wrapping
+================= ======== ====== ============ =========================================
+
+Unused bits read 0 and ignore writes. A write applies only the bytes whose
+``wstrb`` bit is set. A read of any other address returns 0 with SLVERR; a
+write to any other address, or to ``ID``, ``STATUS``, ``STEP_COUNT`` or
+``ROW_COUNT``, changes nothing and returns SLVERR.
+
+``CTRL``, ``ROI_LANES`` and the write side of ``ERR`` and ``PARITY_COUNT`` are
+reset by ``cfg_rst_n``. ``STATUS``, ``ERR``, ``PARITY_COUNT``, ``STEP_COUNT``
+and ``ROW_COUNT`` hold core-domain state and are reset by ``core_rst_n``.
+``RUN`` and ``ROI_LANES`` act through the sequencer's control change rules
+(specification, `Control changes`): a new value is taken at the next plane
+start, or at once while the sequencer is idle or aligning or has waited 4096
+cycles for a row; ``STATUS`` shows what was taken.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=========================================== ===========================================
+Case                                        Outcome
+=========================================== ===========================================
+Write and read of one register accepted in  The read returns the value from before the
+the same cycle                              write.
+An ``ERR`` bit set by the hardware in the   The bit stays 1 (set wins).
+cycle in which a W1C write clears it
+A parity error counted in the cycle in      The counter ends at 0 (the clear wins, and
+which a write clears ``PARITY_COUNT``       that error is not counted).
+AW without W, or W without AW               Nothing is accepted until both are valid.
+``RUN`` or ``ROI_LANES`` written mid-plane  The sequencer keeps the old value to the
+                                            next plane start, then takes the new one
+                                            and restarts the windows there.
+``RUN`` or ``ROI_LANES`` written while an   The new value is taken 4096 cycles after
+active lane is silent                       the last step; lanes that are still active
+                                            restart at their next common plane start.
+``ROI_LANES`` written to 0                  Taken at the next plane start; every lane's
+                                            rows are then dropped and no row is sent.
+TREADY low with a row pending               TVALID stays high with the beat held; rows
+                                            collect in the two row buffers, then steps
+                                            stop at the next output step, and the lane
+                                            FIFOs take the backlog.
+A plane start in one active lane and not    ``ERR.ALIGN`` is set; lanes drop rows to
+in another at the same step                 their next plane start and the windows
+                                            restart there.
+Two output steps closer than 13 steps       The second waits.
+(only after a restart)
+=========================================== ===========================================
+
+Lane partition boundary
+-----------------------
+
+All of these are on ``core_clk`` unless stated. Every lane output is driven by
+a flop, and every core-domain input is taken by a flop in the lane. The budget
+of each core-domain port is half the period on each side (370 ps input and
+output delay).
+
+========================= ===== ==============================================================
+Port                      Dir   Description
+========================= ===== ==============================================================
+``core_clk``              in    tap of the trunk, north edge
+``core_rst_n``            in    synchronous to ``core_clk``, from the top's synchronizer
+``srx_rst_n``             in    raw asynchronous sensor reset
+``srx_clk``, ``srx_data[31:0]``, in  sensor lane, south edge, as at the top
+``srx_ctl[1:0]``
+``test_mode``, ``scan_en`` in   test controls
+``scan_in[3:0]``          in    lane chains
+``scan_out[3:0]``         out
+``step_valid``            in    pop the head and step it (lane active)
+``step_drop``             in    pop the head without a step
+``step_row[7:0]``         in    row of the step
+``step_first``            in    first plane after a restart: read the counters as 0
+``step_out``              in    output step (sent to every lane, active or not)
+``ring_leave4[63:0]``     in    leaving bits of windows 4, 8 and 16 for the step's row
+``ring_leave8[63:0]``
+``ring_leave16[63:0]``
+``ring_new[63:0]``        out   the popped row, to the ring
+``rpt_rows[5:0]``         out   synchronized FIFO write count, mod 64; 0 while flushing
+``rpt_rd[5:0]``           out   FIFO read pointer, mod 64
+``rpt_start[3:0]``        out   plane-start flag of FIFO entries ``rd`` to ``rd+3``
+``rpt_lost[3:0]``         out   lost flag of the same entries
+``rpt_flush``             out   either side of the FIFO is in reset
+``rpt_overflow``          out   one-cycle pulse for each row lost to a full FIFO
+``rpt_length``            out   one-cycle pulse for each plane-length error
+``rpt_parity``            out   one-cycle pulse for each row with a parity error
+``chain_in_data[255:0]``  in    from the east neighbour's ``chain_out``; 0 at lane 7
+``chain_in_valid``        in
+``chain_out_data[255:0]`` out   beat at this lane's west end
+``chain_out_valid``       out
+========================= ===== ==============================================================
+
+Step command timing. The sequencer issues a step at edge ``E`` and a link
+flop in the top drives the step ports from edge ``E+1``; the lane takes them
+at ``E+2``. At ``E+3`` a lane with ``step_valid`` or ``step_drop`` advances its
+read pointer; with ``step_valid`` it takes the head row and launches the
+counter read of row ``step_row``. It drives ``ring_new`` with the row from
+``E+4``. The top drives ``ring_leave*`` from ``E+4`` and the lane takes them at
+``E+5``; a window whose leaving bit is forced to 0 arrives as 0. The lane
+writes the updated word at ``E+7``. Steps come at most once every two cycles.
+``step_valid`` and ``step_drop`` are never both 1.
+
+Report timing. The reports are registered every cycle. ``rpt_rows`` minus the
+sequencer's count of rows popped is the number of rows that the sequencer may
+still pop. ``rpt_start`` and ``rpt_lost`` bit ``j`` belong to entry
+``rpt_rd + j``, and are valid where ``j`` is less than ``rpt_rows -
+rpt_rd``.
+
+Output chain. For an output step every lane loads its chain at ``E+7`` with
+its updated word (valid when ``step_valid`` was 1), and shifts it west one
+beat on each of the edges ``E+8`` to ``E+31``. A shift moves beat 1 to beat 0,
+beat 2 to beat 1 and the east neighbour's beat 0 into beat 2. ``chain_out`` is
+beat 0. Lane 0's ``chain_out`` thus presents the 24 chain positions in lane
+and beat order on the 24 cycles that follow ``E+7``.

@@ -1,0 +1,381 @@
+Rorqual-SWI specification
+=========================
+
+Rorqual-SWI is the sliding-window bit-plane integrator on the logic die of a
+stacked 512 x 256 SPAD camera. The sensor die sends binary frames (bit-planes)
+as eight lanes of 64 columns. For every pixel the block keeps three running
+counts of ones over the last 4, 8 and 16 planes, and sends each row's counts to
+the ISP on a 256-bit AXI4-Stream once every 16 planes. The block is built in
+ASAP7 at 1.35 GHz as eight hardened lane partitions (``swi_lane``) under one
+top level (``rorqual_swi``).
+
+The signal-level contract (ports, registers, lane boundary, outcomes of
+colliding requests) is in :doc:`interface`. The review findings and the test or
+run that covers each are in :doc:`design_review`.
+
+Function
+--------
+
+A plane is 256 rows of 512 pixels. Lane ``k`` carries columns ``64k`` to
+``64k+63``, one row per SRX_CLK cycle, 32 bits on each clock edge.
+
+A row step processes one 512-pixel row ``r`` of plane ``p``. For each pixel
+and each window ``W`` in {4, 8, 16} it computes::
+
+    count_W = count_W + bit(p) - bit(p - W)
+
+The counts of a row are kept in the lanes' counter SRAMs. A word is one row of
+one lane: 64 pixels of 12 bits, pixel ``i`` at bits ``12i+11`` to ``12i``,
+with count4 in bits [2:0], count8 in [6:3] and count16 in [11:7]. The leaving
+bits ``bit(p - W)`` come from the plane ring in the top level, which keeps the
+last 16 planes.
+
+Window restarts
+~~~~~~~~~~~~~~~
+
+The windows restart at a plane start ``p_start``. From then on, with ``n =
+p - p_start`` (0 in the restart plane):
+
+* the counter word is read as 0 when ``n = 0``,
+* the leaving bit of window ``W`` is taken as 0 while ``n < W``,
+
+so ``count_W`` after plane ``p`` is the number of ones in planes ``max(p_start,
+p-W+1)`` to ``p``. No SRAM is ever cleared. A count is complete once the
+window is full, that is when ``n >= W - 1``, and the completion of each window
+is sent with the row.
+
+The windows restart at the next plane start that every active lane holds
+after any of these events:
+
+* a core reset, or a sensor reset (``srx_rst_n``),
+* ``CTRL.RUN`` set, or a change of ``ROI_LANES`` (both are taken as described
+  under `Control changes`_),
+* a lost, extra or misnumbered row in any active lane,
+* a plane start that is not held by every active lane at the same step.
+
+Output order
+~~~~~~~~~~~~
+
+With ``q = n mod 16``, row ``r``'s counts are sent after the step of plane
+``p`` when ``f(q) = r mod 16``, where ``f`` is::
+
+    q    : 0 1 2 3 4  5  6  7  8  9  10 11 12 13 14 15
+    f(q) : 0 2 4 6 8 10 12 14 15 13 11  9  7  5  3  1
+
+Every row leaves once every 16 planes. Two output steps are always at least
+14 steps apart in an unbroken run of planes, which two row buffers can
+follow at one step every two cycles. The plain order ``f(q) = q`` would put
+row 255 and row 0 on consecutive steps once every 16 planes.
+
+An output row is three 256-bit beats for each active lane, in lane order. Beat
+``b`` of a lane is bits ``256b+255`` to ``256b`` of its 768-bit counter word.
+TLAST marks the last beat. TUSER carries the row number, the three completion
+flags and the plane sequence number (see :doc:`interface`).
+
+Throughput
+~~~~~~~~~~
+
+The core issues at most one row step every two CORE_CLK cycles, which is 675 M
+steps/s. At the sensor's peak of 2.0 M planes/s every lane delivers one row per
+SRX_CLK cycle, 512 M rows/s, which uses 76% of the step rate. While every
+active lane holds a backlog, steps issue every two cycles without a gap, across
+plane starts and output steps. The testbench measures this as
+``row_step_cycles_x100`` (limit 200) over at least 17 planes.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``LANE_PIXELS_PER_STEP`` in ``swi_pkg`` sets the pixels that a lane handles in
+one step. The plan is 64, with an accepted range of 32 to 64. At 32 a row takes
+two steps and the peak rate drops to 1.3 M planes/s, which misses the sensor's
+peak, so 64 is kept unless the first synthesis is far over the planned size.
+The RTL is written for 64; the value 32 is not built.
+
+Units
+-----
+
+==================== ================================= ========= ================================
+Unit                 Function                          Clock     Level
+==================== ================================= ========= ================================
+``swi_srx_capture``  DDR capture, row numbering,       SRX_CLK   lane
+                     error marking
+``swi_row_fifo``     32 rows x 66 bits, Gray pointers  SRX/CORE  lane
+``swi_lane_ctrl``    step command input, row reports,  CORE      lane (ungated)
+                     flush, gate enable
+``swi_lane_step``    counter read-modify-write         CORE      lane (gated)
+``swi_out_chain``    output capture and beat chain     CORE      lane (own fine gate)
+``swi_clock_root``   test muxes, CFG_CLK divider       CORE      top
+``swi_reset_sync``   reset synchronizers               each      both
+``swi_step_seq``     row-step sequencer, credits,      CORE      top (ungated)
+                     alignment, gate enables
+``swi_ring_half``    16 ring SRAMs, 16:1 selection,    CORE      top (gated, one per half)
+                     write path
+``swi_lane_link``    repeater flops between ring,      CORE      top (ungated)
+                     sequencer and lanes
+``swi_out_gather``   chain receive, two row buffers,   CORE      top (gated)
+                     AXI4-Stream with skid buffer
+``swi_cfg_regs``     AXI4-Lite slave and registers,    CFG_CLK   top
+                     status
+==================== ================================= ========= ================================
+
+Wrappers, one module each: ``swi_sram_256x256`` (ring, ``fakeram7_256x256``),
+``swi_sram_256x128`` (counter, ``fakeram_256x128``), ``swi_sram_64x256`` (row
+buffer, ``fakeram7_64x256``), ``swi_clock_gate`` (integrated clock gate with
+test enable), ``swi_clock_mux``, ``swi_sync`` (two-flop synchronizer) and
+``swi_reset_sync``.
+
+Memories
+~~~~~~~~
+
+============= ===================== ====== ======================================
+Use           Macro                 Count  Organization
+============= ===================== ====== ======================================
+Counter store ``fakeram_256x128``   48     6 per lane; word = row, 768 bits over
+                                           six macros (macro m holds bits
+                                           128m+127 to 128m)
+Plane ring    ``fakeram7_256x256``  32     16 per half; macro s of a half holds
+                                           slot s, word = row, 256 columns
+Row buffers   ``fakeram7_64x256``   2      one output row each (up to 24 beats)
+============= ===================== ====== ======================================
+
+All three macros are single-port, with one address for read and write. The
+kit ships only a typical timing view for them, so every timing figure that
+passes through a macro pin is an estimate. ``fakeram7_64x256`` ships without a
+model, and the shipped models of the other two OR a write into the old word,
+so the project has its own simulation models in ``tb/models``.
+
+Step pipeline
+-------------
+
+Steps issue on even CORE_CLK edges. Every single-port macro follows a fixed
+two-cycle pattern: ring macros read on odd edges and write on even edges,
+counter macros read on even edges and write on odd edges. With ``E`` the
+issue edge of step ``s`` (plane ``p``, row ``r``):
+
+====== ================================== ==================================================
+Edge   Top level                          Lane
+====== ================================== ==================================================
+E      sequencer launches the step and    
+       the ring read (row r, slots p,     
+       p-4 and p-8 mod 16, both halves)   
+E+1    ring macros capture the read;      
+       link flop takes the step command   
+E+2    first selection flop (AND-OR over  lane input flop takes the step command
+       four macros)                       
+E+3    second selection flop (per half)   read pointer advances; head row taken;
+                                          counter read address launched
+E+4    transport flop at the lane's       counter macros capture the read;
+       north edge                         ``ring_new`` flop
+E+5    link flop takes ``ring_new``;      read data flop; leaving-bit input flop
+       ring write address launched        
+E+6    ring macros of slot p capture the  update flop (write data); counter write
+       new row                            address launched
+E+7                                       counter macros capture the write-back;
+                                          output chain loads (output steps)
+E+8 to                                    output chain shifts one beat west on
+E+31                                      each edge (output steps)
+====== ================================== ==================================================
+
+The ring read address is launched at ``E`` and the counter write-back lands
+at ``E+7``: seven cycles, which is the limit that the fixed macro pattern
+allows. Slot ``p`` is read at ``E+1`` before it is written at ``E+6``, so the
+bit of plane ``p-16`` leaves window 16 before plane ``p`` takes its place.
+
+Hazards
+~~~~~~~
+
+* A counter row is written at ``E+7`` and read again at the earliest by a step
+  of the next plane. After a window restart a plane can start soon after row
+  0 was last stepped, so a step of row 0 waits until the last step of row 0
+  is at least 4 steps old.
+* A ring row of slot ``p`` is read at ``E+1`` and written at ``E+6`` by the
+  same step. The next step on that slot and row is 16 planes later.
+* The output chain of a lane is busy from ``E+7`` to ``E+31`` of an output
+  step. An output step issues only when the previous one is at least 13
+  steps old, so its load at ``E'+7`` falls after the last shift.
+
+Sequencer
+---------
+
+The sequencer keeps, for each lane, the count of rows popped. Each lane
+reports its synchronized write count, its read pointer and the plane-start and
+lost flags of the four entries at its read pointer. The rows available in a
+lane are the write count less the rows popped; the flags of the next row to
+pop are those of entry ``popped - read_pointer`` (0 to 3) of the report, so no
+round trip limits the rate.
+
+States:
+
+* ``IDLE``: ``CTRL.RUN`` is 0 or no lane is active. Every lane's rows are
+  dropped.
+* ``ALIGN``: waiting until every active lane holds a plane start. A lane whose
+  head is not a plane start has it dropped. A lane whose head is a plane start
+  but whose FIFO is full has its start dropped as well, so that a lane that
+  overflowed while waiting realigns on its next plane. When every active lane
+  holds a plane start, the next step restarts the windows and the state
+  becomes ``RUN``.
+* ``RUN``: a step issues on an even edge when every active lane holds a row,
+  all their heads agree on the plane-start flag, and, for an output step, a
+  row buffer is free and the previous output step is at least 13 steps old. A
+  disagreement of plane-start flags, or a row beyond 255 without a plane
+  start, sets ``ERR.ALIGN`` and enters ``ALIGN``. A plane start whose lost
+  flag is set in any active lane restarts the windows at that plane.
+
+Inactive lanes (``ROI_LANES`` bit 0) have their rows dropped in every state.
+A drop is a pop without a step; each lane takes at most one pop every two
+cycles.
+
+Control changes
+~~~~~~~~~~~~~~~
+
+``CTRL.RUN`` and ``ROI_LANES`` are read by the sequencer from the control
+registers (CFG_CLK is a synchronous divide-by-2, so the path is timed). A new
+value is taken:
+
+* at the next plane start that a step in ``RUN`` issues,
+* at once when the sequencer is in ``IDLE`` or ``ALIGN``,
+* at once when the sequencer in ``RUN`` has waited 4096 cycles for a row with
+  a change pending (a lane that has gone silent),
+
+and every change that is taken restarts the windows at the next plane start
+that every active lane holds (``ALIGN``). A change taken at a plane start
+restarts there.
+
+Errors and recovery
+-------------------
+
+The SRX side of each lane numbers the rows from each plane start. It marks the
+current plane bad and drops rows up to the next plane start when:
+
+* a row meets a full FIFO (``ERR.OVERFLOW``),
+* a plane start arrives before row 256, or a 257th row arrives
+  (``ERR.LENGTH``),
+* the lane leaves a sensor or core reset.
+
+The next plane start that it accepts carries the lost flag, so the windows
+restart exactly at the first plane whose rows are all present. A parity error
+on either half of a row is counted in ``PARITY_COUNT`` and the row is used.
+
+The sequencer sets ``ERR.SKEW`` when it waits for a row in one active lane
+while another active lane's FIFO is full.
+
+Tolerances at the sensor's peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds 32 rows. The credit loop (report, link and command flops) keeps
+up to 7 rows in flight at the peak. With TREADY high and all lanes at the
+peak, a lane may lead another by up to 16 rows (31.2 ns) with no row lost.
+With equal lanes, TREADY may stay low for up to 40 ns at any point of the
+output order with no row lost. Beyond either figure, rows may be lost; the
+error is flagged and the windows restart as above.
+
+Clocks and modes
+----------------
+
+================ =================================== ============ =================== ===========
+Clock            Source                              Period       Insertion target    Uncertainty
+                                                                                      setup / hold
+================ =================================== ============ =================== ===========
+``core_clk``     port, mid-west                      740.7 ps     646 ps to any sink  22 / 10 ps
+``cfg_clk``      divide by 2 of ``core_clk`` after   1481.5 ps    765 ps              44 / 10 ps
+                 the test mux, forwarded on
+                 ``cfg_clk_out``
+``srx0_clk`` to  port per lane, south; DDR           1953.125 ps  380 ps              59 / 10 ps
+``srx7_clk``
+``scan_clk``     port, north; shift mode only        10 ns        none                50 / 10 ps
+================ =================================== ============ =================== ===========
+
+Modes are ``func`` and ``shift``. In shift mode ``test_mode`` selects
+``scan_clk`` at every clock mux (the core root, the CFG_CLK divider output,
+and in each lane the SRX_CLK mux, whose test input is the lane's
+``core_clk``), and ``scan_en`` opens every clock gate through its test enable.
+
+Timing corners are ASAP7 SS (0.63 V, 100 C) for setup, and SS and FF for hold.
+
+Clock trunk
+~~~~~~~~~~~
+
+``core_clk`` enters at mid-west, passes the test mux and runs east as one
+balanced trunk in the channel between the lanes and the ring macros, with taps
+at the eight lanes' ``core_clk`` pins, the west ring half, the east ring half,
+the output gather and the ungated core (sequencer and link flops). Each lane,
+ring half and the gather has a regional clock gate at its tap, and the enable
+of each gate comes from a flop placed beside it through a short decode.
+
+A gate sees the clock a full leaf insertion before its sinks, so its enable
+has about ``T - 160 ps`` of slack at SS, with ``T`` the tap latency. Every tap
+therefore sits after the trunk's balancing delay: ``T`` is about 400 ps (at
+least 300 ps), and the leaf insertion below a gate is at most ``646 - T`` ps.
+The lane taps are matched within 30 ps.
+
+The CFG_CLK divider is a clock-generating register. Its clock pin takes an
+early trunk point (about 500 ps), and the CFG_CLK tree is balanced to at most
+765 ps. Paths from ``core_clk`` to ``cfg_clk`` registers then need about
+120 ps of hold padding at FF.
+
+Resets
+------
+
+=============== ============ =================================================== ==========
+Reset           Domain       Effect of this reset alone                          Minimum
+=============== ============ =================================================== ==========
+``core_rst_n``  CORE_CLK     Sequencer, ring, link, gather, lane core side and   20 ns
+                             status return to reset; CFG_CLK stops low; every
+                             lane FIFO is flushed on both sides; the windows
+                             restart after release
+``cfg_rst_n``   CFG_CLK      Control registers return to their defaults;         20 ns
+                             ``RUN`` = 0 is then taken as a control change
+``srx_rst_n``   SRX_CLK (8)  Every lane's SRX side returns to reset and drops    20 ns
+                             rows up to its next plane start; the FIFOs are
+                             flushed on both sides; the windows restart
+=============== ============ =================================================== ==========
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its domain. Registers reset synchronously from that synchronizer, and only
+the synchronizers assert asynchronously; they stay off the scan chains. 20 ns
+covers 27 CORE_CLK, 13 CFG_CLK and 10 SRX_CLK cycles, which is more than the
+longest path that a reset must clear: the two-stage synchronizer, the two
+extra CORE_CLK flops ahead of the divider clear, the eight-cycle step pipeline,
+and the flush flag into the other side of every FIFO.
+
+A reset of either side of a lane FIFO flushes both sides. The other side sees
+an asynchronously asserted, synchronized flush flag before any pointer moves
+(the SRX pointers reset synchronously after it). While the flag is up the core
+side holds its read pointer at zero, reports a write count of zero, and the
+sequencer holds its popped count for that lane at zero and enters ``ALIGN``.
+Output steps that were in flight when a flush is seen leave with their
+completion flags cleared.
+
+The CFG_CLK divider is cleared synchronously on CORE_CLK while the core domain
+is in reset, so CFG_CLK stops low and never gives a short pulse. The clear
+comes from the core reset synchronizer through two more CORE_CLK flops with no
+asynchronous input, so an asynchronous assertion cannot reach the divider's
+data input. ``cfg_rst_n`` never stops CFG_CLK.
+
+No port accepts a transfer while the logic behind it is in reset. The
+AXI4-Lite ready and valid outputs are low while the CFG_CLK domain or the core
+domain is in reset (the latter because CFG_CLK is stopped). ``m_axis_tvalid``
+is low while the core domain is in reset. Rows that arrive at a lane while
+its SRX side is in reset are dropped.
+
+Levels and floorplan
+--------------------
+
+================ =================== ========== ============================= =============
+Level            Module              Instances  Macros                        Planned cells
+================ =================== ========== ============================= =============
+lane partition   ``swi_lane``        8          6 counter                     27,000
+top              ``rorqual_swi``     1          32 ring, 2 row buffer         36,000 own
+================ =================== ========== ============================= =============
+
+The die is rectangular in the database, with the north-east notch (about 35%
+of the width and 40% of the height) blocked on every layer for the sensor
+timing and bias controller. The lanes sit side by side along the south edge,
+lane 0 at the west, with plain channels of at most 12 um. Utilization is the
+area of standard cells and macros over the core area; at the top the lane
+footprints, the plain channels and the notch are taken out of the core area.
+The targets are 64% in a lane and 62% in the top.
+
+Lanes route on M1 to M5 with supply pins on M5. The top routes on M1 to M7 and
+joins the lanes' supplies on M6 and M7. The static IR drop limit of 3% per rail
+is shared as 1% in a lane and 2% in the top.

@@ -1,0 +1,26 @@
+// Clock select for test mode
+
+module swi_clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  logic func_select;
+
+  // Build from kit cells so the constraints can name the output pin
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (func_clk),
+    .A2 (func_select),
+    .B1 (test_clk),
+    .B2 (test_mode),
+    .Y  (clk_out)
+  );
+
+endmodule
