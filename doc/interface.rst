@@ -174,9 +174,10 @@ AW without W, or W without AW               Nothing is accepted until both are v
 ``RUN`` or ``ROI_LANES`` written mid-plane  The sequencer keeps the old value to the
                                             next plane start, then takes the new one
                                             and restarts the windows there.
-``RUN`` or ``ROI_LANES`` written while an   The new value is taken 4096 cycles after
-active lane is silent                       the last step; lanes that are still active
-                                            restart at their next common plane start.
+``RUN`` or ``ROI_LANES`` written while an   The new value is taken once the sequencer
+active lane is silent                       has waited 4096 cycles for a row; the lanes
+                                            that are then active restart at their next
+                                            common plane start.
 ``ROI_LANES`` written to 0                  Taken at the next plane start; every lane's
                                             rows are then dropped and no row is sent.
 TREADY low with a row pending               TVALID stays high with the beat held; rows

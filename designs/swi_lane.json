@@ -1,0 +1,89 @@
+{
+  "top": "swi_lane",
+  "files": [
+    "rtl/swi_pkg.sv",
+    "rtl/swi_clock_gate.sv",
+    "rtl/swi_clock_mux.sv",
+    "rtl/swi_sync.sv",
+    "rtl/swi_reset_sync.sv",
+    "rtl/swi_sram_256x128.sv",
+    "rtl/swi_srx_capture.sv",
+    "rtl/swi_row_fifo.sv",
+    "rtl/swi_lane_ctrl.sv",
+    "rtl/swi_lane_step.sv",
+    "rtl/swi_out_chain.sv",
+    "rtl/swi_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "srx_clk",
+      "period_ns": 1.953125,
+      "target_ns": 1.953125
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "srx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rorqual_swi_tb",
+    "files": [
+      "rtl/swi_sram_256x256.sv",
+      "rtl/swi_sram_64x256.sv",
+      "rtl/swi_clock_root.sv",
+      "rtl/swi_step_seq.sv",
+      "rtl/swi_ring_half.sv",
+      "rtl/swi_lane_link.sv",
+      "rtl/swi_out_gather.sv",
+      "rtl/swi_cfg_regs.sv",
+      "rtl/rorqual_swi.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_256x256.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/rorqual_swi_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=placeholder"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/swi_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/swi_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,205 @@
+Design review
+=============
+
+The plan was reviewed before the RTL by reading it against the requirements
+and working concrete cases through it. A second set of cases was raised later
+against the same plan. Each row gives the failing case, its severity, the fix
+that the specification now carries (or the reason for none), the bench run or
+flow run that covers it, and the state of that run. Bench runs are named by
+their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - ``ROI_LANES`` goes from 0x0F to 0xFF in mid-stream. Lanes 4 to 7 keep
+       power-up counts and the east ring columns were overwritten while the
+       lanes were out, so their counts carry a fixed offset for good.
+     - high
+     - Every change of ``ROI_LANES`` or ``CTRL.RUN`` is taken at a plane start
+       (or at once while idle or aligning) and restarts the windows of every
+       lane.
+     - ``test=roi``
+     - open
+   * - F2
+     - TREADY low for 150 ns at the peak; every FIFO fills at the same row and
+       rows 10 to 45 are lost. Rows 46 to 255 are stepped as rows 10 to 219
+       and the slot keeps stale rows, with no error.
+     - high
+     - The SRX side numbers rows from each plane start. An overflow, an early
+       plane start or a 257th row marks the plane bad, raises a sticky error,
+       and the next accepted start carries the lost flag, which restarts the
+       windows.
+     - ``test=errors``
+     - open
+   * - F3
+     - ``srx_rst_n`` alone at the peak with write pointer 9, read pointer 6 and
+       two steps in flight: the asynchronous pointer clear flips three Gray
+       bits at once, the credit becomes 10 and steps pop an empty FIFO.
+     - high
+     - Both sides see an asynchronously asserted, synchronized flush flag
+       before any pointer moves. The core side reports a write count of 0 and
+       the sequencer holds its popped count at 0 and realigns. Output rows in
+       flight leave with their completion flags cleared.
+     - ``test=reset_srx``, ``test=reset_all``
+     - open
+   * - F4
+     - The CFG_CLK divider clocked at a leaf (646 ps) puts CFG_CLK at 775 ps at
+       best, against 765 ps.
+     - high
+     - The divider's clock pin takes an early trunk point (about 500 ps), and
+       the CFG_CLK tree is balanced to at most 765 ps. Paths from
+       ``core_clk`` to ``cfg_clk`` registers get hold padding at FF.
+     - insertion and trunk-table scripts after clock tree synthesis; hold at FF
+       in sign-off
+     - not built
+   * - F5
+     - With the plain output order, rows 255 and 0 send on consecutive steps
+       once every 16 planes. The second waits 14 cycles for a row buffer, which
+       gives 2.0034 cycles per step.
+     - medium
+     - Rows leave in the order ``f(q)`` = 0, 2, ..., 14, 15, 13, ..., 1, so
+       output steps are at least 14 steps apart.
+     - ``row_step_cycles_x100`` in ``test=workload`` over 17 planes
+     - open
+   * - F6
+     - With a 16-row FIFO, a steady lane-to-lane skew of 12 rows overflows the
+       leading lane every plane.
+     - medium
+     - 32-row FIFOs. The specification states 16 rows of skew and 40 ns of
+       TREADY stall at the peak; beyond them the loss is flagged and the
+       windows restart.
+     - ``test=skew``, ``test=stall``
+     - open
+   * - F7
+     - A gate near the root sees the clock 85 to 110 ps after the root while its
+       enable flop is a leaf at 646 ps: the enable misses setup by 50 to 75 ps.
+     - medium
+     - Every gate sits after the trunk's balancing delay (tap latency about
+       400 ps, at least 300 ps), with its enable flop beside it.
+     - trunk table with each gate's enable slack in both modes at SS and FF
+     - not built
+   * - F8
+     - ``cfg_rst_n`` stopping the divider cuts a CFG_CLK pulse to 350 ps, and
+       ``RUN`` and ``ROI_LANES`` clear at an arbitrary instant.
+     - medium
+     - The divider is cleared only by the core reset, synchronously on
+       CORE_CLK. ``cfg_rst_n`` never stops it. Control registers reset
+       synchronously, and the core takes ``RUN`` and ``ROI_LANES`` only under
+       the control change rules.
+     - ``test=reset_cfg``, ``test=reset_core``, four-state reset simulation
+     - open
+   * - F9
+     - At 600 x 700 um the top reaches only 50% utilization, and a 62% outline
+       leaves under the notch a strip too low for one ring macro row.
+     - medium
+     - The outline is derived from the first synthesis at 62%, with a macro
+       row under the notch over lanes 3 to 7.
+     - floorplan check at the first placement, global-route overflow at the
+       macro pin channels
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - A TREADY stall fills every FIFO with rows 234 to 255 of plane ``p`` and
+       rows 0 to 9 of ``p+1``; row 10 of ``p+1`` is lost. Restarting at the
+       first common start (``p+1``) leaves rows 10 to 255 with old counts,
+       sent later as complete.
+     - high
+     - The lost flag travels in the FIFO with the next accepted plane start,
+       and the windows restart when that entry is stepped (at ``p+2``).
+     - ``test=errors``
+     - open
+   * - C2
+     - Lane 0 leads by 10 rows and ``srx_rst_n`` ends between its start of
+       ``p`` and the others'. Lanes 1 to 7 overflow while waiting, and lane
+       0's ``p+1`` is paired with the others' ``p``, one plane later each
+       time.
+     - high
+     - In ``ALIGN`` a lane whose head is a plane start but whose FIFO is full
+       has that start dropped, so it realigns on its next plane.
+     - ``test=skew``
+     - open
+   * - C3
+     - A restart after a plane with ``q`` = 8 sends row 255 and then row 0 on
+       the next step. Row 0's capture replaces the eastern lanes' chain
+       before row 255 has left.
+     - high
+     - An output step issues only when the previous one is at least 13 steps
+       old, so the chain has shifted out.
+     - ``test=roi``
+     - open
+   * - C4
+     - Lanes 4 to 7 go silent with ``ROI_LANES`` = 0xFF. A write of 0x0F or
+       ``RUN`` = 0 waits for a plane start that never comes; ``ROI_LANES`` =
+       0 leaves no lane to supply one.
+     - high
+     - A pending change is taken at once while the sequencer is idle or
+       aligning, and after 4096 cycles of waiting for a row in ``RUN``.
+     - ``test=silent``
+     - open
+   * - C5
+     - ``core_rst_n`` alone: the synchronizer's asynchronous assertion reaches
+       the divider's clear and can make its flop metastable, giving a short
+       or late CFG_CLK pulse.
+     - medium
+     - The divider clear passes two more CORE_CLK flops with no asynchronous
+       input, and the minimum reset length covers them.
+     - ``test=reset_core`` (CFG_CLK pulse widths)
+     - open
+
+Found in the design
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - D1
+     - The sequencer must know whether the next row of every lane is a plane
+       start before it issues. Asking the lane after each pop takes a round
+       trip of about 8 cycles, and pausing at each plane start for it gives
+       about 2.03 cycles per step with a backlog, over the limit of 2.
+     - medium
+     - Each lane reports its read pointer and the start and lost flags of the
+       four entries at it every cycle. The sequencer picks the entry from its
+       own popped count, so no round trip is needed.
+     - ``test=workload`` (``row_step_cycles_x100``)
+     - open
+   * - D2
+     - A step issued just before a flush pops a FIFO that the flush has
+       emptied, so an output row in flight can carry a wrong bit while marked
+       complete.
+     - medium
+     - Output steps issued in the 8 cycles before a flush is seen leave with
+       their completion flags cleared.
+     - ``test=reset_srx``
+     - open
