@@ -1,0 +1,130 @@
+# Rorqual-SWI
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON := python3
+BUILD := build
+LANE := swi_lane
+TOP := rorqual_swi
+
+include tools/flow.mk
+
+# Project targets that live with their own parts
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model: model/model.mk is missing"; exit 1
+endif
+-include tb/bench.mk
+-include signoff/signoff.mk
+
+.PHONY: help synth-lane place-lane abstract-lane picture-lane synth-top place-top picture-top \
+	check-floorplan check-floorplan-test ci-flow
+help:
+	@echo "Flow targets: synth-lane place-lane abstract-lane picture-lane"
+	@echo "              synth-top place-top picture-top check-floorplan ci-flow"
+
+# Inputs of a level
+rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+sdc_files = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/swi_common.sdc
+flow_common = flow/kit.tcl flow/open.tcl flow/facts.tcl flow/$(1)/settings.tcl
+
+# A stamp holds the hash of a step's inputs and changes only with them, so
+# make redoes a step when the content of its inputs changes, not their dates.
+stamp = $(PYTHON) flow/stamp.py
+
+# Synthesis of one level: $(1) level, $(2) black boxes, $(3) Liberty of hardened blocks
+define synthesis
+$(BUILD)/$(1)/synth/inputs.sha: FORCE $(3)
+	@mkdir -p $$(@D)
+	@$(stamp) $$@ $(call rtl_files,$(1)) $(call sdc_files,$(1)) tools/synth.tcl flow/kit.tcl $(3)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	@echo "== $(1): synthesis"
+	SYNTH_TOP=$(1) SYNTH_RTL="$(call rtl_files,$(1))" SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_BLACKBOX="$(2)" SYNTH_BLOCK_LIBS="$(3)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_REPORTS=$(BUILD)/$(1)/synth SYNTH_NETLIST=$$@ \
+	$(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1
+	@$(PYTHON) flow/cell_report.py $(1) $$@ | tee $(BUILD)/$(1)/synth/cell_count.txt
+endef
+
+# One layout stage: $(1) level, $(2) stage, $(3) previous database, $(4) script, $(5) more inputs
+define stage
+$(BUILD)/$(1)/pnr/$(2).sha: $(3) FORCE
+	@mkdir -p $$(@D)
+	@$(stamp) $$@ $(3) $(4) $(call flow_common,$(1)) $(5)
+
+$(BUILD)/$(1)/pnr/$(2).odb: $(BUILD)/$(1)/pnr/$(2).sha
+	@echo "== $(1): $(2)"
+	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$$@ FLOW_STAGE=$(2) \
+	$$(call pnr_run,$(4),$(BUILD)/$(1)/pnr/$(2).log)
+	@grep -h "^flow:" $(BUILD)/$(1)/pnr/$(2).log || true
+endef
+
+# The layout stages of a level: $(1) level, $(2) name of its picture, $(3) more inputs of the floorplan
+define layout
+$(eval $(call stage,$(1),1_floorplan,$(BUILD)/$(1)/synth/$(1).v,flow/floorplan.tcl,flow/floorplan.py $(call sdc_files,$(1)) $(3)))
+$(eval $(call stage,$(1),2_macros,$(BUILD)/$(1)/pnr/1_floorplan.odb,flow/$(1)/macros.tcl,))
+$(eval $(call stage,$(1),3_pins,$(BUILD)/$(1)/pnr/2_macros.odb,flow/pins.tcl,flow/pins.py))
+$(eval $(call stage,$(1),4_grid,$(BUILD)/$(1)/pnr/3_pins.odb,flow/$(1)/grid.tcl,))
+$(eval $(call stage,$(1),5_scan,$(BUILD)/$(1)/pnr/4_grid.odb,flow/scan.tcl,))
+$(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,))
+
+$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/pnr/6_place.odb flow/picture.tcl
+	@echo "== $(1): picture"
+	FLOW_LEVEL=$(1) FLOW_DEF=$(BUILD)/$(1)/pnr/6_place.def FLOW_OUT=$$@ \
+	$$(call picture_run,flow/picture.tcl,$(BUILD)/$(1)/picture.log)
+	@$(PYTHON) flow/thumbnail.py $$@ doc/layout_$(2).png
+endef
+
+# Lane partition
+LANE_VIEWS := $(BUILD)/$(LANE)/views
+LANE_LIBS := $(foreach corner,ss tt ff,$(LANE_VIEWS)/$(LANE)_$(corner).lib)
+
+$(eval $(call synthesis,$(LANE),,))
+$(eval $(call layout,$(LANE),lane))
+
+$(LANE_VIEWS)/views.sha: $(BUILD)/$(LANE)/pnr/6_place.odb FORCE
+	@mkdir -p $(@D)
+	@$(stamp) $@ $< flow/abstract.tcl $(call flow_common,$(LANE)) $(call sdc_files,$(LANE))
+
+$(LANE_VIEWS)/$(LANE).lef: $(LANE_VIEWS)/views.sha
+	@for corner in ss tt ff; do \
+	    echo "== $(LANE): timing view $$corner"; \
+	    FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/pnr/6_place.odb FLOW_CORNER=$$corner FLOW_STAGE=abstract \
+	    FLOW_OUT=$(LANE_VIEWS) TIMING_VIEWS=1 \
+	    $(call pnr_run,flow/abstract.tcl,$(LANE_VIEWS)/$$corner.log) || exit 1; \
+	done
+
+$(LANE_LIBS): $(LANE_VIEWS)/$(LANE).lef
+
+synth-lane: $(BUILD)/$(LANE)/synth/$(LANE).v
+place-lane: $(BUILD)/$(LANE)/pnr/6_place.odb
+abstract-lane: $(LANE_VIEWS)/$(LANE).lef
+picture-lane: $(BUILD)/$(LANE)/layout.png
+
+# Top level, with the lane as a hardened block
+$(eval $(call synthesis,$(TOP),$(LANE),$(LANE_VIEWS)/$(LANE)_ss.lib))
+$(eval $(call layout,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_LIBS)))
+
+synth-top: $(BUILD)/$(TOP)/synth/$(TOP).v
+place-top: $(BUILD)/$(TOP)/pnr/6_place.odb
+picture-top: $(BUILD)/$(TOP)/layout.png
+
+# Floorplan and scan targets of both placed levels
+check-floorplan: place-lane place-top
+	$(PYTHON) flow/check_floorplan.py $(LANE) $(BUILD)/$(LANE)/pnr/6_place.facts.json
+	$(PYTHON) flow/check_floorplan.py $(TOP) $(BUILD)/$(TOP)/pnr/6_place.facts.json
+
+# The check must fail on a layout that breaks its targets
+check-floorplan-test: place-lane
+	$(PYTHON) flow/check_floorplan_test.py $(LANE) $(BUILD)/$(LANE)/pnr/6_place.facts.json
+
+ci-flow: check-floorplan check-floorplan-test abstract-lane picture-lane picture-top
+	@echo "ci-flow: done"
