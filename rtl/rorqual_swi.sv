@@ -349,7 +349,7 @@ module rorqual_swi
   swi_cfg_regs u_regs (
     .clk            (cfg_clk),
     .rst_n          (cfg_rst_sync_n),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (core_rst_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

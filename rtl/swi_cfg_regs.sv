@@ -50,9 +50,7 @@ module swi_cfg_regs (
   localparam logic [2:0] REG_STEP_COUNT = 3'd6;
   localparam logic [2:0] REG_ROW_COUNT = 3'd7;
 
-  localparam logic [1:0] RESP_OKAY = 2'b00;
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
-
+  logic        core_ready;
   logic        port_enable;
 
   logic        write_accept;
@@ -66,7 +64,7 @@ module swi_cfg_regs (
   logic        write_okay;
   logic [17:0] write_bits;
   logic        bvalid_q;
-  logic [1:0]  bresp_q;
+  logic        bresp_error;
 
   logic        read_accept;
   logic [11:2] read_addr;
@@ -76,13 +74,21 @@ module swi_cfg_regs (
   logic        read_mapped;
   logic [31:0] read_value;
   logic        rvalid_q;
-  logic [1:0]  rresp_q;
+  logic        rresp_error;
   logic [31:0] rdata_q;
 
   // Hold the handshakes while either domain is in reset
-  // CFG_CLK stops while the core is in reset, so the outputs are gated here
-  // rather than waiting for a clock edge that never comes.
-  assign port_enable = rst_n & core_rst_n;
+  // CFG_CLK stops while the core is in reset, so the core reset is brought
+  // into this domain by its own synchronizer, which asserts without a clock
+  // and gates the outputs at once. It keeps the gate off a core-clock path
+  // to the ports.
+  swi_reset_sync u_core_rst_sync (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_ready)
+  );
+
+  assign port_enable = rst_n & core_ready;
 
   // Write channel
   // A write is taken in two steps: the cycle that sees AW and W together
@@ -103,12 +109,12 @@ module swi_cfg_regs (
     if (!rst_n) begin
       write_accept <= 1'b0;
       bvalid_q <= 1'b0;
-      bresp_q <= RESP_OKAY;
+      bresp_error <= 1'b0;
     end else begin
       write_accept <= write_start;
       if (write_fire) begin
         bvalid_q <= 1'b1;
-        bresp_q <= write_okay ? RESP_OKAY : RESP_SLVERR;
+        bresp_error <= ~write_okay;
       end else if (bvalid_q && s_axil_bready && port_enable) begin
         bvalid_q <= 1'b0;
       end
@@ -190,13 +196,13 @@ module swi_cfg_regs (
     if (!rst_n) begin
       read_accept <= 1'b0;
       rvalid_q <= 1'b0;
-      rresp_q <= RESP_OKAY;
+      rresp_error <= 1'b0;
       rdata_q <= '0;
     end else begin
       read_accept <= read_start;
       if (read_fire) begin
         rvalid_q <= 1'b1;
-        rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+        rresp_error <= ~read_mapped;
         rdata_q <= read_mapped ? read_value : 32'd0;
       end else if (rvalid_q && s_axil_rready && port_enable) begin
         rvalid_q <= 1'b0;
@@ -208,10 +214,12 @@ module swi_cfg_regs (
   assign s_axil_awready = write_accept & port_enable;
   assign s_axil_wready = write_accept & port_enable;
   assign s_axil_bvalid = bvalid_q & port_enable;
-  assign s_axil_bresp = bresp_q;
   assign s_axil_arready = read_accept & port_enable;
   assign s_axil_rvalid = rvalid_q & port_enable;
-  assign s_axil_rresp = rresp_q;
   assign s_axil_rdata = rdata_q;
+
+  // Respond OKAY (00) or SLVERR (10)
+  assign s_axil_bresp = {bresp_error, 1'b0};
+  assign s_axil_rresp = {rresp_error, 1'b0};
 
 endmodule

@@ -40,7 +40,7 @@ module swi_out_gather
   logic                  taint_q;
 
   // Row tags, one set per buffer
-  logic [4:0]            row_beats [2];
+  logic [4:0]            row_last [2];
   logic [TUSER_BITS-1:0] row_user [2];
 
   // Write side
@@ -50,17 +50,17 @@ module swi_out_gather
   logic [4:0]            write_count;
   logic [3:0]            issue_age;
   logic                  write_beat;
+  logic                  write_final;
   logic [1:0]            fill_now;
 
   // Read side
   logic [1:0]            filled;
   logic                  read_buf;
   logic [4:0]            read_count;
-  logic [4:0]            read_addr;
   logic [1:0]            read_ce;
-  logic                  read_last;
   logic                  read_want;
   logic                  read_final;
+  logic                  read_done;
   logic                  launch;
 
   // Beat held at a macro output
@@ -119,7 +119,7 @@ module swi_out_gather
   // the next buffer only when the current one is full.
   always_ff @(posedge clk) begin
     if (issue_q) begin
-      row_beats[alloc_buf] <= beats_q;
+      row_last[alloc_buf] <= beats_q - 5'd1;
       row_user[alloc_buf] <= {plane_q, taint_q ? 3'b000 : complete_q, row_q};
     end else if (taint_q && issue_age != TAINT_WINDOW) begin
       row_user[~alloc_buf][10:8] <= 3'b000;
@@ -140,8 +140,9 @@ module swi_out_gather
 
   // Write the valid beats in arrival order
   assign write_beat = recv_valid & write_open[write_buf];
-  assign fill_now[0] = write_beat & ~write_buf & (write_count + 5'd1 == row_beats[0]);
-  assign fill_now[1] = write_beat & write_buf & (write_count + 5'd1 == row_beats[1]);
+  assign write_final = (write_count == row_last[write_buf]);
+  assign fill_now[0] = write_beat & write_final & ~write_buf;
+  assign fill_now[1] = write_beat & write_final & write_buf;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,9 +168,11 @@ module swi_out_gather
   // Decide the next read launch
   // A launch overwrites the macro output one edge later, so it is allowed
   // only when a beat still held there is sure to move into the skid buffer
-  // at that edge. TREADY reaches only this decision and the output flops.
-  assign read_want = filled[read_buf] | fill_now[read_buf];
-  assign read_final = (read_count + 5'd1 == row_beats[read_buf]);
+  // at that edge. TREADY reaches only this decision, the read enable flops
+  // and the output flops; the read counters follow the read enables.
+  assign read_final = (read_count == row_last[read_buf]);
+  assign read_done = (|read_ce) & read_final;
+  assign read_want = (filled[read_buf] | fill_now[read_buf]) & ~read_done;
   assign transfer = macro_pending & ~skid_valid;
   assign out_take = ~out_valid | m_axis_tready;
   assign skid_next = ~out_take & (skid_valid | transfer);
@@ -187,20 +190,13 @@ module swi_out_gather
       read_ce[0] <= launch & ~read_buf;
       read_ce[1] <= launch & read_buf;
       filled <= filled | fill_now;
-      if (launch && read_final) begin
+      if (read_done) begin
         filled[read_buf] <= 1'b0;
         read_buf <= ~read_buf;
         read_count <= '0;
-      end else if (launch) begin
+      end else if (|read_ce) begin
         read_count <= read_count + 5'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      read_addr <= read_count;
-      read_last <= read_final;
     end
   end
 
@@ -208,8 +204,8 @@ module swi_out_gather
   assign buffer_we[0] = recv_valid & write_open[0] & ~write_buf;
   assign buffer_we[1] = recv_valid & write_open[1] & write_buf;
   assign buffer_ce = buffer_we | read_ce;
-  assign buffer_addr[0] = (write_open[0] & ~write_buf) ? {1'b0, write_count} : {1'b0, read_addr};
-  assign buffer_addr[1] = (write_open[1] & write_buf) ? {1'b0, write_count} : {1'b0, read_addr};
+  assign buffer_addr[0] = (write_open[0] & ~write_buf) ? {1'b0, write_count} : {1'b0, read_count};
+  assign buffer_addr[1] = (write_open[1] & write_buf) ? {1'b0, write_count} : {1'b0, read_count};
 
   swi_sram_64x256 u_buffer0 (
     .clk   (clk),
@@ -242,7 +238,7 @@ module swi_out_gather
     end else if (|read_ce) begin
       macro_pending <= 1'b1;
       macro_buf <= read_ce[1];
-      macro_last <= read_last;
+      macro_last <= read_final;
     end else if (transfer) begin
       macro_pending <= 1'b0;
     end
