@@ -80,8 +80,8 @@ module swi_cfg_regs (
   // Hold the handshakes while either domain is in reset
   // CFG_CLK stops while the core is in reset, so the core reset is brought
   // into this domain by its own synchronizer, which asserts without a clock
-  // and gates the outputs at once. It keeps the gate off a core-clock path
-  // to the ports.
+  // and gates the outputs at once. Gating with a core-domain flop instead
+  // would put a core-clock path on the CFG_CLK ports.
   swi_reset_sync u_core_rst_sync (
     .clk       (clk),
     .rst_in_n  (core_rst_n),
@@ -91,9 +91,10 @@ module swi_cfg_regs (
   assign port_enable = rst_n & core_ready;
 
   // Write channel
-  // A write is taken in two steps: the cycle that sees AW and W together
-  // raises both ready flops, and the next edge completes the transfer, so
-  // every port reaches a flop without logic in between.
+  // A write is taken in two steps. The cycle that sees AW and W together
+  // raises both ready flops, and the next edge completes the transfer from
+  // the address and data flops, so the ready outputs come from flops and the
+  // decode never starts at a port.
   assign write_start = s_axil_awvalid & s_axil_wvalid & ~write_accept & ~bvalid_q;
   assign write_fire = write_accept & port_enable & s_axil_awvalid & s_axil_wvalid;
 
@@ -187,7 +188,7 @@ module swi_cfg_regs (
         read_value = {16'd0, parity_count};
       REG_STEP_COUNT:
         read_value = step_count;
-      default:
+      REG_ROW_COUNT:
         read_value = row_count;
     endcase
   end
