@@ -25,7 +25,7 @@ endif
 -include signoff/signoff.mk
 
 .PHONY: help synth-lane place-lane abstract-lane picture-lane synth-top place-top picture-top \
-	check-floorplan check-floorplan-test ci-flow
+	check-floorplan check-floorplan-test ci-flow record
 help:
 	@echo "Flow targets: synth-lane place-lane abstract-lane picture-lane"
 	@echo "              synth-top place-top picture-top check-floorplan ci-flow"
@@ -33,7 +33,7 @@ help:
 # Inputs of a level
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 sdc_files = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/swi_common.sdc
-flow_common = flow/kit.tcl flow/open.tcl flow/facts.tcl flow/$(1)/settings.tcl
+flow_common = flow/kit.tcl flow/open.tcl flow/facts.tcl flow/settings.tcl flow/$(1)/settings.tcl
 
 # A stamp holds the hash of a step's inputs and changes only with them, so
 # make redoes a step when the content of its inputs changes, not their dates.
@@ -67,14 +67,15 @@ $(BUILD)/$(1)/pnr/$(2).odb: $(BUILD)/$(1)/pnr/$(2).sha
 	@grep -h "^flow:" $(BUILD)/$(1)/pnr/$(2).log || true
 endef
 
-# The layout stages of a level: $(1) level, $(2) name of its picture, $(3) more inputs of the floorplan
+# The layout stages of a level: $(1) level, $(2) name of its picture, $(3)
+# inputs of every stage beyond the scripts: constraints and block views
 define layout
-$(eval $(call stage,$(1),1_floorplan,$(BUILD)/$(1)/synth/$(1).v,flow/floorplan.tcl,flow/floorplan.py $(call sdc_files,$(1)) $(3)))
-$(eval $(call stage,$(1),2_macros,$(BUILD)/$(1)/pnr/1_floorplan.odb,flow/$(1)/macros.tcl,))
-$(eval $(call stage,$(1),3_pins,$(BUILD)/$(1)/pnr/2_macros.odb,flow/pins.tcl,flow/pins.py))
-$(eval $(call stage,$(1),4_grid,$(BUILD)/$(1)/pnr/3_pins.odb,flow/$(1)/grid.tcl,))
-$(eval $(call stage,$(1),5_scan,$(BUILD)/$(1)/pnr/4_grid.odb,flow/scan.tcl,))
-$(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,))
+$(eval $(call stage,$(1),1_floorplan,$(BUILD)/$(1)/synth/$(1).v,flow/floorplan.tcl,flow/floorplan.py $(3)))
+$(eval $(call stage,$(1),2_macros,$(BUILD)/$(1)/pnr/1_floorplan.odb,flow/$(1)/macros.tcl,$(3)))
+$(eval $(call stage,$(1),3_pins,$(BUILD)/$(1)/pnr/2_macros.odb,flow/pins.tcl,flow/pins.py $(3)))
+$(eval $(call stage,$(1),4_grid,$(BUILD)/$(1)/pnr/3_pins.odb,flow/grid.tcl,flow/$(1)/grid.tcl $(3)))
+$(eval $(call stage,$(1),5_scan,$(BUILD)/$(1)/pnr/4_grid.odb,flow/scan.tcl,$(3)))
+$(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,$(3)))
 
 $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/pnr/6_place.odb flow/picture.tcl
 	@echo "== $(1): picture"
@@ -88,7 +89,7 @@ LANE_VIEWS := $(BUILD)/$(LANE)/views
 LANE_LIBS := $(foreach corner,ss tt ff,$(LANE_VIEWS)/$(LANE)_$(corner).lib)
 
 $(eval $(call synthesis,$(LANE),,))
-$(eval $(call layout,$(LANE),lane))
+$(eval $(call layout,$(LANE),lane,$(call sdc_files,$(LANE))))
 
 $(LANE_VIEWS)/views.sha: $(BUILD)/$(LANE)/pnr/6_place.odb FORCE
 	@mkdir -p $(@D)
@@ -111,7 +112,7 @@ picture-lane: $(BUILD)/$(LANE)/layout.png
 
 # Top level, with the lane as a hardened block
 $(eval $(call synthesis,$(TOP),$(LANE),$(LANE_VIEWS)/$(LANE)_ss.lib))
-$(eval $(call layout,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_LIBS)))
+$(eval $(call layout,$(TOP),top,$(call sdc_files,$(TOP)) $(LANE_VIEWS)/$(LANE).lef $(LANE_LIBS)))
 
 synth-top: $(BUILD)/$(TOP)/synth/$(TOP).v
 place-top: $(BUILD)/$(TOP)/pnr/6_place.odb
@@ -128,3 +129,9 @@ check-floorplan-test: place-lane
 
 ci-flow: check-floorplan check-floorplan-test abstract-lane picture-lane picture-top
 	@echo "ci-flow: done"
+
+# Record the placed levels in runs/runs.csv: make record RUN=name
+record: place-lane place-top
+	@test -n "$(RUN)" || { echo "record: give RUN=name"; exit 1; }
+	$(PYTHON) flow/record_run.py $(RUN)-lane $(LANE)
+	$(PYTHON) flow/record_run.py $(RUN)-top $(TOP)

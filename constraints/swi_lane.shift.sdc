@@ -1,7 +1,7 @@
 # swi_lane scan shift mode
 
 source /opt/signoff/sdc.tcl
-set clock_ports {core_clk}
+set clock_ports {core_clk srx_clk}
 
 # Clock: scan_clk reaches the lane on its core_clk pin, and the SRX clock mux
 # selects that pin in test mode

@@ -58,6 +58,55 @@ def lane_outline(values, measure):
     return margin, width, height, {}, notes
 
 
+def top_outline(values, measure):
+    utilization = settings.number(values, "CORE_UTILIZATION") / 100
+    cell_area = sum(measure["units"].values()) + measure["scan_growth"]
+    lanes = [m for m in measure["macros"] if m["master"] == "swi_lane"]
+    rams = [m for m in measure["macros"] if m["master"] != "swi_lane"]
+    ring = [m for m in rams if m["master"] == "fakeram7_256x256"]
+    macro_area = sum(m["width"] * m["height"] for m in rams)
+    lane_width, lane_height = lanes[0]["width"], lanes[0]["height"]
+    ring_width, ring_height = ring[0]["width"], ring[0]["height"]
+    count = int(values["LANE_COUNT"])
+    if len(lanes) != count:
+        raise SystemExit(f"expected {count} lanes, found {len(lanes)}")
+    channel = settings.number(values, "LANE_CHANNEL")
+    trunk = settings.number(values, "TRUNK_CHANNEL")
+    halo = settings.number(values, "MACRO_HALO")
+    notch_x, notch_y = settings.number(values, "NOTCH_WIDTH_SHARE"), settings.number(values, "NOTCH_HEIGHT_SHARE")
+    pair = 2 * ring_width + settings.number(values, "RING_PIN_CHANNEL")
+    pairs = int(values["RING_PER_ROW"]) // 2
+    rows = int(values["RING_ROWS_NORTH_WEST"])
+
+    # Width: the lane row, wide enough for a ring row over lanes 3 to 7 and
+    # another west of the notch
+    lane_row = count * lane_width + (count - 1) * channel
+    west = settings.number(values, "WEST_CHANNEL")
+    width = max(west + lane_row, west + 3 * (lane_width + channel) + pairs * pair, pairs * pair / (1 - notch_x))
+    width = snap_up(width, SITE_WIDTH)
+
+    # Height: the target utilization over the core less lanes, channels and
+    # notch, raised where the ring rows need more
+    required = (cell_area + macro_area) / utilization
+    by_area = (required + lane_row * lane_height) / (width * (1 - notch_x * notch_y))
+    under_notch = (lane_height + trunk + ring_height + 2 * halo) / (1 - notch_y)
+    north_west = (rows * ring_height + 2 * halo) / notch_y
+    height = snap_up(max(by_area, under_notch, north_west), 2.16)
+    notch = (width * (1 - notch_x), height * (1 - notch_y))
+    free = width * height - lane_row * lane_height - (width - notch[0]) * (height - notch[1])
+    reached = 100 * (cell_area + macro_area) / free
+
+    margin = settings.number(values, "CORE_MARGIN")
+    notch_box = (f"{margin + snap_up(notch[0], SITE_WIDTH):.3f} {margin + snap_up(notch[1], ROW_HEIGHT):.3f} "
+                 f"{width + 2 * margin:.3f} {height + 2 * margin:.3f}")
+    bound = {by_area: "utilization", under_notch: "the ring row under the notch",
+             north_west: "the ring rows west of the notch"}[max(by_area, under_notch, north_west)]
+    notes = [f"core {width:.2f} x {height:.2f} um, height set by {bound}",
+             f"utilization {reached:.1f}% of the core less lanes, channels and notch "
+             f"({cell_area:.0f} um2 of cells with scan, {macro_area:.0f} um2 of macros)"]
+    return margin, width, height, {"notch_box": notch_box}, notes
+
+
 def main():
     level, measure_path = sys.argv[1], sys.argv[2]
     values = settings.read(level)
@@ -72,7 +121,7 @@ def main():
         print(f'puts "flow: {note}"')
 
 
-OUTLINES = {"swi_lane": lane_outline}
+OUTLINES = {"swi_lane": lane_outline, "rorqual_swi": top_outline}
 
 if __name__ == "__main__":
     main()

@@ -38,14 +38,29 @@ source $stage_dir/outline.tcl
 initialize_floorplan -die_area $die_box -core_area $core_box -site $kit_site
 source $kit_tracks
 
-# Keep-outs of the level
+# Notch: no rows, no cells and no wires on any layer. Rows end a halo short
+# of it, so that no sliver of rows is left between it and the macros below.
 if {[info exists notch_box]} {
-    create_blockage -region $notch_box
-    set tech [ord::get_db_tech]
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ni {ROUTING CUT}} continue
-        odb::dbObstruction_create $block $layer {*}[lmap value $notch_box { um $value }]
+    lassign [lmap value $notch_box { um $value }] notch_x0 notch_y0 notch_x1 notch_y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $notch_y0 - [um $MACRO_HALO] || [$box xMax] <= $notch_x0} continue
+        set site [$row getSite]
+        set sites [expr {($notch_x0 - [$box xMin]) / [$site getWidth]}]
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+        }
     }
+    create_blockage -region $notch_box
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ni {ROUTING CUT}} continue
+        odb::dbObstruction_create $block $layer $notch_x0 $notch_y0 $notch_x1 $notch_y1
+    }
+    puts "flow: notch $notch_box blocked on every layer"
 }
 
 save_stage

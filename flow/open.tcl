@@ -2,6 +2,7 @@
 
 source flow/kit.tcl
 set level $::env(FLOW_LEVEL)
+source flow/settings.tcl
 source flow/$level/settings.tcl
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "ss"}]
 puts "flow: $level $::env(FLOW_STAGE) at $corner"
@@ -26,6 +27,7 @@ if {[file extension $::env(FLOW_IN)] eq ".v"} {
 }
 read_sdc constraints/$level.func.sdc
 source $kit_rc
+if {[info exists SIGNAL_WIRE_LAYERS]} { set_wire_rc -signal -layers $SIGNAL_WIRE_LAYERS }
 set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]

@@ -2,6 +2,7 @@
 
 source flow/kit.tcl
 set level $::env(FLOW_LEVEL)
+source flow/settings.tcl
 source flow/$level/settings.tcl
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs { read_lef $lef }

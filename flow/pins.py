@@ -77,7 +77,48 @@ def lane_plan(values, facts, ports):
     return plan
 
 
-PLANS = {"swi_lane": lane_plan}
+def top_plan(values, facts, ports):
+    die = facts["die"]
+    core = facts["core"]
+    lanes = sorted((i for i in facts["instances"] if i[2] == "block"), key=lambda i: i[3][0])
+    lane_top = max(i[3][3] for i in lanes)
+    notch_x = min(box[0] for layer, box in facts["obstructions"])
+    horizontal, vertical = values["IO_PLACER_H"], values["IO_PLACER_V"]
+    gap = int(values["PIN_PITCH_TRACKS"])
+    plan = []
+
+    # South: each lane's sensor pins and scan chains under it, in lane order
+    for lane, (name, _, _, box, _, _) in enumerate(lanes):
+        south = (bits(ports, "scan_in", 40)[4 * lane:4 * lane + 4]
+                 + bits(ports, f"srx{lane}_data", 32)[:16] + bits(ports, f"srx{lane}_ctl", 2)[:1]
+                 + bits(ports, f"srx{lane}_clk") + bits(ports, f"srx{lane}_ctl", 2)[1:]
+                 + bits(ports, f"srx{lane}_data", 32)[16:]
+                 + bits(ports, "scan_out", 40)[4 * lane:4 * lane + 4])
+        for port, x in spread(south, box[0] + 1, box[2] - 1, vertical, gap):
+            plan.append((port, vertical, x, die[1]))
+
+    # West, above the lanes: clock at mid-west with the resets and the
+    # forwarded clock below it, the AXI4-Stream and AXI4-Lite ports above
+    middle = (die[1] + die[3]) / 2
+    below = bits(ports, "srx_rst_n") + bits(ports, "cfg_rst_n") + bits(ports, "core_rst_n") + bits(ports, "cfg_clk_out")
+    for port, y in spread(below, lane_top + 2, middle - 2, horizontal, gap):
+        plan.append((port, horizontal, die[0], y))
+    plan.append(("core_clk", horizontal, die[0], spread(["core_clk"], middle - 1, middle + 1, horizontal, 1)[0][1]))
+    above = (bits(ports, "m_axis_tdata", 256) + bits(ports, "m_axis_tvalid") + bits(ports, "m_axis_tready")
+             + bits(ports, "m_axis_tlast") + bits(ports, "m_axis_tuser", 16)
+             + sorted((p for p in ports if p.startswith("s_axil_")), key=lambda p: (p.split("[")[0], len(p), p)))
+    for port, y in spread(above, middle + 2, core[3] - 1, horizontal, gap):
+        plan.append((port, horizontal, die[0], y))
+
+    # North, west of the notch: scan clock, test controls and the top's own chains
+    north = (bits(ports, "test_mode") + bits(ports, "scan_en") + bits(ports, "scan_in", 40)[32:]
+             + bits(ports, "scan_clk") + bits(ports, "scan_out", 40)[32:])
+    for port, x in spread(north, core[0] + 1, notch_x - 1, vertical, gap):
+        plan.append((port, vertical, x, die[3]))
+    return plan
+
+
+PLANS = {"swi_lane": lane_plan, "rorqual_swi": top_plan}
 
 
 def main():

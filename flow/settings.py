@@ -1,4 +1,4 @@
-"""Settings of a level, read from its flow/LEVEL/settings.tcl."""
+"""Settings of a level, read from flow/settings.tcl and flow/LEVEL/settings.tcl."""
 
 import re
 from pathlib import Path
@@ -7,9 +7,16 @@ LINE = re.compile(r"^set\s+([A-Z][A-Z0-9_]*)\s+(\{[^{}]*\}|\S+)\s*$")
 
 
 def read(level):
-    """Return the settings as a dict of strings and lists; refuse any other line."""
+    """Return the shared settings and the level's own, as strings and lists; refuse any other line."""
     values = {}
-    path = Path(__file__).parent / level / "settings.tcl"
+    folder = Path(__file__).parent
+    for path in (folder / "settings.tcl", folder / level / "settings.tcl"):
+        values.update(read_file(path))
+    return values
+
+
+def read_file(path):
+    values = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         text = line.strip()
         if not text or text.startswith("#"):

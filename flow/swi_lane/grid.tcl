@@ -1,25 +1,5 @@
-# swi_lane power grid
+# swi_lane straps
 
-source flow/open.tcl
-
-# Supplies
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -power VDD -ground VSS
-
-# Rails on M1 and M2, straps on M5, which are the lane's supply pins
-define_pdn_grid -name core -pins $SUPPLY_PIN_LAYER
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# M5 straps, which are the lane's supply pins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-
-# Counter macros: their M4 supply bars meet the M5 straps
-set ram_masters [lsort -unique [lmap cell [get_cells -filter "ref_name =~ fakeram*"] { get_property $cell ref_name }]]
-define_pdn_grid -name rams -macro -cells $ram_masters -halo [lrepeat 4 $MACRO_HALO]
-add_pdn_connect -grid rams -layers {M4 M5}
-
-pdngen
-save_stage

@@ -1,0 +1,23 @@
+# rorqual_swi layout settings
+
+# Floorplan
+set CORE_UTILIZATION 62
+set UTILIZATION_FLOOR 50
+set CORE_MARGIN 2.16
+set BLOCK_VIEWS {swi_lane build/swi_lane/views}
+set LANE_COUNT 8
+set LANE_CHANNEL 10.8
+set WEST_CHANNEL 15.12
+set TRUNK_CHANNEL 21.6
+set NOTCH_WIDTH_SHARE 0.35
+set NOTCH_HEIGHT_SHARE 0.40
+set RING_PIN_CHANNEL 19.44
+set RING_ROWS_NORTH_WEST 3
+set RING_PER_ROW 8
+
+# Routing and supplies
+# Long top-level wires are estimated on M4 to M7, where the router puts them,
+# rather than on the kit's mean of all layers.
+set MAX_ROUTING_LAYER M7
+set SIGNAL_WIRE_LAYERS {M4 M5 M6 M7}
+set SUPPLY_PIN_LAYER M7
