@@ -1,0 +1,5 @@
+run,date,commit,level,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,cell_area_um2,utilization_pct
+place-r1-lane,2026-12-25,18cfec1,swi_lane,6_place,-44.7,-65.1,-7.7,-,-,-,-
+place-r1-top,2026-12-25,1510dbf,rorqual_swi,6_place,-577.6,-92275.8,40.4,-,-,-,-
+place-r2-lane,2026-12-25,82fb321,swi_lane,6_place,47.8,0.0,-7.7,-,-,3104,65.6
+place-r2-top,2026-12-25,82fb321,rorqual_swi,6_place,12.0,0.0,48.3,-,-,9296,56.0
