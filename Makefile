@@ -13,22 +13,32 @@ TOP := rorqual_swi
 
 include tools/flow.mk
 
-# Project targets that live with their own parts
+# Project targets that live with their own parts: the model, the bench and
+# sign-off each bring a make include, and each included part joins make ci
+CI_TARGETS := ci-flow
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
+CI_TARGETS += model
 else
 .PHONY: model
 model:
 	@echo "model: model/model.mk is missing"; exit 1
 endif
--include tb/bench.mk
--include signoff/signoff.mk
+ifneq ($(wildcard tb/bench.mk),)
+include tb/bench.mk
+CI_TARGETS += bench
+endif
+ifneq ($(wildcard signoff/signoff.mk),)
+include signoff/signoff.mk
+CI_TARGETS += signoff
+endif
 
-.PHONY: help synth-lane place-lane abstract-lane picture-lane synth-top place-top picture-top \
-	check-floorplan check-floorplan-test ci-flow record
+.PHONY: help ci synth-lane place-lane abstract-lane picture-lane synth-top place-top picture-top \
+	check-floorplan check-floorplan-test check-sdc ci-flow record
 help:
 	@echo "Flow targets: synth-lane place-lane abstract-lane picture-lane"
-	@echo "              synth-top place-top picture-top check-floorplan ci-flow"
+	@echo "              synth-top place-top picture-top check-floorplan check-sdc ci-flow"
+	@echo "CI runs:      $(CI_TARGETS)"
 
 # Inputs of a level
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -123,6 +133,11 @@ check-floorplan: place-lane place-top
 	$(PYTHON) flow/check_floorplan.py $(LANE) $(BUILD)/$(LANE)/pnr/6_place.facts.json
 	$(PYTHON) flow/check_floorplan.py $(TOP) $(BUILD)/$(TOP)/pnr/6_place.facts.json
 
+# Constraints of both levels against the locked limits, on the placed layouts
+check-sdc: place-lane place-top
+	signoff run signoff/$(LANE).toml --early $(BUILD)/$(LANE)/pnr/6_place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/pnr/6_place.def
+
 # The check must fail on a layout that breaks its targets
 check-floorplan-test: place-lane
 	$(PYTHON) flow/check_floorplan_test.py $(LANE) $(BUILD)/$(LANE)/pnr/6_place.facts.json
@@ -135,3 +150,7 @@ record: place-lane place-top
 	@test -n "$(RUN)" || { echo "record: give RUN=name"; exit 1; }
 	$(PYTHON) flow/record_run.py $(RUN)-lane $(LANE)
 	$(PYTHON) flow/record_run.py $(RUN)-top $(TOP)
+
+# Everything CI runs
+ci: $(CI_TARGETS)
+	@echo "ci: $(CI_TARGETS) done"
