@@ -271,10 +271,17 @@ def check_top(check, facts, values, cells, macros):
     check("pin sides", not wrong, f"({len(wrong)} wrong, such as {wrong[:4]})" if wrong else "")
 
 
+def check_timing(check, values, metrics):
+    target = settings.number(values, "SETUP_TARGET_PS")
+    check("setup slack at placement", metrics["wns_ps"] >= target,
+          f"(WNS {metrics['wns_ps']:.1f} ps, target {target:.0f} ps)")
+
+
 def main():
     level, path = sys.argv[1], sys.argv[2]
     try:
         facts = json.load(open(path))
+        metrics = json.load(open(Path(path).with_name(Path(path).name.replace(".facts.json", ".metrics.json"))))
         values = settings.read(level)
     except (OSError, ValueError) as error:
         print(f"check: cannot read the facts of {level}: {error}")
@@ -287,6 +294,7 @@ def main():
     print(f"check: {level} from {path}")
     cells, macros = check_common(check, level, facts, values)
     (check_lane if level == "swi_lane" else check_top)(check, facts, values, cells, macros)
+    check_timing(check, values, metrics)
     print(f"{level}: {check.passed} passed, {check.failed} failed")
     sys.exit(1 if check.failed else 0)
 

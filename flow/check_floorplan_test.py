@@ -47,7 +47,19 @@ def crowd(facts):
             box[2] = box[0] + 3 * (box[2] - box[0])
 
 
-BREAKS = [turn_macro, unswap_flop, move_pin, earlier_stage, drop_taps, raise_layers, crowd]
+def miss_timing(metrics):
+    metrics["wns_ps"] = -120.0
+
+
+# Each break of the facts, or of the timing figures, and the check that must catch it
+BREAKS = [(turn_macro, "facts", "counter macro pins face the logic column"),
+          (unswap_flop, "facts", "flops swapped to scan"),
+          (move_pin, "facts", "pin sides"),
+          (earlier_stage, "facts", "stage"),
+          (drop_taps, "facts", "taps within 30 um along both wells"),
+          (raise_layers, "facts", "signal layers"),
+          (crowd, "facts", "utilization"),
+          (miss_timing, "metrics", "setup slack at placement")]
 
 
 def run(level, path):
@@ -57,8 +69,9 @@ def run(level, path):
 
 
 def main():
-    level, source = sys.argv[1], sys.argv[2]
-    facts = json.load(open(source))
+    level, source = sys.argv[1], Path(sys.argv[2])
+    original = {"facts": json.load(open(source)),
+                "metrics": json.load(open(source.with_name(source.name.replace(".facts.json", ".metrics.json"))))}
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
         code, output = run(level, source)
@@ -68,19 +81,20 @@ def main():
         else:
             failed += 1
             print(f"test: unchanged layout FAILED\n{output}")
-        for damage in BREAKS:
-            broken = copy.deepcopy(facts)
-            damage(broken)
-            path = Path(folder) / f"{damage.__name__}.json"
-            path.write_text(json.dumps(broken))
+        for damage, part, name in BREAKS:
+            broken = copy.deepcopy(original)
+            damage(broken[part])
+            path = Path(folder) / f"{damage.__name__}.facts.json"
+            path.write_text(json.dumps(broken["facts"]))
+            path.with_name(f"{damage.__name__}.metrics.json").write_text(json.dumps(broken["metrics"]))
             code, output = run(level, path)
-            caught = [line for line in output.splitlines() if "FAILED" in line]
+            caught = [line for line in output.splitlines() if line.startswith(f"check: {name}: FAILED")]
             if code == 1 and caught:
                 passed += 1
                 print(f"test: {damage.__name__} is caught: {caught[0].removeprefix('check: ')}")
             else:
                 failed += 1
-                print(f"test: {damage.__name__} is NOT caught (exit {code})")
+                print(f"test: {damage.__name__} is NOT caught by '{name}' (exit {code})")
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
