@@ -7,7 +7,7 @@ LINE = re.compile(r"^set\s+([A-Z][A-Z0-9_]*)\s+(\{[^{}]*\}|\S+)\s*$")
 
 
 def read(level):
-    """Return the shared settings and the level's own, as strings and lists; refuse any other line."""
+    """Return the settings of both levels and the level's own, as strings and lists; refuse any other line."""
     values = {}
     folder = Path(__file__).parent
     for path in (folder / "settings.tcl", folder / level / "settings.tcl"):
