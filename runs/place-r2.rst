@@ -65,6 +65,9 @@ entry after the read pointer in the FIFO.
 Open points
 -----------
 
+* Routing overflow and DRC markers come with routing, which these runs do not
+  reach, so ``runs.csv`` leaves them empty.
+
 * The top's margin rests on estimating long nets on M4 to M7; global routing
   must put them there.
 * Hold is not repaired at placement, and the FF corner is not timed yet.
