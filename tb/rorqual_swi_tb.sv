@@ -1,0 +1,1814 @@
+// Rorqual-SWI top-level testbench
+
+`timescale 1ns/1ps
+
+module rorqual_swi_tb;
+
+  import swi_tb_pkg::*;
+
+  localparam int PEAK_PS = 1952;
+  localparam int TOLERANCE_STALL_NS = 40;
+  localparam int SILENT_WAIT_CYCLES = 4096;
+
+  // Run options
+  string test_name = "workload";
+  real   period_ns = 0.7407;
+  int    core_half_ps;
+  int    core_period_ps;
+  int    seed = 1;
+  int    errors = 0;
+  bit    bench_live = 0;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic srx_rst_n = 1'b0;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  wire  [39:0] scan_out;
+  wire  cfg_clk_out;
+  longint core_cycle = 0;
+
+  // Sensor lanes
+  logic [7:0]  srx_clk = '0;
+  logic [31:0] srx_data [8];
+  logic [1:0]  srx_ctl [8];
+
+  // AXI4-Stream
+  wire [255:0] m_axis_tdata;
+  wire         m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  wire         m_axis_tlast;
+  wire [15:0]  m_axis_tuser;
+
+  // AXI4-Lite
+  logic [11:0] s_axil_awaddr = '0;
+  logic        s_axil_awvalid = 1'b0;
+  wire         s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  logic        s_axil_wvalid = 1'b0;
+  wire         s_axil_wready;
+  wire [1:0]   s_axil_bresp;
+  wire         s_axil_bvalid;
+  logic        s_axil_bready = 1'b1;
+  logic [11:0] s_axil_araddr = '0;
+  logic        s_axil_arvalid = 1'b0;
+  wire         s_axil_arready;
+  wire [31:0]  s_axil_rdata;
+  wire [1:0]   s_axil_rresp;
+  wire         s_axil_rvalid;
+  logic        s_axil_rready = 1'b1;
+
+  rorqual_swi dut (
+    .srx0_clk (srx_clk[0]), .srx0_data (srx_data[0]), .srx0_ctl (srx_ctl[0]),
+    .srx1_clk (srx_clk[1]), .srx1_data (srx_data[1]), .srx1_ctl (srx_ctl[1]),
+    .srx2_clk (srx_clk[2]), .srx2_data (srx_data[2]), .srx2_ctl (srx_ctl[2]),
+    .srx3_clk (srx_clk[3]), .srx3_data (srx_data[3]), .srx3_ctl (srx_ctl[3]),
+    .srx4_clk (srx_clk[4]), .srx4_data (srx_data[4]), .srx4_ctl (srx_ctl[4]),
+    .srx5_clk (srx_clk[5]), .srx5_data (srx_data[5]), .srx5_ctl (srx_ctl[5]),
+    .srx6_clk (srx_clk[6]), .srx6_data (srx_data[6]), .srx6_ctl (srx_ctl[6]),
+    .srx7_clk (srx_clk[7]), .srx7_data (srx_data[7]), .srx7_ctl (srx_ctl[7]),
+    .*
+  );
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  function automatic real now();
+    return $realtime;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%9.1f ns] %s", now(), text);
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL [%9.1f ns] %s", now(), text);
+    if (errors >= 25) begin
+      $display("BENCH FAIL too many errors, run stopped");
+      $finish;
+    end
+  endfunction
+
+  function automatic int cycles_for_ns(real ns);
+    return $rtoi(ns * 1000.0 / core_period_ps);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core clock and reset edge counters
+
+  initial begin
+    #(1.0);
+    forever begin
+      #(core_half_ps / 1000.0) core_clk = ~core_clk;
+    end
+  end
+
+  int core_rst_edges = 0;
+  int core_out_cycles = 0;
+  int cfg_rst_edges = 0;
+  int cfg_edges_in_core_rst = 0;
+  int cycles_since_cfg_edge = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    cycles_since_cfg_edge++;
+    if (!core_rst_n) begin
+      core_rst_edges++;
+      core_out_cycles = 0;
+    end else begin
+      core_rst_edges = 0;
+      core_out_cycles++;
+    end
+  end
+
+
+  // ------------------------------------------------------------------
+  // Sensor lanes: centre-aligned DDR, data and control change a quarter period from each edge
+
+  int  srx_period_ps [8];
+  int  srx_phase_ps [8];
+  int  srx_shift_ps [8];
+  bit  lane_send [8];
+  int  lane_plane [8];
+  int  lane_row [8];
+  int  lane_gap [8];
+  int  lane_stop [8];
+  int  gap_every = 0;
+  int  gap_once [8];
+  int  mute_from [8];
+  int  mute_to [8];
+  int  short_plane [8];
+  int  short_len [8];
+  int  long_plane [8];
+  int  parity_from [8];
+  int  parity_to [8];
+  int  fast_from = 1 << 30;
+  int  fast_ps = PEAK_PS;
+  int  parity_sent = 0;
+  int  lane_pos [8];
+  bit  regrid [8];
+  longint idle_count [8];
+  real start_time [8][64];
+  int  start_id [8][64];
+
+  function automatic bit plane_muted(int k, int p);
+    return p >= mute_from[k] && p < mute_to[k];
+  endfunction
+
+  task automatic next_row(input int k, output bit valid, output bit start,
+                          output logic [63:0] bits, output logic [1:0] perr, output int plane);
+    int p;
+    int r;
+    valid = 0;
+    start = 0;
+    perr = 0;
+    plane = -1;
+    idle_count[k]++;
+    bits = mix64(idle_count[k] ^ (64'(k) << 56));
+    if (!lane_send[k]) return;
+    if (lane_gap[k] > 0) begin
+      lane_gap[k]--;
+      return;
+    end
+    p = lane_plane[k];
+    r = lane_row[k];
+    if (r == 0 && p >= lane_stop[k]) begin
+      lane_send[k] = 0;
+      return;
+    end
+    if (r == 0 && p >= fast_from && srx_period_ps[k] != fast_ps) begin
+      srx_period_ps[k] = fast_ps;
+      regrid[k] = 1;
+    end
+    plane = p;
+    lane_pos[k] = p * 256 + r;
+
+    // send the row unless the plane is muted or cut short
+    if (!plane_muted(k, p) && !(p == short_plane[k] && r >= short_len[k])) begin
+      valid = 1;
+      start = (r == 0);
+      bits = (r < 256) ? row_bits(p, r, k) : ~row_bits(p, 255, k);
+      if (p >= parity_from[k] && p < parity_to[k] && r < 256) begin
+        perr[0] = ((r + 3 * k) % 11 == 0);
+        perr[1] = ((r + 5 * k) % 13 == 4);
+        if (perr != 0) parity_sent++;
+      end
+    end
+
+    // advance, with the extra row of a long plane taken from the gap
+    if (r == 255 && p == long_plane[k]) begin
+      lane_row[k] = 256;
+    end else if (r >= 255) begin
+      lane_row[k] = 0;
+      lane_plane[k] = p + 1;
+      lane_gap[k] = gap_every + gap_once[k];
+      if (r == 256 && lane_gap[k] > 0) lane_gap[k]--;
+      gap_once[k] = 0;
+    end else begin
+      lane_row[k] = r + 1;
+    end
+  endtask
+
+  for (genvar k = 0; k < 8; k++) begin : g_lane
+    initial begin
+      bit valid, start;
+      logic [63:0] bits;
+      logic [1:0] perr;
+      int plane, t, q1, q2, q3;
+      srx_data[k] = '0;
+      srx_ctl[k] = '0;
+      #(srx_phase_ps[k] / 1000.0);
+      forever begin
+        next_row(k, valid, start, bits, perr, plane);
+        t = srx_period_ps[k];
+
+        // move onto a quarter-period grid shared by all lanes after a period change
+        if (regrid[k]) begin
+          longint now_ps = longint'(now() * 1000.0 + 0.5);
+          #((((k % 4) * (t / 4) - now_ps) % t + t) % t / 1000.0);
+          regrid[k] = 0;
+        end
+        q1 = (t + 2) / 4;
+        q2 = (t + 1) / 2;
+        q3 = (3 * t + 2) / 4;
+        srx_data[k] = bits[31:0];
+        srx_ctl[k] = {valid ? start : bits[40], valid};
+        #(q1 / 1000.0);
+        srx_clk[k] = 1'b1;
+        if (valid && start) begin
+          start_time[k][plane % 64] = now();
+          start_id[k][plane % 64] = plane;
+        end
+        #((q2 - q1) / 1000.0);
+        srx_data[k] = bits[63:32];
+        srx_ctl[k] = {even_parity(bits[63:32]) ^ perr[1], even_parity(bits[31:0]) ^ perr[0]};
+        #((q3 - q2) / 1000.0);
+        srx_clk[k] = 1'b0;
+        #((t - q3 + srx_shift_ps[k]) / 1000.0);
+        srx_shift_ps[k] = 0;
+      end
+    end
+  end
+
+  function automatic bit plane_started(int k, int p);
+    return p >= 0 && start_id[k][p % 64] == p;
+  endfunction
+
+  // Start time of plane p in lane k, predicted from its last plane start at the current period
+  function automatic real plane_start_time(int k, int p);
+    int last;
+    if (plane_started(k, p)) return start_time[k][p % 64];
+    last = p - 1;
+    while (last > p - 60 && !plane_started(k, last)) last--;
+    return start_time[k][last % 64] + (p - last) * (256 + gap_every) * srx_period_ps[k] / 1000.0;
+  endfunction
+
+  function automatic int newest_plane();
+    int p = 0;
+    for (int k = 0; k < 8; k++)
+      if (lane_plane[k] > p) p = lane_plane[k];
+    return p;
+  endfunction
+
+  // Every wait polls a shared clock edge: Verilator keeps one trigger per distinct wait expression
+  task automatic wait_pos(int plane, int row);
+    while (lane_pos[0] < plane * 256 + row) @(posedge srx_clk[0]);
+  endtask
+
+  task automatic wait_cfg_edge();
+    @(posedge cfg_clk_out);
+  endtask
+
+  task automatic wait_core_edge();
+    @(posedge core_clk);
+  endtask
+
+  task automatic wait_until(real t);
+    if (t > now()) #(t - now());
+  endtask
+
+  task automatic sensor_defaults();
+    gap_every = 0;
+    fast_from = 1 << 30;
+    for (int k = 0; k < 8; k++) begin
+      srx_period_ps[k] = PEAK_PS;
+      srx_phase_ps[k] = 1000 + k * PEAK_PS / 8;
+      srx_shift_ps[k] = 0;
+      lane_send[k] = 0;
+      lane_stop[k] = 1 << 30;
+      gap_once[k] = 0;
+      mute_from[k] = 0;
+      mute_to[k] = 0;
+      short_plane[k] = -1;
+      long_plane[k] = -1;
+      parity_from[k] = 0;
+      parity_to[k] = 0;
+      lane_pos[k] = -1;
+      regrid[k] = 0;
+      for (int s = 0; s < 64; s++) start_id[k][s] = -1;
+    end
+  endtask
+
+  // Start every lane at plane p on its next cycle
+  task automatic start_traffic(int p);
+    for (int k = 0; k < 8; k++) begin
+      lane_plane[k] = p;
+      lane_row[k] = 0;
+      lane_gap[k] = 0;
+      lane_stop[k] = 1 << 30;
+      lane_send[k] = 1;
+    end
+  endtask
+
+  task automatic stop_traffic_at(int p);
+    for (int k = 0; k < 8; k++) lane_stop[k] = p;
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master: drive in the high phase of cfg_clk_out, judge each rising edge on values
+  // latched at the preceding falling core edge
+
+  logic       pre_awready, pre_wready, pre_bvalid, pre_arready, pre_rvalid;
+  logic [1:0] pre_bresp, pre_rresp;
+  logic [31:0] pre_rdata;
+
+
+  function automatic void latch_axi();
+    pre_awready = s_axil_awready;
+    pre_wready  = s_axil_wready;
+    pre_bvalid  = s_axil_bvalid;
+    pre_bresp   = s_axil_bresp;
+    pre_arready = s_axil_arready;
+    pre_rvalid  = s_axil_rvalid;
+    pre_rresp   = s_axil_rresp;
+    pre_rdata   = s_axil_rdata;
+  endfunction
+
+  int     aw_count = 0;
+  int     b_count = 0;
+  int     ar_count = 0;
+  int     r_count = 0;
+  longint cfg_edge_no = 0;
+  longint aw_edge = -1;
+  longint ar_edge = -1;
+  logic [1:0]  b_resp_last;
+  logic [1:0]  r_resp_last;
+  logic [31:0] r_data_last;
+  bit w_owed = 0;
+  bit r_owed = 0;
+  bit b_due = 0;
+  bit r_due = 0;
+  bit b_hold = 0;
+  bit r_hold = 0;
+  logic [1:0]  b_hold_resp;
+  logic [1:0]  r_hold_resp;
+  logic [31:0] r_hold_data;
+
+  task automatic axi_forget();
+    w_owed = 0;
+    r_owed = 0;
+    b_due = 0;
+    r_due = 0;
+    b_hold = 0;
+    r_hold = 0;
+  endtask
+
+  always @(posedge cfg_clk_out) begin
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit ar_fire;
+    bit r_fire;
+    bit in_reset;
+    cfg_edge_no++;
+    if (!cfg_rst_n) cfg_rst_edges++;
+    else cfg_rst_edges = 0;
+    if (!core_rst_n) cfg_edges_in_core_rst++;
+    else cfg_edges_in_core_rst = 0;
+    if (bench_live) begin
+      aw_fire = s_axil_awvalid && pre_awready === 1'b1;
+      w_fire  = s_axil_wvalid && pre_wready === 1'b1;
+      b_fire  = s_axil_bready && pre_bvalid === 1'b1;
+      ar_fire = s_axil_arvalid && pre_arready === 1'b1;
+      r_fire  = s_axil_rready && pre_rvalid === 1'b1;
+      in_reset = (!cfg_rst_n && cfg_rst_edges >= 2) || (!core_rst_n && cfg_edges_in_core_rst >= 2);
+
+      // no transfer in reset
+      if (in_reset && (pre_awready || pre_wready || pre_arready || pre_bvalid || pre_rvalid))
+        fail($sformatf("AXI4-Lite ready or valid high in reset (aw %b w %b ar %b b %b r %b)",
+                       pre_awready, pre_wready, pre_arready, pre_bvalid, pre_rvalid));
+
+      // write channel
+      if (pre_awready !== pre_wready)
+        fail($sformatf("awready %b and wready %b differ", pre_awready, pre_wready));
+      if (aw_fire != w_fire)
+        fail("address and data of a write accepted apart");
+      if (aw_fire && pre_bvalid && !s_axil_bready)
+        fail("write accepted while a write response waits");
+      if (b_due && pre_bvalid !== 1'b1)
+        fail("no write response in the cycle after the write was accepted");
+      if (b_hold && !(pre_bvalid === 1'b1 && pre_bresp == b_hold_resp))
+        fail("write response dropped or changed before bready");
+      if (pre_bvalid === 1'b1 && !w_owed && !b_due)
+        fail("write response without a write");
+
+      // read channel
+      if (ar_fire && pre_rvalid && !s_axil_rready)
+        fail("read accepted while read data wait");
+      if (r_due && pre_rvalid !== 1'b1)
+        fail("no read data in the cycle after the read was accepted");
+      if (r_hold && !(pre_rvalid === 1'b1 && pre_rresp == r_hold_resp && pre_rdata == r_hold_data))
+        fail("read data dropped or changed before rready");
+      if (pre_rvalid === 1'b1 && !r_owed && !r_due)
+        fail("read data without a read");
+
+      if (b_fire) begin
+        w_owed = 0;
+        b_count++;
+        b_resp_last = pre_bresp;
+      end
+      if (aw_fire && w_fire) begin
+        w_owed = 1;
+        aw_count++;
+        aw_edge = cfg_edge_no;
+      end
+      if (r_fire) begin
+        r_owed = 0;
+        r_count++;
+        r_resp_last = pre_rresp;
+        r_data_last = pre_rdata;
+      end
+      if (ar_fire) begin
+        r_owed = 1;
+        ar_count++;
+        ar_edge = cfg_edge_no;
+      end
+      b_due = aw_fire && w_fire;
+      r_due = ar_fire;
+      b_hold = pre_bvalid === 1'b1 && !s_axil_bready;
+      r_hold = pre_rvalid === 1'b1 && !s_axil_rready;
+      b_hold_resp = pre_bresp;
+      r_hold_resp = pre_rresp;
+      r_hold_data = pre_rdata;
+    end
+  end
+
+  // Ready and valid outputs stay low once CFG_CLK has stopped in a core reset
+  function automatic void check_axi_in_core_reset();
+    if (bench_live && !core_rst_n && core_rst_edges >= 8 &&
+        (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+         s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail("AXI4-Lite ready or valid not low in core reset");
+  endfunction
+
+  task automatic drive_point();
+    do core_falling_edge(); while (cfg_clk_out !== 1'b1);
+  endtask
+
+  task automatic core_falling_edge();
+    @(negedge core_clk);
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp);
+    int aw0 = aw_count;
+    int b0 = b_count;
+    drive_point();
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = strb;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    while (aw_count == aw0) wait_cfg_edge();
+    drive_point();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_awaddr = 12'hFFF;
+    s_axil_wdata = ~data;
+    while (b_count == b0) wait_cfg_edge();
+    resp = b_resp_last;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int ar0 = ar_count;
+    int r0 = r_count;
+    drive_point();
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1'b1;
+    while (ar_count == ar0) wait_cfg_edge();
+    drive_point();
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = 12'hFFF;
+    while (r_count == r0) wait_cfg_edge();
+    data = r_data_last;
+    resp = r_resp_last;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                           logic [1:0] want = RESP_OKAY);
+    logic [1:0] resp;
+    axi_write(addr, data, strb, resp);
+    if (resp != want)
+      fail($sformatf("write of %03h gave response %b, expected %b", addr, resp, want));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data,
+                          input logic [1:0] want = RESP_OKAY);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp != want)
+      fail($sformatf("read of %03h gave response %b, expected %b", addr, resp, want));
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] want, logic [31:0] care = '1,
+                            string what = "");
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & care) != (want & care))
+      fail($sformatf("register %03h %s reads %08h, expected %08h under mask %08h",
+                     addr, what, data, want, care));
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI4-Stream sink with TREADY patterns
+
+  int  tready_pct = 100;
+  int  stall_left = 0;
+  bit  stall_armed = 0;
+  int  stall_idx;
+  int  stall_beat;
+  int  stall_len;
+  int  stall_count = 0;
+  logic [31:0] rng = 32'h1234_5678;
+
+  function automatic logic [31:0] next_random();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  logic [255:0] row_beats [24];
+  int           row_nbeats = 0;
+  logic [15:0]  row_user;
+  longint       row_first_cycle;
+  int           rows_seen = 0;
+  longint       last_beat_cycle = 0;
+  longint       last_tlast_cycle = 0;
+  bit           hold_valid = 0;
+  logic [255:0] hold_data;
+  logic         hold_last;
+  logic [15:0]  hold_user;
+
+  always @(negedge core_clk) begin
+    bit valid;
+    bit ready;
+    latch_axi();
+    check_axi_in_core_reset();
+    check_cfg_clock();
+    valid = m_axis_tvalid === 1'b1;
+
+    // payload holds until accepted
+    if (bench_live && hold_valid && core_rst_n &&
+        (!valid || m_axis_tdata !== hold_data || m_axis_tlast !== hold_last || m_axis_tuser !== hold_user))
+      fail("stream beat changed or withdrawn before TREADY");
+
+    // TVALID low in core reset, from the first edge after assertion
+    if (bench_live && !core_rst_n && core_rst_edges >= 1 && m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid not low in core reset");
+
+    // TREADY for the next edge
+    if (stall_left > 0) begin
+      ready = 0;
+      stall_left--;
+    end else begin
+      ready = tready_pct >= 100 || (next_random() % 100) < tready_pct;
+    end
+    m_axis_tready = ready;
+
+    hold_valid = valid && !ready;
+    hold_data = m_axis_tdata;
+    hold_last = m_axis_tlast;
+    hold_user = m_axis_tuser;
+
+    if (bench_live && valid && ready && core_rst_n)
+      take_beat();
+  end
+
+  task automatic take_beat();
+    last_beat_cycle = core_cycle;
+    if (row_nbeats == 0) begin
+      row_user = m_axis_tuser;
+      row_first_cycle = core_cycle;
+    end else if (m_axis_tuser !== row_user) begin
+      fail($sformatf("TUSER changed within a row: %04h then %04h", row_user, m_axis_tuser));
+    end
+    if (stall_armed && row_nbeats == stall_beat && run_on && exp_idx == stall_idx) begin
+      stall_left = stall_len;
+      stall_armed = 0;
+      stall_count++;
+    end
+    if (row_nbeats >= 24) begin
+      fail("row longer than 24 beats");
+      row_nbeats = 0;
+      return;
+    end
+    row_beats[row_nbeats] = m_axis_tdata;
+    row_nbeats++;
+    if (m_axis_tlast === 1'b1) begin
+      rows_seen++;
+      last_tlast_cycle = core_cycle;
+      if (stall_armed && stall_beat == 24 && run_on && exp_idx == stall_idx) begin
+        stall_left = stall_len;
+        stall_armed = 0;
+        stall_count++;
+      end
+      process_row();
+      row_nbeats = 0;
+    end
+  endtask
+
+  task automatic arm_stall(int idx, int beat, int cycles);
+    stall_idx = idx;
+    stall_beat = beat;
+    stall_len = cycles;
+    stall_armed = 1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reference model: window runs, output order and counter words
+
+  typedef struct {
+    int start;
+    logic [7:0] lanes;
+  } cand_t;
+
+  typedef struct {
+    real t;
+    int old_start;
+    int old_n;
+    int old_idx;
+    bit old_on;
+    int seq_gap;
+    int new_start;
+    logic [7:0] lanes;
+  } restart_t;
+
+  cand_t    run_cands [$];
+  bit       run_on = 0;
+  int       run_seq0 = 0;
+  int       exp_n = 0;
+  int       exp_idx = 0;
+  bit       seq_from_zero = 1;
+  bit       restart_ok = 0;
+  bit       flush_ok = 0;
+  logic [7:0] lanes_ok [$];
+  restart_t restarts [$];
+  int       restart_mark = 0;
+  int       steps_model = 0;
+  bit       steps_known = 1;
+  int       parity_base = 0;
+  int       plane_rows [64];
+  int       plane_rows_id [64];
+  int       rows_checked = 0;
+
+  // Backlog measurement points: first output row of two planes
+  int       meas_plane0 = -1;
+  int       meas_plane1 = -1;
+  longint   meas_cycle0 = -1;
+  longint   meas_cycle1 = -1;
+  int       meas_step0;
+  int       meas_step1;
+
+  function automatic logic [2:0] flags_for(int n);
+    return {n >= 15, n >= 7, n >= 3};
+  endfunction
+
+  // Compare the received row with the counter words of one candidate run
+  function automatic bit row_matches(cand_t c, int n, int r, output string why);
+    int j = 0;
+    word_t want;
+    why = "";
+    for (int k = 0; k < 8; k++) begin
+      if (c.lanes[k]) begin
+        want = expected_word(c.start, c.start + n, r, k);
+        for (int b = 0; b < 3; b++)
+          if (row_beats[3 * j + b] !== want[256 * b +: 256]) begin
+            for (int i = 0; i < 64; i++)
+              if ({row_beats[3 * j + 2], row_beats[3 * j + 1], row_beats[3 * j]}[12 * i +: 12] !== want[12 * i +: 12]) begin
+                why = $sformatf("lane %0d pixel %0d counts %03h, expected %03h (plane %0d, restart plane %0d)",
+                                k, i, {row_beats[3 * j + 2], row_beats[3 * j + 1], row_beats[3 * j]}[12 * i +: 12],
+                                want[12 * i +: 12], c.start + n, c.start);
+                break;
+              end
+            return 0;
+          end
+        j++;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic process_row();
+    int r;
+    logic [2:0] fl;
+    int s5;
+    int nl;
+    int exp_r;
+    bit cont;
+    bit cont_flush;
+    string why;
+    string why_new;
+    r = row_user[7:0];
+    fl = row_user[10:8];
+    s5 = row_user[15:11];
+    nl = row_nbeats / 3;
+    if (row_nbeats % 3 != 0) begin
+      fail($sformatf("row %0d has %0d beats, not three per lane", r, row_nbeats));
+      return;
+    end
+
+    // continuation of the current run
+    cont = 0;
+    cont_flush = 0;
+    exp_r = -1;
+    if (run_on) begin
+      exp_r = out_row_phase(exp_n % 16) + 16 * exp_idx;
+      if (r == exp_r && s5 == (run_seq0 + exp_n) % 32 && nl == lane_count(run_cands[0].lanes)) begin
+        if (fl == flags_for(exp_n)) cont = 1;
+        else if (flush_ok && fl == 0) cont_flush = 1;
+      end
+    end
+
+    if (cont && check_run(r, why)) begin
+      advance_run();
+      return;
+    end
+    if (restart_ok && r == 0 && fl == 0 && try_new_run(s5, nl, why_new)) return;
+    if (cont_flush) begin
+      advance_run();
+      return;
+    end
+    if (cont)
+      fail($sformatf("row %0d of run from plane %0d, n %0d: %s", r, run_cands[0].start, exp_n, why));
+    else if (restart_ok && r == 0 && fl == 0)
+      fail($sformatf("row 0 seq %0d with %0d lanes fits no restart: %s", s5, nl, why_new));
+    else if (run_on)
+      fail($sformatf("unexpected row %0d flags %b seq %0d lanes %0d; expected row %0d flags %b seq %0d lanes %0d",
+                     r, fl, s5, nl, exp_r, flags_for(exp_n), (run_seq0 + exp_n) % 32,
+                     lane_count(run_cands[0].lanes)));
+    else
+      fail($sformatf("unexpected row %0d flags %b seq %0d lanes %0d with no window run",
+                     r, fl, s5, nl));
+  endtask
+
+  function automatic bit check_run(int r, output string why);
+    cand_t keep [$];
+    string w;
+    why = "";
+    foreach (run_cands[i]) begin
+      if (row_matches(run_cands[i], exp_n, r, w)) keep.push_back(run_cands[i]);
+      else if (why == "") why = w;
+    end
+    if (keep.size() == 0) return 0;
+    if (keep.size() < run_cands.size()) begin
+      run_cands = keep;
+      if (run_cands.size() == 1) restarts[$].new_start = run_cands[0].start;
+    end
+    return 1;
+  endfunction
+
+  function automatic void advance_run();
+    int p;
+    p = run_cands[0].start + exp_n;
+    rows_checked++;
+    if (plane_rows_id[p % 64] != p) begin
+      plane_rows_id[p % 64] = p;
+      plane_rows[p % 64] = 0;
+    end
+    plane_rows[p % 64]++;
+    if (exp_idx == 0 && p == meas_plane0) begin
+      meas_cycle0 = row_first_cycle;
+      meas_step0 = exp_n * 256 + out_row_phase(exp_n % 16);
+    end
+    if (exp_idx == 0 && p == meas_plane1) begin
+      meas_cycle1 = row_first_cycle;
+      meas_step1 = exp_n * 256 + out_row_phase(exp_n % 16);
+    end
+    exp_idx++;
+    if (exp_idx == 16) begin
+      exp_idx = 0;
+      exp_n++;
+      steps_model += 256;
+    end
+  endfunction
+
+  function automatic bit try_new_run(int s5, int nl, output string why);
+    cand_t found [$];
+    cand_t c;
+    int lo;
+    int hi;
+    int seq_full;
+    int seq_gap;
+    string w;
+    why = "no candidate plane";
+    hi = newest_plane();
+    lo = hi - 3;
+    if (run_on && lo <= run_cands[0].start) lo = run_cands[0].start + 1;
+    if (lo < 0) lo = 0;
+
+    // plane sequence number: from zero after a core reset, else the next or the one after
+    if (seq_from_zero) begin
+      seq_full = 0;
+      seq_gap = 0;
+      if (s5 != 0) begin
+        why = $sformatf("first plane after a core reset has sequence number %0d", s5);
+        return 0;
+      end
+    end else begin
+      seq_full = run_seq0 + exp_n + (exp_idx == 0 ? 0 : 1);
+      seq_gap = (s5 - seq_full % 32 + 32) % 32;
+      if (seq_gap > (exp_idx == 0 ? 1 : 0)) begin
+        why = $sformatf("sequence number %0d after run at %0d", s5, seq_full % 32);
+        return 0;
+      end
+      seq_full += seq_gap;
+    end
+
+    foreach (lanes_ok[i]) begin
+      if (lane_count(lanes_ok[i]) != nl) continue;
+      for (int p = lo; p <= hi; p++) begin
+        bit sent = 1;
+        for (int k = 0; k < 8; k++)
+          if (lanes_ok[i][k] && !plane_started(k, p)) sent = 0;
+        if (!sent) continue;
+        c.start = p;
+        c.lanes = lanes_ok[i];
+        if (row_matches(c, 0, 0, w)) found.push_back(c);
+        else why = w;
+      end
+    end
+    if (found.size() == 0) return 0;
+
+    restarts.push_back('{t: now(), old_start: run_on ? run_cands[0].start : -1, old_n: exp_n,
+                         old_idx: exp_idx, old_on: run_on, seq_gap: seq_gap,
+                         new_start: found.size() == 1 ? found[0].start : -1, lanes: found[0].lanes});
+    if (run_on && (exp_idx != 0 || seq_gap != 0)) steps_known = 0;
+    run_cands = found;
+    run_on = 1;
+    run_seq0 = seq_full;
+    seq_from_zero = 0;
+    exp_n = 0;
+    exp_idx = 0;
+    advance_run();
+    return 1;
+  endfunction
+
+  function automatic void steps_uncertain();
+    steps_known = 0;
+  endfunction
+
+  task automatic model_core_reset();
+    run_on = 0;
+    run_cands.delete();
+    seq_from_zero = 1;
+    rows_seen = 0;
+    row_nbeats = 0;
+    steps_model = 0;
+    steps_known = 1;
+    parity_base = parity_sent;
+    axi_forget();
+  endtask
+
+  // Restart windows: restarts are accepted only while open, and judged when closed
+  task automatic open_restarts(logic [7:0] lanes, logic [7:0] lanes_alt = 8'h00);
+    lanes_ok.delete();
+    lanes_ok.push_back(lanes);
+    if (lanes_alt != 0) lanes_ok.push_back(lanes_alt);
+    restart_mark = restarts.size();
+    restart_ok = 1;
+  endtask
+
+  task automatic close_restarts();
+    restart_ok = 0;
+    flush_ok = 0;
+  endtask
+
+  // Judge the restarts seen in the last window: how many, where the last one began, how the old run ended
+  localparam int END_ANY = 0;
+  localparam int END_WHOLE = 1;
+  localparam int END_BOUNDARY = 2;
+
+  task automatic expect_restarts(string what, int lo, int hi, int count_min = 1, int count_max = 1,
+                                 int end_mode = END_ANY);
+    int n;
+    restart_t x;
+    n = restarts.size() - restart_mark;
+    if (n < count_min || n > count_max) begin
+      fail($sformatf("%s: %0d window restarts, expected %0d to %0d", what, n, count_min, count_max));
+      return;
+    end
+    if (n == 0) return;
+    x = restarts[$];
+    if (run_cands.size() != 1)
+      fail($sformatf("%s: restart plane not resolved (%0d candidates)", what, run_cands.size()));
+    else if (x.new_start < lo || x.new_start > hi)
+      fail($sformatf("%s: windows restarted at plane %0d, expected %0d to %0d", what, x.new_start, lo, hi));
+    if (end_mode != END_ANY && !(x.old_on && x.old_idx == 0 && x.seq_gap == 0))
+      fail($sformatf("%s: run from plane %0d ended at plane %0d row index %0d, sequence gap %0d",
+                     what, x.old_start, x.old_start + x.old_n, x.old_idx, x.seq_gap));
+    else if (end_mode == END_BOUNDARY && x.old_start + x.old_n != x.new_start)
+      fail($sformatf("%s: run from plane %0d ended before plane %0d, not before plane %0d",
+                     what, x.old_start, x.old_start + x.old_n, x.new_start));
+    note($sformatf("%s: windows restarted at plane %0d", what, x.new_start));
+  endtask
+
+  function automatic int run_start();
+    return run_on ? run_cands[0].start : -1;
+  endfunction
+
+  // Every plane sent up to last_plane has left whole
+  task automatic expect_drained(string what, int last_plane);
+    if (!run_on || exp_idx != 0 || run_cands[0].start + exp_n != last_plane + 1)
+      fail($sformatf("%s: output ended at plane %0d row index %0d, expected plane %0d whole",
+                     what, run_on ? run_cands[0].start + exp_n : -1, exp_idx, last_plane));
+  endtask
+
+  // ------------------------------------------------------------------
+  // CFG_CLK: no short phase, stopped low in core reset, running otherwise
+
+  real cfg_edge_t = 0.0;
+
+  always @(cfg_clk_out) begin
+    real phase;
+    if (bench_live && (cfg_clk_out === 1'b0 || cfg_clk_out === 1'b1)) begin
+      phase = now() - cfg_edge_t;
+      if (phase < 0.99 * core_period_ps / 1000.0)
+        fail($sformatf("cfg_clk_out %s phase of %0.3f ns", cfg_clk_out ? "low" : "high", phase));
+      if (cfg_clk_out === 1'b1 && !core_rst_n && core_rst_edges >= 4)
+        fail("cfg_clk_out rose late in core reset");
+    end
+    cfg_edge_t = now();
+    cycles_since_cfg_edge = 0;
+  end
+
+  function automatic void check_cfg_clock();
+    if (bench_live && !core_rst_n && core_rst_edges >= 4 && cfg_clk_out !== 1'b0)
+      fail("cfg_clk_out not stopped low in core reset");
+    if (bench_live && core_rst_n && core_out_cycles > 16 && cycles_since_cfg_edge > 2)
+      fail("cfg_clk_out stopped outside core reset");
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic assert_resets(bit core, bit cfg, bit srx);
+    if (core) begin
+      core_rst_n = 1'b0;
+      model_core_reset();
+    end
+    if (cfg) begin
+      cfg_rst_n = 1'b0;
+      axi_forget();
+    end
+    if (srx) srx_rst_n = 1'b0;
+  endtask
+
+  task automatic release_resets();
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    srx_rst_n = 1'b1;
+  endtask
+
+  task automatic bring_up();
+    assert_resets(1, 1, 1);
+    #(31.3);
+    srx_rst_n = 1'b1;
+    #(1.1);
+    cfg_rst_n = 1'b1;
+    #(1.2);
+    core_rst_n = 1'b1;
+    bench_live = 1;
+    repeat (20) wait_core_edge();
+    expect_reg(REG_ID, ID_VALUE, '1, "ID");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register checks against the model
+
+  task automatic expect_err(logic [31:0] want, logic [31:0] care, string what);
+    expect_reg(REG_ERR, want, care, {"ERR ", what});
+  endtask
+
+  task automatic clear_err();
+    reg_write(REG_ERR, 32'hFFFF_FFFF);
+    expect_reg(REG_ERR, 32'h0, '1, "ERR after clear");
+  endtask
+
+  // ROW_COUNT at any time lies between the rows seen before and after the read
+  task automatic expect_row_count(string what);
+    logic [31:0] data;
+    int lo;
+    lo = rows_seen;
+    if (core_cycle - last_tlast_cycle < 12 && lo > 0) lo--;
+    reg_read(REG_ROWS, data);
+    if (int'(data) < lo || int'(data) > rows_seen)
+      fail($sformatf("ROW_COUNT %s reads %0d, rows seen %0d to %0d", what, data, lo, rows_seen));
+  endtask
+
+  // At a quiet point: exact ROW_COUNT, and STEP_COUNT where every step is known
+  task automatic expect_counts(string what);
+    logic [31:0] data;
+    expect_reg(REG_ROWS, rows_seen, '1, {"ROW_COUNT ", what});
+    reg_read(REG_STEPS, data);
+    if (steps_known && int'(data) != steps_model)
+      fail($sformatf("STEP_COUNT %s reads %0d, expected %0d", what, data, steps_model));
+    steps_model = data;
+    steps_known = 1;
+  endtask
+
+  task automatic expect_parity(string what);
+    expect_reg(REG_PARITY, parity_sent - parity_base, '1, {"PARITY_COUNT ", what});
+  endtask
+
+  task automatic clear_parity(logic [31:0] value);
+    reg_write(REG_PARITY, value);
+    parity_base = parity_sent;
+    expect_parity("after a clear");
+  endtask
+
+  function automatic void parity_errors(logic [7:0] lanes, int first, int last);
+    for (int k = 0; k < 8; k++)
+      if (lanes[k]) begin
+        parity_from[k] = first;
+        parity_to[k] = last;
+      end
+  endfunction
+
+  task automatic expect_status(bit run, bit aligning, bit full, logic [7:0] lanes, string what);
+    expect_reg(REG_STATUS, {16'h0, lanes, 5'h0, full, aligning, run}, '1, {"STATUS ", what});
+  endtask
+
+  task automatic wait_quiet(int cycles = 300);
+    while (core_cycle - last_beat_cycle < cycles || m_axis_tvalid === 1'b1) wait_core_edge();
+  endtask
+
+  // Start the sensor at plane p with RUN set: the windows restart at plane p
+  task automatic begin_traffic(int p, logic [7:0] lanes = 8'hFF);
+    if (lanes != 8'hFF) reg_write(REG_ROI, lanes);
+    reg_write(REG_CTRL, 32'h1);
+    open_restarts(lanes);
+    start_traffic(p);
+    wait_pos(p + 1, 60);
+    close_restarts();
+    expect_restarts("first run", p, p);
+  endtask
+
+  task automatic finish_traffic(int last_plane, string what);
+    stop_traffic_at(last_plane + 1);
+    while (lane_send[0] || lane_send[1] || lane_send[2] || lane_send[3] ||
+           lane_send[4] || lane_send[5] || lane_send[6] || lane_send[7]) wait_core_edge();
+    wait_quiet();
+    expect_drained(what, last_plane);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Workload: peak rate, then a backlog held for 17 planes
+
+  task automatic test_workload();
+    int peak_planes;
+    int backlog_planes;
+    int p0;
+    int pb;
+    int last;
+    int lost;
+    int steps;
+    int x100;
+    peak_planes = 12;
+    backlog_planes = 19;
+    p0 = 0;
+    pb = p0 + peak_planes;
+    last = pb + backlog_planes - 1;
+    bring_up();
+
+    note("peak rate, TREADY high");
+    begin_traffic(p0);
+    wait_pos(p0 + 4, 0);
+
+    note("peak rate, TREADY random");
+    tready_pct = 90;
+    fast_ps = 2 * core_period_ps - 4;
+    fast_from = pb;
+    meas_plane0 = pb + 1;
+    meas_plane1 = pb + 18;
+    wait_pos(pb - 1, 128);
+    tready_pct = 100;
+    wait_pos(pb, 0);
+
+    note($sformatf("backlog, one row every %0d ps", fast_ps));
+    finish_traffic(last, "workload");
+
+    // figures
+    lost = 0;
+    for (int p = p0; p < pb; p++)
+      if (plane_rows_id[p % 64] != p || plane_rows[p % 64] != 16) lost += 256;
+    $display("FIGURE peak_rows_lost %0d", lost);
+    if (lost != 0) fail($sformatf("%0d rows lost or miscounted at the peak rate", lost));
+    if (meas_cycle0 < 0 || meas_cycle1 < 0) begin
+      fail("backlog measurement missing");
+    end else begin
+      steps = meas_step1 - meas_step0;
+      x100 = int'((100 * (meas_cycle1 - meas_cycle0) + steps / 2) / steps);
+      note($sformatf("backlog: %0d steps in %0d core cycles", steps, meas_cycle1 - meas_cycle0));
+      $display("FIGURE row_step_cycles_x100 %0d", x100);
+      if (x100 > 200) fail($sformatf("row step every %0d.%02d cycles under backlog", x100 / 100, x100 % 100));
+    end
+    expect_counts("after workload");
+    expect_status(1, 0, 1, 8'hFF, "after workload");
+    expect_err(32'h0, '1, "after workload");
+    expect_parity("after workload");
+  endtask
+
+  // Register map, AXI4-Lite protocol and the colliding requests
+
+  task automatic present_write(logic [11:0] addr, logic [31:0] data, bit aw, bit w);
+    drive_point();
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = aw;
+    s_axil_wvalid = w;
+  endtask
+
+  task automatic withdraw();
+    drive_point();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+  endtask
+
+  task automatic expect_no_accept(int aw0, int ar0, string what);
+    repeat (8) wait_cfg_edge();
+    if (aw_count != aw0 || ar_count != ar0)
+      fail($sformatf("%s accepted", what));
+  endtask
+
+  task automatic write_expect(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                              logic [11:0] check_addr, logic [31:0] want, string what);
+    reg_write(addr, data, strb);
+    expect_reg(check_addr, want, '1, what);
+  endtask
+
+  // One channel of a CTRL write waits alone, then the other joins
+  task automatic split_write(logic [31:0] data, bit address_first);
+    int aw0 = aw_count;
+    present_write(REG_CTRL, data, address_first, !address_first);
+    expect_no_accept(aw0, ar_count, address_first ? "write address without data" : "write data without address");
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    while (aw_count == aw0) wait_cfg_edge();
+    withdraw();
+    while (b_count != aw_count) wait_cfg_edge();
+    expect_reg(REG_CTRL, data, '1, "CTRL after a split write");
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    int aw0, ar0, b0, r0;
+    logic [11:0] unmapped [5] = '{12'h020, 12'h024, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] read_only [7] = '{REG_ID, REG_STATUS, REG_STEPS, REG_ROWS, 12'h020, 12'h804, 12'hFFC};
+    bring_up();
+
+    note("reset values");
+    expect_reg(REG_CTRL, 32'h0, '1, "CTRL");
+    expect_reg(REG_ROI, 32'hFF, '1, "ROI_LANES");
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_00FF, "STATUS");
+    expect_reg(REG_ERR, 32'h0, '1, "ERR");
+    expect_reg(REG_PARITY, 32'h0, '1, "PARITY_COUNT");
+    expect_reg(REG_STEPS, 32'h0, '1, "STEP_COUNT");
+    expect_reg(REG_ROWS, 32'h0, '1, "ROW_COUNT");
+
+    note("unmapped reads and low address bits");
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, RESP_SLVERR);
+      if (data != 0) fail($sformatf("unmapped read of %03h returned %08h", unmapped[i], data));
+    end
+    expect_reg(12'h003, ID_VALUE, '1, "ID at 003");
+    expect_reg(12'h00A, 32'hFF, '1, "ROI_LANES at 00A");
+
+    note("writes and byte enables");
+    write_expect(REG_CTRL, 32'hFFFF_FFFE, 4'hF, REG_CTRL, 32'h0, "CTRL after an even value");
+    write_expect(REG_CTRL, 32'h1, 4'h0, REG_CTRL, 32'h0, "CTRL after an empty strobe");
+    write_expect(REG_CTRL, 32'h1, 4'hE, REG_CTRL, 32'h0, "CTRL after the upper bytes");
+    write_expect(REG_CTRL, 32'hFFFF_FFFF, 4'h1, REG_CTRL, 32'h1, "CTRL after byte 0");
+    write_expect(12'h006, 32'h0, 4'hF, REG_CTRL, 32'h0, "CTRL written at 006");
+    write_expect(REG_ROI, 32'h0, 4'hE, REG_ROI, 32'hFF, "ROI_LANES after the upper bytes");
+    write_expect(REG_ROI, 32'hFFFF_FF5A, 4'h1, REG_ROI, 32'h5A, "ROI_LANES after byte 0");
+    write_expect(12'h00B, 32'h0000_00A5, 4'hF, REG_ROI, 32'hA5, "ROI_LANES written at 00B");
+    write_expect(REG_ROI, 32'hFFFF_FFFF, 4'hF, REG_ROI, 32'hFF, "ROI_LANES all ones");
+
+    note("writes to read-only and unmapped addresses");
+    foreach (read_only[i]) reg_write(read_only[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    expect_reg(REG_ID, ID_VALUE, '1, "ID after write");
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_00FF, "STATUS after write");
+    expect_reg(REG_STEPS, 32'h0, '1, "STEP_COUNT after write");
+    expect_reg(REG_ROWS, 32'h0, '1, "ROW_COUNT after write");
+    expect_reg(REG_CTRL, 32'h0, '1, "CTRL after stray writes");
+    expect_reg(REG_ROI, 32'hFF, '1, "ROI_LANES after stray writes");
+    reg_write(REG_ERR, 32'hFFFF_FFFF);
+    reg_write(REG_PARITY, 32'h1234_5678);
+
+    note("address without data, then data without address");
+    split_write(32'h1, 1);
+    split_write(32'h0, 0);
+
+    note("write and read of one register in one cycle");
+    aw0 = aw_count;
+    ar0 = ar_count;
+    r0 = r_count;
+    present_write(REG_ROI, 32'h3C, 1, 1);
+    s_axil_araddr = REG_ROI;
+    s_axil_arvalid = 1'b1;
+    while (aw_count == aw0 || ar_count == ar0) wait_cfg_edge();
+    withdraw();
+    if (aw_edge != ar_edge) fail("write and read not accepted in the same cycle");
+    while (r_count == r0 || b_count != aw_count) wait_cfg_edge();
+    if (r_data_last != 32'hFF) fail($sformatf("read beside a write returned %08h, expected the old FF", r_data_last));
+    expect_reg(REG_ROI, 32'h3C, '1, "ROI_LANES after the write");
+    reg_write(REG_ROI, 32'hFF);
+
+    note("one write and one read outstanding");
+    drive_point();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    b0 = b_count;
+    aw0 = aw_count;
+    present_write(REG_CTRL, 32'h1, 1, 1);
+    while (aw_count == aw0) wait_cfg_edge();
+    withdraw();
+    aw0 = aw_count;
+    ar0 = ar_count;
+    present_write(REG_ROI, 32'h0F, 1, 1);
+    expect_no_accept(aw0, ar0, "second write while a response waits");
+    s_axil_araddr = REG_CTRL;
+    s_axil_arvalid = 1'b1;
+    repeat (8) begin
+      wait_cfg_edge();
+      if (ar_count != ar0) break;
+    end
+    if (ar_count == ar0) fail("read not accepted while a write response waits");
+    drive_point();
+    s_axil_arvalid = 1'b0;
+    ar0 = ar_count;
+    r0 = r_count;
+    drive_point();
+    s_axil_araddr = REG_ROI;
+    s_axil_arvalid = 1'b1;
+    expect_no_accept(aw0, ar0, "second read while read data wait");
+    s_axil_rready = 1'b1;
+    while (r_count == r0) wait_cfg_edge();
+    if (r_data_last != 32'h1) fail($sformatf("CTRL read %08h while the write response waited", r_data_last));
+    while (r_count != r0 + 2) wait_cfg_edge();
+    drive_point();
+    s_axil_arvalid = 1'b0;
+    if (r_data_last != 32'hFF) fail($sformatf("ROI_LANES read %08h before the second write", r_data_last));
+    s_axil_bready = 1'b1;
+    while (aw_count == aw0) wait_cfg_edge();
+    withdraw();
+    while (b_count != b0 + 2) wait_cfg_edge();
+    expect_reg(REG_ROI, 32'h0F, '1, "ROI_LANES after the held write");
+    reg_write(REG_ROI, 32'hFF);
+    reg_write(REG_CTRL, 32'h0);
+
+    note("traffic with RUN clear");
+    parity_errors(8'hFF, 0, 2);
+    start_traffic(0);
+    wait_pos(2, 128);
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_00FF, "STATUS with RUN clear");
+    expect_parity("with RUN clear");
+    expect_counts("with RUN clear");
+
+    note("RUN set mid-plane");
+    wait_pos(3, 100);
+    open_restarts(8'hFF);
+    reg_write(REG_CTRL, 32'h1);
+    wait_pos(5, 60);
+    close_restarts();
+    expect_restarts("RUN set", 4, 4);
+    expect_status(1, 0, 0, 8'hFF, "in RUN");
+
+    note("error bits and byte enables");
+    short_plane[2] = 6;
+    short_len[2] = 250;
+    long_plane[5] = 8;
+    open_restarts(8'hFF);
+    wait_pos(9, 100);
+    close_restarts();
+    expect_restarts("short and long planes", 9, 9, 2, 2, END_BOUNDARY);
+    steps_model -= 256 - short_len[2];
+    expect_err(ERR_ALIGN | 32'h2400, '1, "after short and long planes");
+    reg_write(REG_ERR, 32'hFFFF_FFFF, 4'b0100);
+    expect_err(32'h2400, '1, "after clearing byte 2");
+    reg_write(REG_ERR, 32'h0000_0400);
+    expect_err(32'h2000, '1, "after clearing LENGTH 2");
+    reg_write(REG_ERR, 32'h0000_2000, 4'b0001);
+    expect_err(32'h2000, '1, "after a write of the wrong byte");
+    reg_write(REG_ERR, 32'h0000_2000, 4'b0010);
+    expect_err(32'h0, '1, "after clearing LENGTH 5");
+
+    note("PARITY_COUNT clear and count");
+    clear_parity(32'h0);
+    parity_errors(8'h18, 10, 11);
+    wait_pos(11, 128);
+    expect_parity("after errors in lanes 3 and 4");
+    clear_parity(32'hFFFF_FFFF);
+
+    finish_traffic(11, "regs");
+    expect_counts("after traffic");
+    expect_status(1, 0, 0, 8'hFF, "after traffic");
+    expect_err(32'h0, '1, "after traffic");
+  endtask
+
+  // ROI_LANES and RUN changes: lanes dropped and added back, change after a q = 8 plane
+
+  task automatic roi_change(logic [7:0] lanes, int at_plane, int lo, int hi, int end_mode, string what);
+    note(what);
+    wait_pos(at_plane, 128);
+    open_restarts(lanes);
+    reg_write(REG_ROI, lanes);
+    wait_pos(hi + 1, 60);
+    close_restarts();
+    expect_restarts(what, lo, hi, 1, 1, end_mode);
+  endtask
+
+  task automatic test_roi();
+    bring_up();
+    begin_traffic(0);
+    gap_once[3] = 4;
+
+    // windows restart after a plane with q = 8: rows 255 and 0 of two runs on neighbouring steps
+    roi_change(8'hF7, 8, 9, 9, END_BOUNDARY, "lane 3 dropped in the plane with q = 8");
+    expect_err(32'h0, '1, "after lane 3 dropped");
+    expect_status(1, 0, 0, 8'hF7, "with lane 3 dropped");
+
+    roi_change(8'hFF, 10, 11, 11, END_BOUNDARY, "lane 3 added back four rows behind the others");
+    expect_err(32'h0, '1, "after lane 3 added back");
+    roi_change(8'h81, 12, 13, 13, END_BOUNDARY, "lanes 1 to 6 dropped");
+    expect_err(32'h0, '1, "after lanes 1 to 6 dropped");
+    roi_change(8'h7E, 14, 15, 16, END_ANY, "lanes 1 to 6 added back, lanes 0 and 7 dropped");
+    expect_err(32'h0, ERR_LENGTH, "after lanes 1 to 6 added back");
+    reg_write(REG_ERR, 32'hFFFF_FFFF);
+    roi_change(8'hFF, 17, 18, 19, END_ANY, "lanes 0 and 7 added back ahead of the others");
+    expect_err(32'h0, ERR_LENGTH, "after lanes 0 and 7 added back");
+    reg_write(REG_ERR, 32'hFFFF_FFFF);
+
+    note("RUN cleared mid-plane");
+    wait_pos(20, 128);
+    reg_write(REG_CTRL, 32'h0);
+    wait_pos(21, 200);
+    expect_drained("RUN cleared", 20);
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_00FF, "STATUS with RUN cleared");
+
+    note("RUN set mid-plane");
+    wait_pos(22, 100);
+    open_restarts(8'hFF);
+    reg_write(REG_CTRL, 32'h1);
+    wait_pos(24, 60);
+    close_restarts();
+    expect_restarts("RUN set", 23, 23, 1, 1, END_WHOLE);
+
+    note("ROI_LANES cleared mid-plane");
+    wait_pos(24, 128);
+    reg_write(REG_ROI, 32'h0);
+    wait_pos(25, 200);
+    expect_drained("ROI_LANES cleared", 24);
+    expect_status(1, 0, 0, 8'h00, "with no lane");
+
+    roi_change(8'h5A, 26, 27, 27, END_WHOLE, "ROI_LANES set from zero");
+    finish_traffic(28, "roi");
+    expect_counts("after ROI changes");
+    expect_status(1, 0, 0, 8'h5A, "after ROI changes");
+    expect_err(32'h0, '1, "after ROI changes");
+  endtask
+
+  // Silent lanes: a pending change is taken after the stated wait
+
+  function automatic real last_start(logic [7:0] lanes, int p);
+    real t = 0.0;
+    for (int k = 0; k < 8; k++)
+      if (lanes[k] && plane_start_time(k, p) > t) t = plane_start_time(k, p);
+    return t;
+  endfunction
+
+  function automatic int first_plane_after(int k, real t);
+    int p = lane_plane[k] - 40;
+    if (p < 0) p = 0;
+    while (plane_start_time(k, p) < t) p++;
+    return p;
+  endfunction
+
+  task automatic test_silent();
+    real t_silent;
+    real t_take;
+    int q;
+    int lo;
+    int hi;
+    bring_up();
+    begin_traffic(0);
+
+    note("lanes 4 to 7 fall silent, ROI_LANES set to lanes 0 to 3");
+    for (int k = 4; k < 8; k++) begin
+      mute_from[k] = 2;
+      mute_to[k] = 1 << 30;
+    end
+    wait_pos(2, 100);
+    t_silent = last_start(8'hF0, 2);
+    open_restarts(8'h0F);
+    reg_write(REG_ROI, 32'h0F);
+    t_take = t_silent + SILENT_WAIT_CYCLES * core_period_ps / 1000.0;
+    wait_until(t_take + 1200.0);
+    close_restarts();
+    lo = first_plane_after(0, t_take);
+    hi = first_plane_after(0, t_take + 150.0);
+    expect_restarts("ROI_LANES taken after the silent wait", lo, hi);
+    expect_err(32'h0002_000F, ERR_OVERFLOW | ERR_LENGTH | ERR_SKEW, "after silent lanes");
+    clear_err();
+    expect_status(1, 0, 0, 8'h0F, "with lanes 0 to 3");
+
+    note("lanes 4 to 7 back and active");
+    q = lane_plane[0] + 1;
+    for (int k = 4; k < 8; k++) mute_to[k] = q;
+    roi_change(8'hFF, q, q + 1, q + 2, END_ANY, "ROI_LANES set to every lane");
+    reg_write(REG_ERR, 32'hFFFF_FFFF);
+
+    note("lanes 4 to 7 fall silent, RUN cleared");
+    q = lane_plane[0] + 1;
+    for (int k = 4; k < 8; k++) begin
+      mute_from[k] = q;
+      mute_to[k] = 1 << 30;
+    end
+    wait_pos(q, 100);
+    t_silent = last_start(8'hF0, q);
+    reg_write(REG_CTRL, 32'h0);
+    wait_until(t_silent + (SILENT_WAIT_CYCLES - 400) * core_period_ps / 1000.0);
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "RUN before the silent wait ends");
+    wait_until(t_silent + SILENT_WAIT_CYCLES * core_period_ps / 1000.0 + 300.0);
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_00FF, "STATUS after the silent wait");
+    expect_drained("RUN cleared while lanes are silent", q - 1);
+    expect_err(32'h0002_000F, ERR_OVERFLOW | ERR_LENGTH | ERR_SKEW, "after silent lanes");
+    clear_err();
+
+    note("ROI_LANES cleared, RUN set, then ROI_LANES set to lanes 0 to 3");
+    reg_write(REG_ROI, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    q = lane_plane[0] + 1;
+    wait_pos(q, 128);
+    expect_status(1, 0, 0, 8'h00, "with no lane");
+    roi_change(8'h0F, q, q + 1, q + 1, END_WHOLE, "ROI_LANES set from zero");
+    finish_traffic(q + 2, "silent");
+    expect_counts("after silent lanes");
+    expect_err(32'h0, '1, "after silent lanes");
+  endtask
+
+  // TREADY stalls: at the tolerance anywhere in the output order, and beyond it
+
+  // Stall TREADY from a row of plane x: the windows restart at the first plane with every row present
+  task automatic long_stall(int x, int row, real ns, int restart_plane, string what);
+    note($sformatf("TREADY low for %0.0f ns from plane %0d row %0d", ns, x, row));
+    wait_pos(x, row);
+    stall_left = cycles_for_ns(ns);
+    open_restarts(8'hFF);
+    wait_pos(restart_plane + 1, 60);
+    close_restarts();
+    expect_restarts(what, restart_plane, restart_plane);
+    steps_uncertain();
+    expect_err(ERR_OVERFLOW, ERR_OVERFLOW | ERR_LENGTH, what);
+    clear_err();
+  endtask
+
+  task automatic test_stall();
+    int x;
+    int tolerance_cycles;
+    logic [31:0] err;
+    for (int k = 0; k < 8; k++) srx_shift_ps[k] = (7 - k) * PEAK_PS / 8;
+    bring_up();
+    begin_traffic(0);
+
+    tolerance_cycles = cycles_for_ns(TOLERANCE_STALL_NS);
+    note($sformatf("TREADY low for %0d cycles at 16 points of the output order", tolerance_cycles));
+    for (int i = 0; i < 16; i++) begin
+      arm_stall(i, (i * 7) % 25, tolerance_cycles);
+      while (stall_armed || stall_left != 0) wait_core_edge();
+      repeat (60) wait_core_edge();
+    end
+    expect_err(32'h0, '1, "after stalls at the tolerance");
+
+    x = lane_plane[0] + 1;
+    long_stall(x, 10, 280.0, x + 1, "rows lost early in a plane");
+    long_stall(x + 2, 150, 330.0, x + 4, "plane start lost to a full FIFO");
+    long_stall(x + 5, 236, 240.0, x + 7, "rows lost after a plane start");
+
+    note("TREADY low for 46 ns at three points: a loss is always flagged");
+    x = x + 8;
+    for (int i = 0; i < 3; i++) begin
+      int mark;
+      wait_pos(x, 20);
+      mark = restarts.size();
+      open_restarts(8'hFF);
+      arm_stall(5 * i + 2, (i * 9) % 25, cycles_for_ns(46.0));
+      wait_pos(x + 2, 60);
+      close_restarts();
+      reg_read(REG_ERR, err);
+      if ((restarts.size() != mark) != ((err & ERR_OVERFLOW) != 0))
+        fail($sformatf("stall of 46 ns: %0d restarts with ERR %08h", restarts.size() - mark, err));
+      if ((err & ~ERR_OVERFLOW & ~ERR_ALIGN & ~ERR_SKEW) != 0)
+        fail($sformatf("stall of 46 ns: ERR %08h", err));
+      if (err != 0) clear_err();
+      steps_uncertain();
+      x = x + 2;
+    end
+    finish_traffic(x, "stall");
+    expect_counts("after stalls");
+  endtask
+
+  // Lane skew: at the tolerance with no loss, beyond it with recovery, and realignment after a sensor reset
+
+  task automatic lead_lanes(logic [7:0] leaders, int rows, int before_plane);
+    wait_pos(before_plane - 1, 128);
+    for (int k = 0; k < 8; k++)
+      if (!leaders[k]) gap_once[k] += rows;
+  endtask
+
+  task automatic shift_lanes(logic [7:0] lanes, int ps);
+    for (int k = 0; k < 8; k++)
+      if (lanes[k]) srx_shift_ps[k] += ps;
+  endtask
+
+  task automatic test_skew();
+    int x;
+    real t4;
+    for (int k = 0; k < 8; k++) srx_shift_ps[k] = (7 - k) * PEAK_PS / 8;
+    bring_up();
+    begin_traffic(0);
+    x = 2;
+
+    for (int i = 0; i < 3; i++) begin
+      int l = (i == 0) ? 2 : (i == 1) ? 6 : 0;
+      note($sformatf("lane %0d leads by 16 rows", l));
+      lead_lanes(8'(1 << l), 16, x);
+      shift_lanes(8'(1 << l), PEAK_PS / 8);
+      lead_lanes(~8'(1 << l), 16, x + 2);
+      shift_lanes(~8'(1 << l), PEAK_PS / 8);
+      expect_err(32'h0, '1, $sformatf("with lane %0d ahead", l));
+      x = x + 2;
+    end
+    for (int i = 0; i < 2; i++) begin
+      int l = (i == 0) ? 5 : 7;
+      note($sformatf("lane %0d lags by 16 rows", l));
+      shift_lanes(~8'(1 << l), PEAK_PS / 8);
+      lead_lanes(~8'(1 << l), 16, x);
+      lead_lanes(8'(1 << l), 16, x + 2);
+      shift_lanes(8'(1 << l), PEAK_PS / 8);
+      expect_err(32'h0, '1, $sformatf("with lane %0d behind", l));
+      x = x + 2;
+    end
+    wait_pos(x, 60);
+    expect_err(32'h0, '1, "after skew at the tolerance");
+
+    note("lane 3 leads by 40 rows");
+    open_restarts(8'hFF);
+    lead_lanes(8'h08, 40, x);
+    lead_lanes(8'hF7, 40, x + 2);
+    wait_pos(x + 4, 60);
+    close_restarts();
+    expect_restarts("lanes realigned after skew", x + 2, x + 3, 1, 6);
+    steps_uncertain();
+    expect_err(ERR_SKEW | 32'h08, ERR_SKEW | 32'h08 | ERR_LENGTH, "after skew beyond the tolerance");
+    clear_err();
+    x = x + 4;
+
+    note("lane 4 leads by 10 rows, sensor reset ends between its plane start and the others'");
+    lead_lanes(8'h10, 10, x);
+    wait_pos(x, 100);
+    t4 = plane_start_time(4, x + 1) + 4 * PEAK_PS / 1000.0;
+    open_restarts(8'hFF);
+    flush_ok = 1;
+    wait_until(t4 - 20.0);
+    assert_resets(0, 0, 1);
+    #(20.0);
+    release_resets();
+    expect_reg(REG_ROI, 32'hFF, '1, "ROI_LANES after sensor reset");
+    wait_pos(x + 3, 60);
+    close_restarts();
+    expect_restarts("realigned on a common plane", x + 2, x + 2);
+    steps_uncertain();
+    expect_err(32'h0, ERR_LENGTH, "after realignment");
+    reg_write(REG_ERR, 32'hFFFF_FFFF);
+    lead_lanes(8'hEF, 10, x + 4);
+    wait_pos(x + 5, 60);
+    expect_err(32'h0, '1, "after lanes aligned again");
+    finish_traffic(x + 5, "skew");
+    expect_counts("after skew");
+  endtask
+
+  // Short and long planes, and parity errors
+
+  task automatic length_fault(logic [7:0] shorts, logic [7:0] longs, int len, int at_plane, string what);
+    logic [31:0] want;
+    note(what);
+    wait_pos(at_plane - 1, 128);
+    for (int k = 0; k < 8; k++) begin
+      if (shorts[k]) begin
+        short_plane[k] = at_plane;
+        short_len[k] = len;
+      end
+      if (longs[k]) long_plane[k] = at_plane;
+    end
+    open_restarts(8'hFF);
+    wait_pos(at_plane + 2, 60);
+    close_restarts();
+    expect_restarts(what, at_plane + 1, at_plane + 1, 1, 1, shorts != 0 ? END_ANY : END_BOUNDARY);
+    if (shorts != 0) steps_model -= 256 - len;
+    want = {16'h0, shorts | longs, 8'h0};
+    if (shorts != 0) want |= ERR_ALIGN;
+    expect_err(want, '1, what);
+    clear_err();
+  endtask
+
+  task automatic test_length();
+    bring_up();
+    gap_every = 2;
+    begin_traffic(0);
+    length_fault(8'h02, 8'h00, 248, 2, "plane of 248 rows in lane 1");
+    length_fault(8'h00, 8'h40, 0, 5, "plane of 257 rows in lane 6");
+    length_fault(8'h10, 8'h08, 244, 8, "short plane in lane 4, long plane in lane 3");
+    length_fault(8'h81, 8'h00, 255, 11, "planes of 255 rows in lanes 0 and 7");
+    length_fault(8'h00, 8'h24, 0, 14, "planes of 257 rows in lanes 2 and 5");
+
+    note("parity errors in every lane");
+    parity_errors(8'h55, 17, 19);
+    parity_errors(8'hAA, 18, 19);
+    wait_pos(19, 128);
+    expect_parity("after errors in every lane");
+    clear_parity(32'h0000_0001);
+    parity_errors(8'h42, 20, 21);
+    finish_traffic(21, "length");
+    expect_parity("after errors in lanes 1 and 6");
+    expect_counts("after length faults");
+    expect_err(32'h0, '1, "after parity errors");
+  endtask
+
+  // Resets in mid-traffic at the minimum length, swept over clock phases at plane starts and mid-plane
+
+  task automatic test_reset(bit core, bit cfg, bit srx);
+    bit cfg_only;
+    int x;
+    int row;
+    int positions;
+    logic [7:0] lanes;
+    real t0;
+    cfg_only = cfg && !core;
+    bring_up();
+    lanes = 8'hFF;
+    begin_traffic(0);
+    x = 2;
+    row = 0;
+
+    // core-domain state that a cfg reset must keep
+    if (cfg_only) begin
+      parity_errors(8'hFF, 1, 2);
+      long_plane[7] = 1;
+      open_restarts(8'hFF);
+      wait_pos(3, 60);
+      close_restarts();
+      expect_restarts("plane of 257 rows in lane 7", 2, 2, 1, 1, END_BOUNDARY);
+      x = 3;
+      row = 128;
+    end
+    positions = cfg_only ? 5 : 8;
+
+    for (int i = 0; i < positions; i++) begin
+      // a non-default ROI_LANES for the last positions: kept by a core reset, lost to a cfg reset
+      if (i == positions - 2 && !cfg_only) begin
+        lanes = 8'hE7;
+        roi_change(lanes, x, x + 1, x + 1, END_BOUNDARY, "ROI_LANES set to E7");
+        x = x + 2;
+        row = 128;
+      end
+      t0 = plane_start_time(0, x) + row * PEAK_PS / 1000.0 - 4.0 + i * 0.8 + 0.0037;
+      note($sformatf("reset at plane %0d row %0d, %0.3f ns from the row", x, row, t0 - plane_start_time(0, x) - row * PEAK_PS / 1000.0));
+      if (t0 < now()) fail("reset point already passed");
+      if (!cfg_only) open_restarts(core && cfg ? 8'hFF : lanes);
+      flush_ok = srx;
+      wait_until(t0);
+      assert_resets(core, cfg, srx);
+      #(20.0);
+      release_resets();
+
+      // first access after the reset ends
+      if (core && cfg) begin
+        reg_write(REG_CTRL, 32'h1);
+        lanes = 8'hFF;
+      end else if (core) begin
+        expect_reg(REG_CTRL, 32'h1, '1, "CTRL kept over a core reset");
+      end else if (cfg) begin
+        expect_reg(REG_CTRL, 32'h0, '1, "CTRL after a cfg reset");
+      end else if (i % 2 == 0) begin
+        expect_reg(REG_ROI, lanes, '1, "ROI_LANES after a sensor reset");
+      end else begin
+        reg_write(REG_ERR, 32'h0);
+      end
+      expect_reg(REG_ROI, (cfg ? 32'hFF : lanes), '1, "ROI_LANES after the reset");
+
+      if (cfg_only) begin
+        wait_pos(x + 1, 20);
+        expect_reg(REG_STATUS, 32'h0, 32'hFFFF_00FF, "STATUS after a cfg reset");
+        expect_drained("RUN cleared by a cfg reset", x);
+        expect_err(32'h0000_8000, '1, "kept over a cfg reset");
+        expect_row_count("over a cfg reset");
+        lanes = (i % 2 == 0) ? 8'h7E : 8'hFF;
+        reg_write(REG_ROI, lanes);
+        open_restarts(lanes);
+        reg_write(REG_CTRL, 32'h1);
+        wait_pos(x + 2, 60);
+        close_restarts();
+        expect_restarts("RUN set after a cfg reset", x + 2, x + 2, 1, 1, END_WHOLE);
+        x = x + 2;
+      end else begin
+        wait_pos(x + 1, 80);
+        close_restarts();
+        expect_restarts("after the reset", x + 1, x + 1);
+        if (srx) steps_uncertain();
+        expect_err(32'h0, '1, "after the reset");
+        expect_row_count("after the reset");
+        if (row == 0) begin
+          x = x + 1;
+          row = 128;
+        end else begin
+          x = x + 2;
+          row = 0;
+        end
+      end
+    end
+    if (cfg_only) expect_parity("kept over cfg resets");
+    finish_traffic(x, "reset");
+    expect_counts("after resets");
+    expect_status(1, 0, 0, lanes, "after resets");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "regs":     test_regs();
+      "roi":      test_roi();
+      "silent":   test_silent();
+      "stall":    test_stall();
+      "skew":     test_skew();
+      "length":   test_length();
+      "rst_core": test_reset(1, 0, 0);
+      "rst_cfg":  test_reset(0, 1, 0);
+      "rst_srx":  test_reset(0, 0, 1);
+      "rst_all":  test_reset(1, 1, 1);
+      default:    fail({"unknown test ", test_name});
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run control
+
+  int limit_us = 40;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    core_half_ps = $rtoi(period_ns * 500.0 + 0.5);
+    core_period_ps = 2 * core_half_ps;
+    rng = 32'h9E37_79B9 ^ seed;
+    for (int s = 0; s < 64; s++) plane_rows_id[s] = -1;
+    sensor_defaults();
+    note($sformatf("test %s, core period %0d ps", test_name, core_period_ps));
+    #(1.0);
+    run_test();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+    $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
