@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""The scan shift check fails on a netlist with one scan connection cut.
+
+Usage: scan_shift_test.py NAME --chains CHAINS.json --top MODULE --clock PORT NETLIST...
+
+The first netlist is copied with the scan input of a flop in the middle of its
+longest chain tied low, and the check must fail that chain and pass the others.
+"""
+
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+import scan_shift
+
+
+def cut_scan_input(text, instance):
+    """Tie the SI pin of an instance to 0 in a Verilog netlist."""
+    instance = instance.replace("\\", "")
+    pattern = re.compile(r"(?:^|\s)(?:" + re.escape(instance) + r"|\\" + re.escape(instance) + r")\s+\(")
+    found = pattern.search(text)
+    if not found:
+        raise SystemExit(f"scan_shift_test: no instance {instance} in the netlist")
+    end = text.index(");", found.end())
+    pin = re.compile(r"\.SI\s*\(\s*[^()]*?\s*\)")
+    body = text[found.end():end]
+    if not pin.search(body):
+        raise SystemExit(f"scan_shift_test: {instance} has no SI connection")
+    return text[:found.end()] + pin.sub(".SI(1'b0)", body, count=1) + text[end:]
+
+
+def main():
+    args = scan_shift.arguments()
+
+    # Choose the middle flop of the longest chain that the netlist holds itself
+    record = json.loads(Path(args.chains).read_text())
+    own = [c for c in record["chains"] if "elements" in c]
+    if not own:
+        raise SystemExit(f"scan_shift_test: {args.chains} has no chain of its own to cut")
+    chain = max(own, key=lambda c: (c["flops"], -c["index"]))
+    flops = [e for e in chain["elements"] if e["kind"] == "flop"]
+    victim = flops[len(flops) // 2]["instance"]
+    print(f"{args.name}: cutting the scan input of {victim}, flop {len(flops) // 2} of chain {chain['index']}")
+
+    out = Path(args.out) / args.name
+    out.mkdir(parents=True, exist_ok=True)
+    broken = out / f"cut_{Path(args.netlists[0]).name}"
+    broken.write_text(cut_scan_input(Path(args.netlists[0]).read_text(), victim))
+
+    command = [sys.executable, "checks/scan_shift.py", args.name, str(broken), *args.netlists[1:],
+               "--chains", args.chains, "--top", args.top, "--clock", args.clock, "--out", args.out]
+    run = subprocess.run(command, capture_output=True, text=True)
+    print(run.stdout, end="")
+    failed = set(re.findall(r": (chain\d+\.shift): FAILED", run.stdout))
+    passed = set(re.findall(r": (chain\d+\.shift): ok", run.stdout))
+    expected = {f"chain{chain['index']}.shift"}
+    others = {f"chain{c['index']}.shift" for c in record["chains"]} - expected
+    ok = run.returncode == 1 and failed == expected and passed == others
+    print(f"{args.name}: the cut chain fails and no other: {'ok' if ok else 'FAILED'}")
+    print(f"{args.name}: {int(ok)} passed, {int(not ok)} failed")
+    print(f"{args.name}: {'PASS' if ok else 'FAIL'}")
+    sys.exit(0 if ok else 1)
+
+
+if __name__ == "__main__":
+    main()
