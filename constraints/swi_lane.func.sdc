@@ -33,9 +33,15 @@ set_input_delay -clock srx_clk -min 330 $sensor_inputs
 set_input_delay -clock srx_clk -clock_fall -max 646.5625 -add_delay $sensor_inputs
 set_input_delay -clock srx_clk -clock_fall -min 330 -add_delay $sensor_inputs
 
-# Scan ports are stitched later and idle in this mode
+# Scan ports: idle in this mode and timed on core_clk
 set_input_delay -clock core_clk 0 [get_ports scan_in*]
 set_output_delay -clock core_clk 0 [get_ports scan_out*]
+
+# The chains of the SRX flops start and end at the scan ports. Those paths
+# carry data only in shift mode, where one clock runs every flop, so they are
+# not timed between core_clk and srx_clk here.
+set_false_path -from [get_ports scan_in*] -to [get_clocks srx_clk]
+set_false_path -from [get_clocks srx_clk] -to [get_ports scan_out*]
 
 # Sensor reset
 set_input_delay -clock srx_clk 0 [get_ports srx_rst_n]
@@ -48,8 +54,8 @@ set_false_path -hold -from [get_cells u_fifo.write_gray*] -to [get_cells u_fifo.
 
 # FIFO words are read only after the synchronized pointer shows them written,
 # two core cycles after the write at the earliest.
-set_max_delay -ignore_clock_latency 740 -from [get_cells u_fifo.storage*]
-set_false_path -hold -from [get_cells u_fifo.storage*]
+set_max_delay -ignore_clock_latency 740 -from [get_cells u_fifo.storage*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells u_fifo.storage*] -to [get_clocks core_clk]
 
 # Error toggles cross through a two-flop synchronizer, one event per SRX cycle at most.
 set_max_delay -ignore_clock_latency 740 -from [get_cells u_capture.*_toggle*] -to [get_cells u_ctrl.u_event_sync.stage1*]

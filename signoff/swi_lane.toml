@@ -25,3 +25,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL ties scan_out low"
+
+# Core-domain ports: half the period on each side of the boundary
+[[timing.port]]
+name = ["step_*", "ring_leave*", "chain_in_*", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["ring_new*", "rpt_*", "chain_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.370]
+
+# Sensor lane: centre-aligned DDR, 330 ps setup and hold about each edge at the pins
+[[timing.port]]
+name = ["srx_data*", "srx_ctl*"]
+modes = ["func"]
+input_ns = [0.330, 0.6465625]
+against = "pin"
+both_edges = true
+
+# Scan shift: every timed port against SCAN_CLK
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Clock inputs: driven as by the top's trunk
+[[timing.port]]
+name = ["core_clk", "srx_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+# Every port: drive and load
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
