@@ -379,3 +379,72 @@ The targets are 64% in a lane and 62% in the top.
 Lanes route on M1 to M5 with supply pins on M5. The top routes on M1 to M7 and
 joins the lanes' supplies on M6 and M7. The static IR drop limit of 3% per rail
 is shared as 1% in a lane and 2% in the top.
+
+Sizes and margins
+-----------------
+
+Cell counts
+~~~~~~~~~~~
+
+The first synthesis at full size (``LANE_PIXELS_PER_STEP`` = 64) gives the
+counts below, with SS Liberty and RVT, LVT and SLVT cells. Both levels come
+out under the plan's estimates, so the planned sizes are corrected to the
+synthesized ones; nothing is added to reach a count, and 64 stays, because
+32 would miss the sensor's peak.
+
+=================== ========== ============ ========= ===================
+Level               Planned    Synthesized  Registers Run
+=================== ========== ============ ========= ===================
+``swi_lane``        27,000     15,146       5,070     place-r2 (82fb321)
+``rorqual_swi`` own 36,000     25,803       7,761     place-r2 (82fb321)
+Whole block         252,000    146,971                
+=================== ========== ============ ========= ===================
+
+Half of a lane's registers are the FIFO (32 x 66 bits) and the step
+pipeline's 768-bit read and update words; the top's are the ring selection
+and the link flops. Timing repair at placement adds buffers on the long wires
+of the top (81,763 placed instances there, taps included).
+
+Outline
+~~~~~~~
+
+A lane holds six counter macros (16.72 x 84 um each, 8,427 um2) and about
+2,800 um2 of cells once its flops are scan flops. At 64% this needs a core of
+17,561 um2. The macros stand in two columns of three (252 um), and the logic
+column between them is at least 20 um wide so that its rows get taps, which
+gives a lane of 54.5 x 329.7 um.
+
+The top places the eight lanes wall to wall along the south edge with plain
+channels of 10.8 um. Above them a trunk channel of 21.6 um carries the clock
+trunk and the link flops. The row of east-half ring macros under the notch
+(four facing pairs over lanes 3 to 7, 344 um) sets the core width to 554.9 um.
+That row must fit between the lanes and the notch, which is 40% of the
+height, so the core is 734.4 um tall. The utilization by the plan's
+definition is then 56% once placed, against the target of 62%. The figure is
+listed as a miss with this cause (``doc/layout_top.png``, run place-r2).
+
+FIFO depth and tolerances
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the sensor's peak a row arrives every 1.953 ns, 2.64 core cycles. A row
+written at an SRX edge is seen by the sequencer after the Gray-pointer
+synchronizer (2 cycles), the lane's report flop and the link flop (2 cycles),
+and its step then pops it 3 cycles later, so about 8 core cycles (6 ns, about
+3 rows) pass between a write and its pop. Up to 7 rows are counted for this
+loop, which leaves 25 of the 32 entries for skew and stalls.
+
+* Lane-to-lane skew: the leading lane holds the rows that the lagging lane
+  has not yet delivered. 16 rows (31.2 ns) are stated, with 9 rows of margin.
+* TREADY stall: the stalled row and the next one fill the two row buffers,
+  and steps stop at the output step after them, at least 28 steps (56
+  cycles, 41 ns) after the stall begins. Only then do the FIFOs fill, at one
+  row per 1.953 ns. 40 ns is stated; the FIFO margin comes on top.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every core-domain port of the lane is a flop in the lane and a link flop (or
+the neighbour's chain flop) in the top, with the lane taps matched within
+30 ps. Each side gets half the period: 370 ps of input and output delay at the
+lane's pins. The sensor pins pass straight from the top's pads to the lane
+below them and keep the top's pin timing.
