@@ -4,7 +4,94 @@
 
 module rorqual_swi_tb;
 
-  import swi_tb_pkg::*;
+  // Register map
+  localparam logic [11:0] REG_ID        = 12'h000;
+  localparam logic [11:0] REG_CTRL      = 12'h004;
+  localparam logic [11:0] REG_ROI       = 12'h008;
+  localparam logic [11:0] REG_STATUS    = 12'h00C;
+  localparam logic [11:0] REG_ERR       = 12'h010;
+  localparam logic [11:0] REG_PARITY    = 12'h014;
+  localparam logic [11:0] REG_STEPS     = 12'h018;
+  localparam logic [11:0] REG_ROWS      = 12'h01C;
+  localparam logic [31:0] ID_VALUE      = 32'h5357_4901;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // ERR fields
+  localparam logic [31:0] ERR_OVERFLOW = 32'h0000_00FF;
+  localparam logic [31:0] ERR_LENGTH   = 32'h0000_FF00;
+  localparam logic [31:0] ERR_ALIGN    = 32'h0001_0000;
+  localparam logic [31:0] ERR_SKEW     = 32'h0002_0000;
+
+  typedef logic [767:0] word_t;
+
+  // Output order: row r leaves in the plane whose window offset q has f(q) = r mod 16
+  function automatic int out_row_phase(int q);
+    return (q < 8) ? 2 * q : 31 - 2 * q;
+  endfunction
+
+  function automatic logic [63:0] mix64(logic [63:0] x);
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  // Sensor bits of one lane row; plane id selects the density, so windows see full and empty pixels
+  function automatic logic [63:0] row_bits(int plane, int row, int lane);
+    logic [63:0] seed;
+    logic [63:0] a;
+    logic [63:0] b;
+    seed = {plane[31:0], 8'(lane), 8'(row), 16'h5a3c};
+    a = mix64(seed);
+    b = mix64(a ^ 64'h2545_F491_4F6C_DD1D);
+    case (plane % 13)
+      4:       return '1;
+      9:       return '0;
+      2, 11:   return a | b | mix64(b);
+      6:       return a & b;
+      default: return a;
+    endcase
+  endfunction
+
+  function automatic logic even_parity(logic [31:0] data);
+    return ^data;
+  endfunction
+
+  // Counter word of one lane row after the step of plane p, windows restarted at plane start
+  function automatic word_t expected_word(int start, int p, int row, int lane);
+    word_t word;
+    logic [4:0] c16 [64];
+    logic [3:0] c8 [64];
+    logic [2:0] c4 [64];
+    logic [63:0] bits;
+    int first;
+    for (int i = 0; i < 64; i++) begin
+      c16[i] = 0;
+      c8[i] = 0;
+      c4[i] = 0;
+    end
+    first = (p - 15 > start) ? p - 15 : start;
+    for (int j = first; j <= p; j++) begin
+      bits = row_bits(j, row, lane);
+      for (int i = 0; i < 64; i++)
+        if (bits[i]) begin
+          c16[i]++;
+          if (p - j < 8) c8[i]++;
+          if (p - j < 4) c4[i]++;
+        end
+    end
+    for (int i = 0; i < 64; i++)
+      word[12*i +: 12] = {c16[i], c8[i], c4[i]};
+    return word;
+  endfunction
+
+  function automatic int lane_count(logic [7:0] lanes);
+    int n = 0;
+    for (int k = 0; k < 8; k++)
+      n += lanes[k];
+    return n;
+  endfunction
 
   localparam int PEAK_PS = 1952;
   localparam int TOLERANCE_STALL_NS = 40;
@@ -21,9 +108,9 @@ module rorqual_swi_tb;
 
   // Clocks and resets
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
-  logic srx_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic srx_rst_n = 1'b1;
   logic scan_clk = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -1102,6 +1189,8 @@ module rorqual_swi_tb;
     note("peak rate, TREADY high");
     begin_traffic(p0);
     wait_pos(p0 + 4, 0);
+    expect_status(1, 0, 0, 8'hFF, "before the windows are full");
+    expect_err(32'h0, '1, "at the peak rate");
 
     note("peak rate, TREADY random");
     tready_pct = 90;
@@ -1172,6 +1261,7 @@ module rorqual_swi_tb;
     int aw0 = aw_count;
     present_write(REG_CTRL, data, address_first, !address_first);
     expect_no_accept(aw0, ar_count, address_first ? "write address without data" : "write data without address");
+    drive_point();
     s_axil_awvalid = 1'b1;
     s_axil_wvalid = 1'b1;
     while (aw_count == aw0) wait_cfg_edge();
@@ -1258,6 +1348,7 @@ module rorqual_swi_tb;
     ar0 = ar_count;
     present_write(REG_ROI, 32'h0F, 1, 1);
     expect_no_accept(aw0, ar0, "second write while a response waits");
+    drive_point();
     s_axil_araddr = REG_CTRL;
     s_axil_arvalid = 1'b1;
     repeat (8) begin
@@ -1273,13 +1364,16 @@ module rorqual_swi_tb;
     s_axil_araddr = REG_ROI;
     s_axil_arvalid = 1'b1;
     expect_no_accept(aw0, ar0, "second read while read data wait");
+    drive_point();
     s_axil_rready = 1'b1;
     while (r_count == r0) wait_cfg_edge();
     if (r_data_last != 32'h1) fail($sformatf("CTRL read %08h while the write response waited", r_data_last));
-    while (r_count != r0 + 2) wait_cfg_edge();
+    while (ar_count == ar0) wait_cfg_edge();
     drive_point();
     s_axil_arvalid = 1'b0;
+    while (r_count != r0 + 2) wait_cfg_edge();
     if (r_data_last != 32'hFF) fail($sformatf("ROI_LANES read %08h before the second write", r_data_last));
+    drive_point();
     s_axil_bready = 1'b1;
     while (aw_count == aw0) wait_cfg_edge();
     withdraw();
@@ -1347,6 +1441,7 @@ module rorqual_swi_tb;
     wait_pos(hi + 1, 60);
     close_restarts();
     expect_restarts(what, lo, hi, 1, 1, end_mode);
+    expect_row_count(what);
   endtask
 
   task automatic test_roi();
@@ -1466,14 +1561,23 @@ module rorqual_swi_tb;
     expect_err(32'h0002_000F, ERR_OVERFLOW | ERR_LENGTH | ERR_SKEW, "after silent lanes");
     clear_err();
 
-    note("ROI_LANES cleared, RUN set, then ROI_LANES set to lanes 0 to 3");
-    reg_write(REG_ROI, 32'h0);
+    note("RUN set while lanes 4 to 7 are silent: aligning");
     reg_write(REG_CTRL, 32'h1);
     q = lane_plane[0] + 1;
     wait_pos(q, 128);
+    expect_status(1, 1, 0, 8'hFF, "while aligning");
+    roi_change(8'h0F, q, q + 1, q + 1, END_WHOLE, "ROI_LANES set to lanes 0 to 3 while aligning");
+    expect_err(32'h0000_000F, ERR_OVERFLOW | ERR_LENGTH, "after aligning with silent lanes");
+    clear_err();
+
+    note("ROI_LANES cleared, then set to lanes 0 and 1");
+    wait_pos(q + 2, 128);
+    reg_write(REG_ROI, 32'h0);
+    wait_pos(q + 3, 100);
+    expect_drained("ROI_LANES cleared", q + 2);
     expect_status(1, 0, 0, 8'h00, "with no lane");
-    roi_change(8'h0F, q, q + 1, q + 1, END_WHOLE, "ROI_LANES set from zero");
-    finish_traffic(q + 2, "silent");
+    roi_change(8'h03, q + 3, q + 4, q + 4, END_WHOLE, "ROI_LANES set from zero");
+    finish_traffic(q + 5, "silent");
     expect_counts("after silent lanes");
     expect_err(32'h0, '1, "after silent lanes");
   endtask
@@ -1640,6 +1744,7 @@ module rorqual_swi_tb;
     want = {16'h0, shorts | longs, 8'h0};
     if (shorts != 0) want |= ERR_ALIGN;
     expect_err(want, '1, what);
+    expect_row_count(what);
     clear_err();
   endtask
 
@@ -1647,20 +1752,21 @@ module rorqual_swi_tb;
     bring_up();
     gap_every = 2;
     begin_traffic(0);
-    length_fault(8'h02, 8'h00, 248, 2, "plane of 248 rows in lane 1");
-    length_fault(8'h00, 8'h40, 0, 5, "plane of 257 rows in lane 6");
-    length_fault(8'h10, 8'h08, 244, 8, "short plane in lane 4, long plane in lane 3");
-    length_fault(8'h81, 8'h00, 255, 11, "planes of 255 rows in lanes 0 and 7");
-    length_fault(8'h00, 8'h24, 0, 14, "planes of 257 rows in lanes 2 and 5");
+    // the lost flag restarts the windows right after the plane with q = 8: rows 255 and 0 on neighbouring steps
+    length_fault(8'h00, 8'h40, 0, 8, "plane of 257 rows in lane 6 with q = 8");
+    length_fault(8'h02, 8'h00, 248, 11, "plane of 248 rows in lane 1");
+    length_fault(8'h10, 8'h08, 244, 14, "short plane in lane 4, long plane in lane 3");
+    length_fault(8'h81, 8'h00, 255, 17, "planes of 255 rows in lanes 0 and 7");
+    length_fault(8'h00, 8'h24, 0, 20, "planes of 257 rows in lanes 2 and 5");
 
     note("parity errors in every lane");
-    parity_errors(8'h55, 17, 19);
-    parity_errors(8'hAA, 18, 19);
-    wait_pos(19, 128);
+    parity_errors(8'h55, 23, 25);
+    parity_errors(8'hAA, 24, 25);
+    wait_pos(25, 128);
     expect_parity("after errors in every lane");
     clear_parity(32'h0000_0001);
-    parity_errors(8'h42, 20, 21);
-    finish_traffic(21, "length");
+    parity_errors(8'h42, 26, 27);
+    finish_traffic(27, "length");
     expect_parity("after errors in lanes 1 and 6");
     expect_counts("after length faults");
     expect_err(32'h0, '1, "after parity errors");
@@ -1796,7 +1902,11 @@ module rorqual_swi_tb;
     for (int s = 0; s < 64; s++) plane_rows_id[s] = -1;
     sensor_defaults();
     note($sformatf("test %s, core period %0d ps", test_name, core_period_ps));
-    #(1.0);
+
+    // assert the resets with an edge: the synchronizers assert asynchronously and CFG_CLK is stopped
+    #(0.1);
+    assert_resets(1, 1, 1);
+    #(0.9);
     run_test();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
