@@ -233,6 +233,9 @@ module rorqual_swi_tb;
   int  short_plane [8];
   int  short_len [8];
   int  long_plane [8];
+  int  cut_plane [8];
+  int  cut_len [8];
+  bit  parity_every = 0;
   int  parity_from [8];
   int  parity_to [8];
   int  fast_from = 1 << 30;
@@ -282,14 +285,17 @@ module rorqual_swi_tb;
       start = (r == 0);
       bits = (r < 256) ? row_bits(p, r, k) : ~row_bits(p, 255, k);
       if (p >= parity_from[k] && p < parity_to[k] && r < 256) begin
-        perr[0] = ((r + 3 * k) % 11 == 0);
-        perr[1] = ((r + 5 * k) % 13 == 4);
+        perr[0] = parity_every || ((r + 3 * k) % 11 == 0);
+        perr[1] = parity_every || ((r + 5 * k) % 13 == 4);
         if (perr != 0) parity_sent++;
       end
     end
 
     // advance, with the extra row of a long plane taken from the gap
-    if (r == 255 && p == long_plane[k]) begin
+    if (p == cut_plane[k] && r == cut_len[k] - 1) begin
+      lane_row[k] = 0;
+      lane_plane[k] = p + 1;
+    end else if (r == 255 && p == long_plane[k]) begin
       lane_row[k] = 256;
     end else if (r >= 255) begin
       lane_row[k] = 0;
@@ -394,6 +400,7 @@ module rorqual_swi_tb;
       mute_to[k] = 0;
       short_plane[k] = -1;
       long_plane[k] = -1;
+      cut_plane[k] = -1;
       parity_from[k] = 0;
       parity_to[k] = 0;
       lane_pos[k] = -1;
@@ -1157,11 +1164,15 @@ module rorqual_swi_tb;
     expect_restarts("first run", p, p);
   endtask
 
-  task automatic finish_traffic(int last_plane, string what);
+  task automatic end_traffic(int last_plane);
     stop_traffic_at(last_plane + 1);
     while (lane_send[0] || lane_send[1] || lane_send[2] || lane_send[3] ||
            lane_send[4] || lane_send[5] || lane_send[6] || lane_send[7]) wait_core_edge();
     wait_quiet();
+  endtask
+
+  task automatic finish_traffic(int last_plane, string what);
+    end_traffic(last_plane);
     expect_drained(what, last_plane);
   endtask
 
@@ -1179,7 +1190,7 @@ module rorqual_swi_tb;
     int lost;
     int steps;
     int x100;
-    peak_planes = 12;
+    peak_planes = 15;
     backlog_planes = 19;
     p0 = 0;
     pb = p0 + peak_planes;
@@ -1429,6 +1440,16 @@ module rorqual_swi_tb;
     expect_counts("after traffic");
     expect_status(1, 0, 0, 8'hFF, "after traffic");
     expect_err(32'h0, '1, "after traffic");
+
+    note("PARITY_COUNT saturates: every row of every lane in error for 33 planes");
+    reg_write(REG_CTRL, 32'h0);
+    parity_every = 1;
+    parity_errors(8'hFF, 12, 45);
+    start_traffic(12);
+    end_traffic(44);
+    if (parity_sent - parity_base <= 32'hFFFF) fail("too few parity errors sent to saturate");
+    expect_reg(REG_PARITY, 32'h0000_FFFF, '1, "PARITY_COUNT saturated");
+    clear_parity(32'h0);
   endtask
 
   // ROI_LANES and RUN changes: lanes dropped and added back, change after a q = 8 plane
@@ -1759,14 +1780,28 @@ module rorqual_swi_tb;
     length_fault(8'h81, 8'h00, 255, 17, "planes of 255 rows in lanes 0 and 7");
     length_fault(8'h00, 8'h24, 0, 20, "planes of 257 rows in lanes 2 and 5");
 
+    note("planes of three rows in every lane: row 0 stepped again within four steps");
+    wait_pos(22, 128);
+    for (int k = 0; k < 8; k++) begin
+      cut_plane[k] = 23;
+      cut_len[k] = 3;
+    end
+    open_restarts(8'hFF);
+    wait_pos(24, 200);
+    close_restarts();
+    expect_restarts("planes of three rows", 24, 24);
+    steps_uncertain();
+    expect_err(ERR_LENGTH, '1, "after planes of three rows");
+    clear_err();
+
     note("parity errors in every lane");
-    parity_errors(8'h55, 23, 25);
-    parity_errors(8'hAA, 24, 25);
-    wait_pos(25, 128);
+    parity_errors(8'h55, 26, 28);
+    parity_errors(8'hAA, 27, 28);
+    wait_pos(28, 128);
     expect_parity("after errors in every lane");
     clear_parity(32'h0000_0001);
-    parity_errors(8'h42, 26, 27);
-    finish_traffic(27, "length");
+    parity_errors(8'h42, 29, 30);
+    finish_traffic(30, "length");
     expect_parity("after errors in lanes 1 and 6");
     expect_counts("after length faults");
     expect_err(32'h0, '1, "after parity errors");
