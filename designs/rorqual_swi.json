@@ -107,7 +107,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=placeholder"
+      "+test=regs",
+      "+test=roi",
+      "+test=silent",
+      "+test=stall",
+      "+test=skew",
+      "+test=length",
+      "+test=rst_core",
+      "+test=rst_cfg",
+      "+test=rst_srx",
+      "+test=rst_all"
     ]
   },
   "spec": "doc/plan.rst",
@@ -115,6 +124,7 @@
   "macros": [
     "fakeram7_256x256",
     "fakeram7_64x256",
+    "fakeram_256x128",
     "swi_lane"
   ],
   "platform": "asap7",

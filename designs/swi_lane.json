@@ -63,7 +63,16 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=placeholder"
+      "+test=regs",
+      "+test=roi",
+      "+test=silent",
+      "+test=stall",
+      "+test=skew",
+      "+test=length",
+      "+test=rst_core",
+      "+test=rst_cfg",
+      "+test=rst_srx",
+      "+test=rst_all"
     ]
   },
   "spec": "doc/plan.rst",
