@@ -15,6 +15,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 import scan_shift
+from verdict import Check
 
 
 def cut_scan_input(text, instance):
@@ -58,11 +59,10 @@ def main():
     passed = set(re.findall(r": (chain\d+\.shift): ok", run.stdout))
     expected = {f"chain{chain['index']}.shift"}
     others = {f"chain{c['index']}.shift" for c in record["chains"]} - expected
-    ok = run.returncode == 1 and failed == expected and passed == others
-    print(f"{args.name}: the cut chain fails and no other: {'ok' if ok else 'FAILED'}")
-    print(f"{args.name}: {int(ok)} passed, {int(not ok)} failed")
-    print(f"{args.name}: {'PASS' if ok else 'FAIL'}")
-    sys.exit(0 if ok else 1)
+    check = Check(f"{args.name}_test")
+    check("the cut chain fails and no other", run.returncode == 1 and failed == expected and passed == others,
+          f"(failed {sorted(failed)})")
+    check.finish()
 
 
 if __name__ == "__main__":

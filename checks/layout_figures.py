@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""SLVT share, utilization and lane channels of the latest layout of both levels.
+
+Usage: layout_figures.py NAME [--facts LEVEL=FACTS.json ...]
+
+Reads the facts that the latest layout stage of each level wrote, or the
+files given. Utilization is the plan's, as flow/check_floorplan.py computes it.
+"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+sys.path.insert(0, str(Path(__file__).parent.parent / "flow"))
+import check_floorplan
+import layout
+import settings
+from verdict import Check
+
+SLVT_SHARE = 28.0
+CHANNEL = 12.0
+LANE, TOP = "swi_lane", "rorqual_swi"
+FILL = re.compile(r"^(FILLER|DECAP)")
+
+
+def without_fill(facts):
+    """Facts with the filler cells marked as fill, which the facts of a stage count as cells."""
+    for instance in facts["instances"]:
+        if instance[2] == "cell" and FILL.match(instance[1]):
+            instance[2] = "fill"
+    return facts
+
+
+def vt_counts(facts):
+    cells = [i for i in facts["instances"] if i[2] == "cell"]
+    slvt = sum(1 for i in cells if i[1].endswith("_ASAP7_75t_SL"))
+    return slvt, len(cells)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("name")
+    parser.add_argument("--facts", action="append", default=[], help="LEVEL=FILE in place of the latest stage's")
+    args = parser.parse_args()
+
+    check = Check(args.name)
+    given = dict(pair.split("=", 1) for pair in args.facts)
+    facts = {}
+    try:
+        for level in (LANE, TOP):
+            path = Path(given[level]) if level in given else layout.latest_database(level).with_suffix(".facts.json")
+            facts[level] = without_fill(json.loads(path.read_text()))
+            check.progress(f"{level}: {path} ({facts[level]['stage']})")
+            if facts[level].get("level") != level:
+                check.stop("inputs", f"{path} holds {facts[level].get('level')}, not {level}")
+        lanes = [i for i in facts[TOP]["instances"] if i[2] == "block" and i[1] == LANE]
+        values = {level: settings.read(level) for level in facts}
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        check.stop("inputs", f"{type(error).__name__}: {error}")
+
+    # SLVT share of the standard cells, per level and over the eight lanes and the top
+    counts = {level: vt_counts(facts[level]) for level in facts}
+    for level, (slvt, cells) in counts.items():
+        share = 100 * slvt / cells if cells else 100.0
+        check(f"slvt.{level}", cells > 0 and share <= SLVT_SHARE,
+              f"({slvt} of {cells} cells, {share:.1f}%, limit {SLVT_SHARE:.0f}%)")
+    slvt = counts[TOP][0] + len(lanes) * counts[LANE][0]
+    cells = counts[TOP][1] + len(lanes) * counts[LANE][1]
+    check("slvt.overall", len(lanes) == 8 and 100 * slvt / cells <= SLVT_SHARE,
+          f"({slvt} of {cells} cells with {len(lanes)} lanes, {100 * slvt / cells:.1f}%, limit {SLVT_SHARE:.0f}%)")
+
+    # Utilization as the plan defines it, held to the floorplan's accepted range
+    for level in facts:
+        check_floorplan.utilization(lambda item, ok, detail="": check(f"utilization.{level}", ok, detail),
+                                    values[level], facts[level])
+
+    # Plain channels between neighbouring lanes
+    boxes = [lane[3] for lane in sorted(lanes, key=lambda lane: lane[3][0])]
+    channels = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
+    check("lane_channels", len(channels) == 7 and max(channels) <= CHANNEL,
+          f"({min(channels):.2f} to {max(channels):.2f} um between {len(boxes)} lanes, limit {CHANNEL:.0f} um)"
+          if channels else "(no lanes)")
+    check.finish()
+
+
+if __name__ == "__main__":
+    main()

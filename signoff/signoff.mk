@@ -1,0 +1,101 @@
+# Sign-off of both levels and the project's own checks
+
+include tools/checks.mk
+include tools/equiv.mk
+include tests/checks.mk
+
+# make ci takes the short sign-off; make signoff rebuilds every level and signs
+# it off whole, which takes far longer than CI allows.
+# The Makefile adds the target named signoff to CI, so the list is set here
+# with override, which keeps that later addition out.
+override CI_TARGETS := $(filter-out signoff,$(CI_TARGETS)) ci-signoff
+
+SIGNOFF := signoff
+SIGNOFF_THREADS := 4
+SIGNOFF_OUT := $(BUILD)/signoff
+LEVELS := $(LANE) $(TOP)
+
+# Run a step and print its time: $(call timed,NAME,COMMAND)
+timed = start=$$(date +%s); $(2); code=$$?; echo "time: $(1): $$(( $$(date +%s) - start )) s"; exit $$code
+
+.PHONY: ci-signoff signoff signoff-lock signoff-bench signoff-mutants signoff-early signoff-whole \
+	check-export check-reset check-reset-netlist check-scan check-clock-tree check-flat-timing \
+	check-layout-figures check-equiv checks
+.PHONY: $(foreach level,$(LEVELS),signoff-bench-$(level) signoff-mutants-$(level) signoff-early-$(level) signoff-whole-$(level))
+
+ci-signoff: signoff-lock signoff-bench signoff-mutants signoff-early check-reset check-equiv test-checks
+	@echo "ci-signoff: done"
+
+# The lock of the specification's files
+signoff-lock:
+	@$(call timed,signoff-lock,$(SIGNOFF) lock)
+
+# Design and bench of each level, then the error injection once the bench passes
+signoff-bench: $(foreach level,$(LEVELS),signoff-bench-$(level))
+signoff-mutants: $(foreach level,$(LEVELS),signoff-mutants-$(level))
+
+$(foreach level,$(LEVELS),signoff-bench-$(level)): signoff-bench-%:
+	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only lock$(comma)design$(comma)bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.bench)
+
+$(foreach level,$(LEVELS),signoff-mutants-$(level)): signoff-mutants-%: signoff-bench-%
+	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.mutants)
+
+# Constraints and taps of each placed level
+signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
+
+signoff-early-$(LANE): place-lane
+signoff-early-$(TOP): place-top
+$(foreach level,$(LEVELS),signoff-early-$(level)): signoff-early-%:
+	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/pnr/6_place.def -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.early)
+
+# Netlists and estimated parasitics of the latest layout of each level
+check-export: place-lane place-top
+	@$(call timed,$@,$(PYTHON) checks/layout.py export $(LEVELS))
+
+# Four-state reset of the top from an unknown start
+check-reset:
+	@$(call timed,$@,$(PYTHON) checks/reset_x.py reset_x_rtl rtl)
+
+check-reset-netlist: synth-lane synth-top check-export
+	@$(call timed,reset_x_synth,$(PYTHON) checks/reset_x.py reset_x_synth netlist \
+	    $(BUILD)/$(TOP)/synth/$(TOP).v $(BUILD)/$(LANE)/synth/$(LANE).v)
+	@$(call timed,reset_x_layout,$(PYTHON) checks/reset_x.py reset_x_layout netlist \
+	    $$($(PYTHON) checks/layout.py netlist $(TOP)) $$($(PYTHON) checks/layout.py netlist $(LANE)))
+
+# Shift through every scan chain of each level's latest netlist
+check-scan: check-export
+	@$(call timed,scan_shift_$(LANE),$(PYTHON) checks/scan_shift.py scan_shift_$(LANE) \
+	    $$($(PYTHON) checks/layout.py netlist $(LANE)) \
+	    --chains $(BUILD)/$(LANE)/scan/chains.json --top $(LANE) --clock core_clk)
+	@$(call timed,scan_shift_$(TOP),$(PYTHON) checks/scan_shift.py scan_shift_$(TOP) \
+	    $$($(PYTHON) checks/layout.py netlist $(TOP)) $$($(PYTHON) checks/layout.py netlist $(LANE)) \
+	    --chains $(BUILD)/$(TOP)/scan/chains.json --top $(TOP) --clock scan_clk)
+
+# Clock trees and timing flat across the levels, at SS and FF in both modes
+check-flat-timing: check-export
+	@$(call timed,$@,$(PYTHON) checks/flat_timing.py flat_timing)
+
+check-clock-tree: check-flat-timing
+	@$(call timed,$@,$(PYTHON) checks/clock_tree.py clock_tree --table $(BUILD)/checks/trunk_table.rst)
+
+# SLVT share, utilization and lane channels of the latest layouts
+check-layout-figures: check-export
+	@$(call timed,$@,$(PYTHON) checks/layout_figures.py layout_figures)
+
+check-equiv: $(foreach level,$(LEVELS),equiv-$(level))
+
+checks: check-reset check-reset-netlist check-scan check-flat-timing check-clock-tree check-layout-figures \
+	check-equiv test-checks-layout
+	@echo "checks: done"
+
+# Every level rebuilt and signed off whole, one level at a time, then the project's own checks
+signoff-whole: $(foreach level,$(LEVELS),signoff-whole-$(level))
+
+signoff-whole-$(TOP): signoff-whole-$(LANE)
+$(foreach level,$(LEVELS),signoff-whole-$(level)): signoff-whole-%: $(BUILD)/%/final/%.gds
+	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*)
+
+signoff: signoff-lock signoff-whole checks
+	@echo "signoff: done"
+
+comma := ,
