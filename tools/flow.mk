@@ -9,8 +9,9 @@ VIEWER := openroad
 # Synthesis: tools/synth.tcl takes its inputs from SYNTH_* in the environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
-# One layout stage: $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null
+# One layout stage: $(call pnr_run,SCRIPT,LOG); the hooks add the router's own options
+PNR_HOOKS := tools/laypnr.tcl
+pnr_run = FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null
 
 # A picture of a layout from its DEF: $(call picture_run,SCRIPT,LOG)
 picture_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
