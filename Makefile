@@ -43,7 +43,7 @@ help:
 # Inputs of a level
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 sdc_files = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/swi_common.sdc
-flow_common = flow/kit.tcl flow/open.tcl flow/facts.tcl flow/settings.tcl flow/$(1)/settings.tcl
+flow_common = flow/kit.tcl flow/open.tcl flow/facts.tcl flow/timing.tcl flow/settings.tcl flow/$(1)/settings.tcl $(PNR_HOOKS)
 
 # A stamp holds the hash of a step's inputs and changes only with them, so
 # make redoes a step when the content of its inputs changes, not their dates.
@@ -78,14 +78,24 @@ $(BUILD)/$(1)/pnr/$(2).odb: $(BUILD)/$(1)/pnr/$(2).sha
 endef
 
 # The layout stages of a level: $(1) level, $(2) name of its picture, $(3)
-# inputs of every stage beyond the scripts: constraints and block views
+# inputs of every stage beyond the scripts: constraints and block views, $(4)
+# layouts of the blocks
 define layout
 $(eval $(call stage,$(1),1_floorplan,$(BUILD)/$(1)/synth/$(1).v,flow/floorplan.tcl,flow/floorplan.py $(3)))
 $(eval $(call stage,$(1),2_macros,$(BUILD)/$(1)/pnr/1_floorplan.odb,flow/$(1)/macros.tcl,$(3)))
 $(eval $(call stage,$(1),3_pins,$(BUILD)/$(1)/pnr/2_macros.odb,flow/pins.tcl,flow/pins.py $(3)))
 $(eval $(call stage,$(1),4_grid,$(BUILD)/$(1)/pnr/3_pins.odb,flow/grid.tcl,flow/$(1)/grid.tcl $(3)))
 $(eval $(call stage,$(1),5_scan,$(BUILD)/$(1)/pnr/4_grid.odb,flow/scan.tcl,$(3)))
-$(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,$(3)))
+$(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,flow/stitch.tcl flow/scan_chains.py flow/gates.tcl $(wildcard flow/$(1)/gates.tcl) $(3)))
+$(eval $(call stage,$(1),7_cts,$(BUILD)/$(1)/pnr/6_place.odb,flow/cts.tcl,flow/clock_tree.tcl flow/gates.tcl flow/$(1)/trunk.tcl $(3)))
+$(eval $(call stage,$(1),8_grt,$(BUILD)/$(1)/pnr/7_cts.odb,flow/groute.tcl,flow/clock_tree.tcl $(3)))
+$(eval $(call stage,$(1),9_route,$(BUILD)/$(1)/pnr/8_grt.odb,flow/droute.tcl,$(3)))
+$(eval $(call stage,$(1),10_final,$(BUILD)/$(1)/pnr/9_route.odb,flow/final.tcl,$(3)))
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/pnr/10_final.odb flow/gds.py $(4)
+	@echo "== $(1): GDS"
+	$(PYTHON) flow/gds.py $(BUILD)/$(1)/final/stream.json $$@ > $(BUILD)/$(1)/final/gds.log 2>&1 || { tail $(BUILD)/$(1)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/final/gds.log
 
 $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/pnr/6_place.odb flow/picture.tcl
 	@echo "== $(1): picture"
@@ -117,6 +127,10 @@ $(LANE_LIBS): $(LANE_VIEWS)/$(LANE).lef
 
 synth-lane: $(BUILD)/$(LANE)/synth/$(LANE).v
 place-lane: $(BUILD)/$(LANE)/pnr/6_place.odb
+cts-lane: $(BUILD)/$(LANE)/pnr/7_cts.odb
+grt-lane: $(BUILD)/$(LANE)/pnr/8_grt.odb
+route-lane: $(BUILD)/$(LANE)/pnr/9_route.odb
+final-lane: $(BUILD)/$(LANE)/final/$(LANE).gds
 abstract-lane: $(LANE_VIEWS)/$(LANE).lef
 picture-lane: $(BUILD)/$(LANE)/layout.png
 

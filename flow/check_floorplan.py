@@ -7,6 +7,7 @@ any failure and 2 when the facts cannot be read.
 """
 
 import bisect
+import fnmatch
 import json
 import re
 import sys
@@ -96,12 +97,11 @@ def check_common(check, level, facts, values):
     supply_pins = {layer for p in facts["ports"] if p[2] in ("POWER", "GROUND") for layer, _ in p[3]}
     check("supply pins", supply_pins == {used["SUPPLY_PIN_LAYER"]}, f"(on {sorted(supply_pins)})")
 
-    # Scan: every plain flop swapped, only the reset synchronizers left out
-    masters = defaultdict(int)
-    for instance in cells:
-        masters[instance[1]] += 1
-    plain = sum(n for m, n in masters.items() if re.match(r"DFF[HL]QN", m))
-    scan = sum(n for m, n in masters.items() if re.match(r"SDF[HL]x", m))
+    # Scan: every plain flop swapped but the synchronizers' first stages, only
+    # the reset synchronizers left out
+    first_stage = values["SYNC_FIRST_STAGE"]
+    plain = sum(1 for i in cells if re.match(r"DFF[HL]QN", i[1]) and not fnmatch.fnmatchcase(i[0], first_stage))
+    scan = sum(1 for i in cells if re.match(r"SDF[HL]x", i[1]))
     reset = [i[0] for i in cells if i[1].startswith("DFFASRHQN")]
     strays = [name for name in reset if not re.search(r"(rst|flush)_sync\.", name)]
     check("flops swapped to scan", plain == 0 and scan > 0, f"({scan} scan flops, {plain} plain flops left)")

@@ -31,7 +31,8 @@ def lane_outline(values, measure):
     macros = measure["macros"]
     macro_area = sum(m["width"] * m["height"] for m in macros)
     macro_width = max(m["width"] for m in macros)
-    stack = int(values["MACRO_ROWS"]) * max(m["height"] for m in macros)
+    rows = int(values["MACRO_ROWS"])
+    stack = rows * max(m["height"] for m in macros) + (rows - 1) * settings.number(values, "MACRO_STACK_GAP")
     columns = int(values["MACRO_COLUMNS"])
     strip = settings.number(values, "NORTH_STRIP")
 
@@ -39,15 +40,16 @@ def lane_outline(values, measure):
     core_area = (cell_area + macro_area) / utilization
     density = cell_area / (core_area - macro_area)
 
-    # The logic column between the macro columns takes all but the south band
+    # The logic column between the macro columns takes all but the south band.
+    # A column held wider than the target gives for routing keeps the band at
+    # its density limit, and the utilization then falls below the target.
     column = ((cell_area - band_area) / density - columns * macro_width * strip) / (stack + strip)
     column = max(column, settings.number(values, "LOGIC_COLUMN_MIN"))
     width = snap_up(columns * macro_width + column, SITE_WIDTH)
-    height = snap_up(core_area / width, ROW_HEIGHT)
+    lowest_band = band_area / (settings.number(values, "BAND_DENSITY_MAX") * width)
+    height = snap_up(max(core_area / width, stack + strip + lowest_band), ROW_HEIGHT)
     band = height - stack - strip
     band_density = band_area / (band * width)
-    if band_density > settings.number(values, "BAND_DENSITY_MAX"):
-        raise SystemExit(f"south band of {band:.1f} um is too low for {band_area:.0f} um2 of logic")
 
     margin = settings.number(values, "CORE_MARGIN")
     notes = [f"core {width:.2f} x {height:.2f} um, logic column {width - columns * macro_width:.2f} um, "

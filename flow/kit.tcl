@@ -11,6 +11,8 @@ set kit_tap_cell TAPCELL_ASAP7_75t_R
 set kit_site asap7sc7p5t
 set kit_tracks $kit_dir/openRoad/make_tracks.tcl
 set kit_rc $kit_dir/setRC.tcl
+set kit_rc_rules $kit_dir/rcx_patterns.rules
+set kit_layer_tech $kit_dir/KLayout/asap7.lyt
 
 # Liberty of one corner (SS, TT or FF), every Vt, in the order above
 proc kit_libs {corner} {
@@ -24,6 +26,9 @@ proc kit_libs {corner} {
     }
     return $files
 }
+
+# Cell layouts, one file for each Vt
+set kit_cell_gds [lmap vt $kit_vts { set _ $kit_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 
 # SRAM macros, typical view only
 set kit_macros {fakeram_256x128 fakeram7_256x256 fakeram7_64x256}

@@ -5,7 +5,8 @@ set level $::env(FLOW_LEVEL)
 source flow/settings.tcl
 source flow/$level/settings.tcl
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "ss"}]
-puts "flow: $level $::env(FLOW_STAGE) at $corner"
+if {![info exists corners]} { set corners [list $corner] }
+puts "flow: $level $::env(FLOW_STAGE) at [join $corners { and }]"
 
 # Technology, cells, macros and hardened blocks
 read_lef $kit_tech_lef
@@ -14,9 +15,14 @@ foreach macro $kit_macros { read_lef [kit_macro_lef $macro] }
 set block_views [expr {[info exists BLOCK_VIEWS] ? $BLOCK_VIEWS : {}}]
 foreach {block folder} $block_views { read_lef $folder/$block.lef }
 
-foreach lib [kit_libs [string toupper $corner]] { read_liberty $lib }
-foreach macro $kit_macros { read_liberty [kit_macro_lib $macro] }
-foreach {block folder} $block_views { read_liberty $folder/${block}_$corner.lib }
+# Liberty of each corner; the SRAMs have one typical view for all of them
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach view_corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach lib [kit_libs [string toupper $view_corner]] { read_liberty {*}$option $lib }
+    foreach macro $kit_macros { read_liberty {*}$option [kit_macro_lib $macro] }
+    foreach {block folder} $block_views { read_liberty {*}$option $folder/${block}_$view_corner.lib }
+}
 
 # Design
 if {[file extension $::env(FLOW_IN)] eq ".v"} {
@@ -26,13 +32,15 @@ if {[file extension $::env(FLOW_IN)] eq ".v"} {
     read_db $::env(FLOW_IN)
 }
 read_sdc constraints/$level.func.sdc
+if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 source $kit_rc
 if {[info exists SIGNAL_WIRE_LAYERS]} { set_wire_rc -signal -layers $SIGNAL_WIRE_LAYERS }
+set_wire_rc -clock [expr {[llength $CLOCK_WIRE_LAYERS] > 1 ? "-layers" : "-layer"}] $CLOCK_WIRE_LAYERS
 set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]
 if {[llength [$block getTrackGrids]] > 0} {
-    set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+    set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
 }
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {int(round($value * $::dbu))}] }
@@ -44,3 +52,8 @@ proc save_stage {} {
     write_facts [file rootname $::env(FLOW_OUT)].facts.json
 }
 source flow/facts.tcl
+
+# Options and commands of the router beyond OpenROAD's, by step
+proc step_options {step} { return {} }
+proc step_hook {step} {}
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }

@@ -1,17 +1,17 @@
 # Placement
 
 source flow/open.tcl
+source flow/timing.tcl
 set report_dir [file dirname $::env(FLOW_OUT)]
 
-proc slack_summary {label} {
-    set summary [dict create wns [worst_slack -max] tns [total_negative_slack -max] hold [worst_slack -min]]
-    puts [format "flow: %s: setup WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" $label \
-        [dict get $summary wns] [dict get $summary tns] [dict get $summary hold]]
-    return $summary
-}
+# The level's clock gates on their sites
+if {[file exists flow/$level/gates.tcl]} { source flow/$level/gates.tcl }
 
-# Global placement, timing driven, then electrical repair and legalization
+# Global placement, timing driven, then the scan chains by location
 global_placement -timing_driven -density $PLACE_DENSITY
+source flow/stitch.tcl
+
+# Electrical repair and legalization
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -26,9 +26,7 @@ check_placement
 # Setup timing at SS with the SDC's derates and uncertainty
 estimate_parasitics -placement
 set after [slack_summary "placed (target $SETUP_TARGET_PS ps)"]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/6_place.setup.rpt
-report_checks -path_delay max -group_path_count 100 -format end -digits 1 > $report_dir/6_place.setup_ends.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/6_place.hold.rpt
+write_path_reports 6_place
 
 # Figures for the run record
 set cells 0

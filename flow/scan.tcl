@@ -5,7 +5,8 @@ source flow/open.tcl
 # Swap each plain flop for its scan twin in place: clock, data and output keep
 # their nets, the scan enable joins scan_en, and the scan input waits for the
 # chain stitching. Flops with an asynchronous reset have no twin and stay off
-# the chains.
+# the chains, and so do the first stages of the synchronizers, so that no
+# chain ends on or passes through one.
 set scan_enable [$block findNet scan_en]
 set swapped 0
 set kept 0
@@ -13,7 +14,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential]} continue
     set twin [kit_scan_twin [$master getName]]
-    if {$twin eq ""} {
+    if {$twin eq "" || [string match $SYNC_FIRST_STAGE [$inst getName]]} {
         incr kept
         continue
     }

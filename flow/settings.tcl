@@ -14,6 +14,28 @@ set PIN_PITCH_TRACKS 2
 # Taps: every cell within 30 um of a tap along both wells
 set TAP_DISTANCE 25
 
+# Scan: synchronizer first stages, which stay plain flops
+set SYNC_FIRST_STAGE *_sync.stage1*
+
 # Placement
 set PLACE_DENSITY 0.55
 set SETUP_TARGET_PS -37
+
+# Clock trees, in SLVT to keep the insertion short
+set CLOCK_BUFFERS {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set CLOCK_ROOT_CELL BUFx12f_ASAP7_75t_SL
+set CLOCK_CLUSTER_SIZE 32
+set CLOCK_SKEW_LIMIT_PS 40
+set CLOCK_BALANCE_CELL BUFx2_ASAP7_75t_SL
+set CLOCK_BALANCE_PS 8
+
+# Fill and cells without logic, which the netlist leaves out
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set PHYSICAL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_R}
+
+# Cells without a layout of their own: the SRAMs, whose kit ships none
+set LAYOUT_EMPTY_CELLS fakeram.*
+
+# Timing repair after the tree
+set SETUP_MARGIN_PS 10
+set HOLD_MARGIN_PS 5

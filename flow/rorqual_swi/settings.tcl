@@ -20,4 +20,6 @@ set RING_PER_ROW 8
 # rather than on the kit's mean of all layers.
 set MAX_ROUTING_LAYER M7
 set SIGNAL_WIRE_LAYERS {M4 M5 M6 M7}
+set CLOCK_ROUTING_LAYERS M4-M7
+set CLOCK_WIRE_LAYERS {M6 M7}
 set SUPPLY_PIN_LAYER M7

@@ -14,15 +14,17 @@ set macro_width [to_um [$master getWidth]]
 set macro_height [to_um [$master getHeight]]
 
 # Stack the columns under the north strip, their origins on the 2.16 um grid that
-# both the rows and the pin tracks of M4 fall on
+# both the rows and the pin tracks of M4 fall on. A gap between stacked macros
+# keeps the lowest pin of each clear of the obstruction of the one below.
 set stack_top [expr {[to_um $core_y1] - $NORTH_STRIP}]
-set stack_bottom [expr {floor(($stack_top - $MACRO_ROWS * $macro_height) / 2.16) * 2.16}]
+set pitch [expr {$macro_height + $MACRO_STACK_GAP}]
+set stack_bottom [expr {floor(($stack_top - $MACRO_ROWS * $pitch + $MACRO_STACK_GAP) / 2.16) * 2.16}]
 set west_x [to_um $core_x0]
 set east_x [expr {[to_um $core_x1] - $macro_width}]
 foreach name $rams {
     regexp {gen_ram\[([0-9]+)\]} $name -> index
     set column [expr {$index / $MACRO_ROWS}]
-    set y [expr {$stack_bottom + ($index % $MACRO_ROWS) * $macro_height}]
+    set y [expr {$stack_bottom + ($index % $MACRO_ROWS) * $pitch}]
     if {$column == 0} {
         place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact
     } else {

@@ -6,11 +6,14 @@ set UTILIZATION_FLOOR 60
 set CORE_MARGIN 0.54
 set MACRO_COLUMNS 2
 set MACRO_ROWS 3
-set LOGIC_COLUMN_MIN 20
+set MACRO_STACK_GAP 0.96
+set LOGIC_COLUMN_MIN 26
 set NORTH_STRIP 4.32
 set BAND_DENSITY_MAX 0.6
 set BAND_UNITS {u_capture u_fifo u_chain u_srx_mux u_srx_rst_sync u_srx_flush_sync u_core_flush_sync}
 
 # Routing and supplies
 set MAX_ROUTING_LAYER M5
+set CLOCK_ROUTING_LAYERS M4-M5
+set CLOCK_WIRE_LAYERS M5
 set SUPPLY_PIN_LAYER M5

@@ -1,0 +1,36 @@
+# Fill, final views and parasitics
+
+set corners {ss ff}
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/timing.tcl
+set final_dir [file join [file dirname [file dirname $::env(FLOW_OUT)]] final]
+file mkdir $final_dir
+
+# Fill every gap in the rows, so that the wells and rails run through
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+
+# Database, DEF and netlist, before extraction, which drops the router's patches
+save_stage
+write_def $final_dir/$level.def
+write_verilog -remove_cells $PHYSICAL_CELLS $final_dir/$level.v
+
+# Parasitics: the kit has one set of extraction rules, written once for each corner
+extract_parasitics -ext_model_file $kit_rc_rules
+foreach spef_corner {ss tt ff} { write_spef $final_dir/${level}_$spef_corner.spef }
+foreach spef_corner $corners { read_spef -corner $spef_corner $final_dir/${level}_$spef_corner.spef }
+slack_summary "extracted"
+
+# Inputs of the GDS merge: the cells' layouts, and the lanes' own at the top
+set layouts $kit_cell_gds
+foreach {block folder} $block_views { lappend layouts [file join [file dirname $folder] final $block.gds] }
+set lefs [list $kit_tech_lef {*}$kit_cell_lefs {*}[lmap macro $kit_macros { kit_macro_lef $macro }]]
+foreach {block folder} $block_views { lappend lefs $folder/$block.lef }
+set stream [open $final_dir/stream.json w]
+puts $stream [format {{"top": "%s", "def": "%s", "technology": "%s", "lefs": [%s], "layouts": [%s], "empty": "%s"}} \
+    $level [file normalize $final_dir/$level.def] $kit_layer_tech \
+    [join [lmap path $lefs { json_string [file normalize $path] }] {, }] \
+    [join [lmap path $layouts { json_string [file normalize $path] }] {, }] $LAYOUT_EMPTY_CELLS]
+close $stream

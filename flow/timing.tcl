@@ -1,0 +1,24 @@
+# Timing figures of a stage
+
+proc slack_summary {label} {
+    set summary [dict create wns [worst_slack -max] tns [total_negative_slack -max] hold [worst_slack -min]]
+    puts [format "flow: %s: setup WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" $label \
+        [dict get $summary wns] [dict get $summary tns] [dict get $summary hold]]
+    return $summary
+}
+
+# Setup, then hold at every corner of the session, then legalize
+proc repair_and_legalize {} {
+    repair_timing -setup -setup_margin $::SETUP_MARGIN_PS {*}[step_options repair_setup]
+    repair_timing -hold -hold_margin $::HOLD_MARGIN_PS {*}[step_options repair_hold]
+    detailed_placement
+    check_placement
+}
+
+# Worst setup and hold paths of a stage, clock paths expanded
+proc write_path_reports {stage} {
+    set stem [file dirname $::env(FLOW_OUT)]/$stage
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.setup.rpt
+    report_checks -path_delay max -group_path_count 100 -format end -digits 1 > $stem.setup_ends.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.hold.rpt
+}
