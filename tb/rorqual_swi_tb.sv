@@ -26,7 +26,7 @@ module rorqual_swi_tb;
 
   typedef logic [767:0] word_t;
 
-  // Output order: row r leaves in the plane whose window offset q has f(q) = r mod 16
+  // Output order f(q)
   function automatic int out_row_phase(int q);
     return (q < 8) ? 2 * q : 31 - 2 * q;
   endfunction
@@ -37,7 +37,7 @@ module rorqual_swi_tb;
     return x ^ (x >> 31);
   endfunction
 
-  // Sensor bits of one lane row; plane id selects the density, so windows see full and empty pixels
+  // Make one lane row's bits, full, empty, dense or sparse by plane
   function automatic logic [63:0] row_bits(int plane, int row, int lane);
     logic [63:0] seed;
     logic [63:0] a;
@@ -58,7 +58,7 @@ module rorqual_swi_tb;
     return ^data;
   endfunction
 
-  // Counter word of one lane row after the step of plane p, windows restarted at plane start
+  // Count each window over the planes since the restart
   function automatic word_t expected_word(int start, int p, int row, int lane);
     word_t word;
     logic [4:0] c16 [64];
@@ -162,7 +162,6 @@ module rorqual_swi_tb;
     .*
   );
 
-  // ------------------------------------------------------------------
   // Reporting
 
   function automatic real now();
@@ -186,7 +185,6 @@ module rorqual_swi_tb;
     return $rtoi(ns * 1000.0 / core_period_ps);
   endfunction
 
-  // ------------------------------------------------------------------
   // Core clock and reset edge counters
 
   initial begin
@@ -215,8 +213,8 @@ module rorqual_swi_tb;
   end
 
 
-  // ------------------------------------------------------------------
-  // Sensor lanes: centre-aligned DDR, data and control change a quarter period from each edge
+  // Sensor lanes
+  // Data and control change a quarter period away from each clock edge.
 
   int  srx_period_ps [8];
   int  srx_phase_ps [8];
@@ -279,7 +277,7 @@ module rorqual_swi_tb;
     plane = p;
     lane_pos[k] = p * 256 + r;
 
-    // send the row unless the plane is muted or cut short
+    // Send the row unless the plane is muted or cut short
     if (!plane_muted(k, p) && !(p == short_plane[k] && r >= short_len[k])) begin
       valid = 1;
       start = (r == 0);
@@ -291,7 +289,7 @@ module rorqual_swi_tb;
       end
     end
 
-    // advance, with the extra row of a long plane taken from the gap
+    // Advance, taking a long plane's extra row from the gap
     if (p == cut_plane[k] && r == cut_len[k] - 1) begin
       lane_row[k] = 0;
       lane_plane[k] = p + 1;
@@ -321,7 +319,8 @@ module rorqual_swi_tb;
         next_row(k, valid, start, bits, perr, plane);
         t = srx_period_ps[k];
 
-        // move onto a quarter-period grid shared by all lanes after a period change
+        // Move every lane onto one quarter-period grid after a period change.
+        // Fewer distinct event times keep the simulation fast.
         if (regrid[k]) begin
           longint now_ps = longint'(now() * 1000.0 + 0.5);
           #((((k % 4) * (t / 4) - now_ps) % t + t) % t / 1000.0);
@@ -369,7 +368,8 @@ module rorqual_swi_tb;
     return p;
   endfunction
 
-  // Every wait polls a shared clock edge: Verilator keeps one trigger per distinct wait expression
+  // Poll a shared clock edge in every wait. The simulator keeps a trigger for
+  // each distinct wait expression, and each trigger slows every time step.
   task automatic wait_pos(int plane, int row);
     while (lane_pos[0] < plane * 256 + row) @(posedge srx_clk[0]);
   endtask
@@ -424,9 +424,9 @@ module rorqual_swi_tb;
     for (int k = 0; k < 8; k++) lane_stop[k] = p;
   endtask
 
-  // ------------------------------------------------------------------
-  // AXI4-Lite master: drive in the high phase of cfg_clk_out, judge each rising edge on values
-  // latched at the preceding falling core edge
+  // AXI4-Lite master
+  // Inputs change in the high phase of cfg_clk_out. Each rising edge is judged
+  // on the outputs latched at the falling core edge before it.
 
   logic       pre_awready, pre_wready, pre_bvalid, pre_arready, pre_rvalid;
   logic [1:0] pre_bresp, pre_rresp;
@@ -493,12 +493,12 @@ module rorqual_swi_tb;
       r_fire  = s_axil_rready && pre_rvalid === 1'b1;
       in_reset = (!cfg_rst_n && cfg_rst_edges >= 2) || (!core_rst_n && cfg_edges_in_core_rst >= 2);
 
-      // no transfer in reset
+      // No transfer in reset
       if (in_reset && (pre_awready || pre_wready || pre_arready || pre_bvalid || pre_rvalid))
         fail($sformatf("AXI4-Lite ready or valid high in reset (aw %b w %b ar %b b %b r %b)",
                        pre_awready, pre_wready, pre_arready, pre_bvalid, pre_rvalid));
 
-      // write channel
+      // Write channel
       if (pre_awready !== pre_wready)
         fail($sformatf("awready %b and wready %b differ", pre_awready, pre_wready));
       if (aw_fire != w_fire)
@@ -512,7 +512,7 @@ module rorqual_swi_tb;
       if (pre_bvalid === 1'b1 && !w_owed && !b_due)
         fail("write response without a write");
 
-      // read channel
+      // Read channel
       if (ar_fire && pre_rvalid && !s_axil_rready)
         fail("read accepted while read data wait");
       if (r_due && pre_rvalid !== 1'b1)
@@ -629,13 +629,13 @@ module rorqual_swi_tb;
                      addr, what, data, want, care));
   endtask
 
-  // ------------------------------------------------------------------
   // AXI4-Stream sink with TREADY patterns
 
   int  tready_pct = 100;
   int  stall_left = 0;
   bit  stall_armed = 0;
   int  stall_idx;
+  int  stall_q = -1;
   int  stall_beat;
   int  stall_len;
   int  stall_count = 0;
@@ -668,16 +668,16 @@ module rorqual_swi_tb;
     check_cfg_clock();
     valid = m_axis_tvalid === 1'b1;
 
-    // payload holds until accepted
+    // Check the payload holds until accepted
     if (bench_live && hold_valid && core_rst_n &&
         (!valid || m_axis_tdata !== hold_data || m_axis_tlast !== hold_last || m_axis_tuser !== hold_user))
       fail("stream beat changed or withdrawn before TREADY");
 
-    // TVALID low in core reset, from the first edge after assertion
+    // Check TVALID is low in core reset from the first edge after assertion
     if (bench_live && !core_rst_n && core_rst_edges >= 1 && m_axis_tvalid !== 1'b0)
       fail("m_axis_tvalid not low in core reset");
 
-    // TREADY for the next edge
+    // Drive TREADY for the next edge
     if (stall_left > 0) begin
       ready = 0;
       stall_left--;
@@ -703,7 +703,7 @@ module rorqual_swi_tb;
     end else if (m_axis_tuser !== row_user) begin
       fail($sformatf("TUSER changed within a row: %04h then %04h", row_user, m_axis_tuser));
     end
-    if (stall_armed && row_nbeats == stall_beat && run_on && exp_idx == stall_idx) begin
+    if (stall_armed && row_nbeats == stall_beat && stall_due()) begin
       stall_left = stall_len;
       stall_armed = 0;
       stall_count++;
@@ -718,7 +718,7 @@ module rorqual_swi_tb;
     if (m_axis_tlast === 1'b1) begin
       rows_seen++;
       last_tlast_cycle = core_cycle;
-      if (stall_armed && stall_beat == 24 && run_on && exp_idx == stall_idx) begin
+      if (stall_armed && stall_beat == 24 && stall_due()) begin
         stall_left = stall_len;
         stall_armed = 0;
         stall_count++;
@@ -728,20 +728,24 @@ module rorqual_swi_tb;
     end
   endtask
 
-  task automatic arm_stall(int idx, int beat, int cycles);
+  function automatic bit stall_due();
+    return run_on && exp_index == stall_idx && (stall_q < 0 || exp_n % 16 == stall_q);
+  endfunction
+
+  task automatic arm_stall(int idx, int beat, int cycles, int q = -1);
     stall_idx = idx;
     stall_beat = beat;
     stall_len = cycles;
+    stall_q = q;
     stall_armed = 1;
   endtask
 
-  // ------------------------------------------------------------------
-  // Reference model: window runs, output order and counter words
+  // Reference model
 
   typedef struct {
     int start;
     logic [7:0] lanes;
-  } cand_t;
+  } candidate_t;
 
   typedef struct {
     real t;
@@ -754,11 +758,11 @@ module rorqual_swi_tb;
     logic [7:0] lanes;
   } restart_t;
 
-  cand_t    run_cands [$];
+  candidate_t    run_candidates [$];
   bit       run_on = 0;
   int       run_seq0 = 0;
   int       exp_n = 0;
-  int       exp_idx = 0;
+  int       exp_index = 0;
   bit       seq_from_zero = 1;
   bit       restart_ok = 0;
   bit       flush_ok = 0;
@@ -772,7 +776,7 @@ module rorqual_swi_tb;
   int       plane_rows_id [64];
   int       rows_checked = 0;
 
-  // Backlog measurement points: first output row of two planes
+  // Backlog measurement points
   int       meas_plane0 = -1;
   int       meas_plane1 = -1;
   longint   meas_cycle0 = -1;
@@ -784,8 +788,8 @@ module rorqual_swi_tb;
     return {n >= 15, n >= 7, n >= 3};
   endfunction
 
-  // Compare the received row with the counter words of one candidate run
-  function automatic bit row_matches(cand_t c, int n, int r, output string why);
+  // Compare the received row with one candidate run
+  function automatic bit row_matches(candidate_t c, int n, int r, output string why);
     int j = 0;
     word_t want;
     why = "";
@@ -811,32 +815,32 @@ module rorqual_swi_tb;
 
   task automatic process_row();
     int r;
-    logic [2:0] fl;
-    int s5;
-    int nl;
+    logic [2:0] flags;
+    int seq_low;
+    int lane_total;
     int exp_r;
     bit cont;
     bit cont_flush;
     string why;
     string why_new;
     r = row_user[7:0];
-    fl = row_user[10:8];
-    s5 = row_user[15:11];
-    nl = row_nbeats / 3;
+    flags = row_user[10:8];
+    seq_low = row_user[15:11];
+    lane_total = row_nbeats / 3;
     if (row_nbeats % 3 != 0) begin
       fail($sformatf("row %0d has %0d beats, not three per lane", r, row_nbeats));
       return;
     end
 
-    // continuation of the current run
+    // Continue the current run
     cont = 0;
     cont_flush = 0;
     exp_r = -1;
     if (run_on) begin
-      exp_r = out_row_phase(exp_n % 16) + 16 * exp_idx;
-      if (r == exp_r && s5 == (run_seq0 + exp_n) % 32 && nl == lane_count(run_cands[0].lanes)) begin
-        if (fl == flags_for(exp_n)) cont = 1;
-        else if (flush_ok && fl == 0) cont_flush = 1;
+      exp_r = out_row_phase(exp_n % 16) + 16 * exp_index;
+      if (r == exp_r && seq_low == (run_seq0 + exp_n) % 32 && lane_total == lane_count(run_candidates[0].lanes)) begin
+        if (flags == flags_for(exp_n)) cont = 1;
+        else if (flush_ok && flags == 0) cont_flush = 1;
       end
     end
 
@@ -844,68 +848,68 @@ module rorqual_swi_tb;
       advance_run();
       return;
     end
-    if (restart_ok && r == 0 && fl == 0 && try_new_run(s5, nl, why_new)) return;
+    if (restart_ok && r == 0 && flags == 0 && try_new_run(seq_low, lane_total, why_new)) return;
     if (cont_flush) begin
       advance_run();
       return;
     end
     if (cont)
-      fail($sformatf("row %0d of run from plane %0d, n %0d: %s", r, run_cands[0].start, exp_n, why));
-    else if (restart_ok && r == 0 && fl == 0)
-      fail($sformatf("row 0 seq %0d with %0d lanes fits no restart: %s", s5, nl, why_new));
+      fail($sformatf("row %0d of run from plane %0d, n %0d: %s", r, run_candidates[0].start, exp_n, why));
+    else if (restart_ok && r == 0 && flags == 0)
+      fail($sformatf("row 0 seq %0d with %0d lanes fits no restart: %s", seq_low, lane_total, why_new));
     else if (run_on)
       fail($sformatf("unexpected row %0d flags %b seq %0d lanes %0d; expected row %0d flags %b seq %0d lanes %0d",
-                     r, fl, s5, nl, exp_r, flags_for(exp_n), (run_seq0 + exp_n) % 32,
-                     lane_count(run_cands[0].lanes)));
+                     r, flags, seq_low, lane_total, exp_r, flags_for(exp_n), (run_seq0 + exp_n) % 32,
+                     lane_count(run_candidates[0].lanes)));
     else
       fail($sformatf("unexpected row %0d flags %b seq %0d lanes %0d with no window run",
-                     r, fl, s5, nl));
+                     r, flags, seq_low, lane_total));
   endtask
 
   function automatic bit check_run(int r, output string why);
-    cand_t keep [$];
+    candidate_t keep [$];
     string w;
     why = "";
-    foreach (run_cands[i]) begin
-      if (row_matches(run_cands[i], exp_n, r, w)) keep.push_back(run_cands[i]);
+    foreach (run_candidates[i]) begin
+      if (row_matches(run_candidates[i], exp_n, r, w)) keep.push_back(run_candidates[i]);
       else if (why == "") why = w;
     end
     if (keep.size() == 0) return 0;
-    if (keep.size() < run_cands.size()) begin
-      run_cands = keep;
-      if (run_cands.size() == 1) restarts[$].new_start = run_cands[0].start;
+    if (keep.size() < run_candidates.size()) begin
+      run_candidates = keep;
+      if (run_candidates.size() == 1) restarts[$].new_start = run_candidates[0].start;
     end
     return 1;
   endfunction
 
   function automatic void advance_run();
     int p;
-    p = run_cands[0].start + exp_n;
+    p = run_candidates[0].start + exp_n;
     rows_checked++;
     if (plane_rows_id[p % 64] != p) begin
       plane_rows_id[p % 64] = p;
       plane_rows[p % 64] = 0;
     end
     plane_rows[p % 64]++;
-    if (exp_idx == 0 && p == meas_plane0) begin
+    if (exp_index == 0 && p == meas_plane0) begin
       meas_cycle0 = row_first_cycle;
       meas_step0 = exp_n * 256 + out_row_phase(exp_n % 16);
     end
-    if (exp_idx == 0 && p == meas_plane1) begin
+    if (exp_index == 0 && p == meas_plane1) begin
       meas_cycle1 = row_first_cycle;
       meas_step1 = exp_n * 256 + out_row_phase(exp_n % 16);
     end
-    exp_idx++;
-    if (exp_idx == 16) begin
-      exp_idx = 0;
+    exp_index++;
+    if (exp_index == 16) begin
+      exp_index = 0;
       exp_n++;
       steps_model += 256;
     end
   endfunction
 
-  function automatic bit try_new_run(int s5, int nl, output string why);
-    cand_t found [$];
-    cand_t c;
+  function automatic bit try_new_run(int seq_low, int lane_total, output string why);
+    candidate_t found [$];
+    candidate_t c;
     int lo;
     int hi;
     int seq_full;
@@ -914,29 +918,30 @@ module rorqual_swi_tb;
     why = "no candidate plane";
     hi = newest_plane();
     lo = hi - 3;
-    if (run_on && lo <= run_cands[0].start) lo = run_cands[0].start + 1;
+    if (run_on && lo <= run_candidates[0].start) lo = run_candidates[0].start + 1;
     if (lo < 0) lo = 0;
 
-    // plane sequence number: from zero after a core reset, else the next or the one after
+    // Check the plane sequence number. It starts from zero after a core reset,
+    // and otherwise follows the last plane or skips one that left no row.
     if (seq_from_zero) begin
       seq_full = 0;
       seq_gap = 0;
-      if (s5 != 0) begin
-        why = $sformatf("first plane after a core reset has sequence number %0d", s5);
+      if (seq_low != 0) begin
+        why = $sformatf("first plane after a core reset has sequence number %0d", seq_low);
         return 0;
       end
     end else begin
-      seq_full = run_seq0 + exp_n + (exp_idx == 0 ? 0 : 1);
-      seq_gap = (s5 - seq_full % 32 + 32) % 32;
-      if (seq_gap > (exp_idx == 0 ? 1 : 0)) begin
-        why = $sformatf("sequence number %0d after run at %0d", s5, seq_full % 32);
+      seq_full = run_seq0 + exp_n + (exp_index == 0 ? 0 : 1);
+      seq_gap = (seq_low - seq_full % 32 + 32) % 32;
+      if (seq_gap > (exp_index == 0 ? 1 : 0)) begin
+        why = $sformatf("sequence number %0d after run at %0d", seq_low, seq_full % 32);
         return 0;
       end
       seq_full += seq_gap;
     end
 
     foreach (lanes_ok[i]) begin
-      if (lane_count(lanes_ok[i]) != nl) continue;
+      if (lane_count(lanes_ok[i]) != lane_total) continue;
       for (int p = lo; p <= hi; p++) begin
         bit sent = 1;
         for (int k = 0; k < 8; k++)
@@ -950,16 +955,16 @@ module rorqual_swi_tb;
     end
     if (found.size() == 0) return 0;
 
-    restarts.push_back('{t: now(), old_start: run_on ? run_cands[0].start : -1, old_n: exp_n,
-                         old_idx: exp_idx, old_on: run_on, seq_gap: seq_gap,
+    restarts.push_back('{t: now(), old_start: run_on ? run_candidates[0].start : -1, old_n: exp_n,
+                         old_idx: exp_index, old_on: run_on, seq_gap: seq_gap,
                          new_start: found.size() == 1 ? found[0].start : -1, lanes: found[0].lanes});
-    if (run_on && (exp_idx != 0 || seq_gap != 0)) steps_known = 0;
-    run_cands = found;
+    if (run_on && (exp_index != 0 || seq_gap != 0)) steps_known = 0;
+    run_candidates = found;
     run_on = 1;
     run_seq0 = seq_full;
     seq_from_zero = 0;
     exp_n = 0;
-    exp_idx = 0;
+    exp_index = 0;
     advance_run();
     return 1;
   endfunction
@@ -970,7 +975,7 @@ module rorqual_swi_tb;
 
   task automatic model_core_reset();
     run_on = 0;
-    run_cands.delete();
+    run_candidates.delete();
     seq_from_zero = 1;
     rows_seen = 0;
     row_nbeats = 0;
@@ -980,7 +985,8 @@ module rorqual_swi_tb;
     axi_forget();
   endtask
 
-  // Restart windows: restarts are accepted only while open, and judged when closed
+  // Restart windows
+  // A restart is accepted only while a window is open, and judged when it closes.
   task automatic open_restarts(logic [7:0] lanes, logic [7:0] lanes_alt = 8'h00);
     lanes_ok.delete();
     lanes_ok.push_back(lanes);
@@ -994,7 +1000,7 @@ module rorqual_swi_tb;
     flush_ok = 0;
   endtask
 
-  // Judge the restarts seen in the last window: how many, where the last one began, how the old run ended
+  // Judge the restarts of the last window
   localparam int END_ANY = 0;
   localparam int END_WHOLE = 1;
   localparam int END_BOUNDARY = 2;
@@ -1010,8 +1016,8 @@ module rorqual_swi_tb;
     end
     if (n == 0) return;
     x = restarts[$];
-    if (run_cands.size() != 1)
-      fail($sformatf("%s: restart plane not resolved (%0d candidates)", what, run_cands.size()));
+    if (run_candidates.size() != 1)
+      fail($sformatf("%s: restart plane not resolved (%0d candidates)", what, run_candidates.size()));
     else if (x.new_start < lo || x.new_start > hi)
       fail($sformatf("%s: windows restarted at plane %0d, expected %0d to %0d", what, x.new_start, lo, hi));
     if (end_mode != END_ANY && !(x.old_on && x.old_idx == 0 && x.seq_gap == 0))
@@ -1024,18 +1030,17 @@ module rorqual_swi_tb;
   endtask
 
   function automatic int run_start();
-    return run_on ? run_cands[0].start : -1;
+    return run_on ? run_candidates[0].start : -1;
   endfunction
 
   // Every plane sent up to last_plane has left whole
   task automatic expect_drained(string what, int last_plane);
-    if (!run_on || exp_idx != 0 || run_cands[0].start + exp_n != last_plane + 1)
+    if (!run_on || exp_index != 0 || run_candidates[0].start + exp_n != last_plane + 1)
       fail($sformatf("%s: output ended at plane %0d row index %0d, expected plane %0d whole",
-                     what, run_on ? run_cands[0].start + exp_n : -1, exp_idx, last_plane));
+                     what, run_on ? run_candidates[0].start + exp_n : -1, exp_index, last_plane));
   endtask
 
-  // ------------------------------------------------------------------
-  // CFG_CLK: no short phase, stopped low in core reset, running otherwise
+  // CFG_CLK checks
 
   real cfg_edge_t = 0.0;
 
@@ -1059,7 +1064,6 @@ module rorqual_swi_tb;
       fail("cfg_clk_out stopped outside core reset");
   endfunction
 
-  // ------------------------------------------------------------------
   // Resets
 
   task automatic assert_resets(bit core, bit cfg, bit srx);
@@ -1093,7 +1097,6 @@ module rorqual_swi_tb;
     expect_reg(REG_ID, ID_VALUE, '1, "ID");
   endtask
 
-  // ------------------------------------------------------------------
   // Register checks against the model
 
   task automatic expect_err(logic [31:0] want, logic [31:0] care, string what);
@@ -1116,7 +1119,7 @@ module rorqual_swi_tb;
       fail($sformatf("ROW_COUNT %s reads %0d, rows seen %0d to %0d", what, data, lo, rows_seen));
   endtask
 
-  // At a quiet point: exact ROW_COUNT, and STEP_COUNT where every step is known
+  // Check the counters at a quiet point
   task automatic expect_counts(string what);
     logic [31:0] data;
     expect_reg(REG_ROWS, rows_seen, '1, {"ROW_COUNT ", what});
@@ -1153,7 +1156,7 @@ module rorqual_swi_tb;
     while (core_cycle - last_beat_cycle < cycles || m_axis_tvalid === 1'b1) wait_core_edge();
   endtask
 
-  // Start the sensor at plane p with RUN set: the windows restart at plane p
+  // Start the sensor with RUN set, so the windows restart at plane p
   task automatic begin_traffic(int p, logic [7:0] lanes = 8'hFF);
     if (lanes != 8'hFF) reg_write(REG_ROI, lanes);
     reg_write(REG_CTRL, 32'h1);
@@ -1176,10 +1179,9 @@ module rorqual_swi_tb;
     expect_drained(what, last_plane);
   endtask
 
-  // ------------------------------------------------------------------
   // Tests
 
-  // Workload: peak rate, then a backlog held for 17 planes
+  // Workload run
 
   task automatic test_workload();
     int peak_planes;
@@ -1216,7 +1218,7 @@ module rorqual_swi_tb;
     note($sformatf("backlog, one row every %0d ps", fast_ps));
     finish_traffic(last, "workload");
 
-    // figures
+    // Report the figures
     lost = 0;
     for (int p = p0; p < pb; p++)
       if (plane_rows_id[p % 64] != p || plane_rows[p % 64] != 16) lost += 256;
@@ -1452,7 +1454,7 @@ module rorqual_swi_tb;
     clear_parity(32'h0);
   endtask
 
-  // ROI_LANES and RUN changes: lanes dropped and added back, change after a q = 8 plane
+  // ROI_LANES and RUN changes
 
   task automatic roi_change(logic [7:0] lanes, int at_plane, int lo, int hi, int end_mode, string what);
     note(what);
@@ -1470,7 +1472,7 @@ module rorqual_swi_tb;
     begin_traffic(0);
     gap_once[3] = 4;
 
-    // windows restart after a plane with q = 8: rows 255 and 0 of two runs on neighbouring steps
+    // Drop lane 3 in the plane with q = 8, so rows 255 and 0 of two runs fall on neighbouring steps
     roi_change(8'hF7, 8, 9, 9, END_BOUNDARY, "lane 3 dropped in the plane with q = 8");
     expect_err(32'h0, '1, "after lane 3 dropped");
     expect_status(1, 0, 0, 8'hF7, "with lane 3 dropped");
@@ -1515,7 +1517,7 @@ module rorqual_swi_tb;
     expect_err(32'h0, '1, "after ROI changes");
   endtask
 
-  // Silent lanes: a pending change is taken after the stated wait
+  // Silent lanes
 
   function automatic real last_start(logic [7:0] lanes, int p);
     real t = 0.0;
@@ -1603,9 +1605,9 @@ module rorqual_swi_tb;
     expect_err(32'h0, '1, "after silent lanes");
   endtask
 
-  // TREADY stalls: at the tolerance anywhere in the output order, and beyond it
+  // TREADY stalls
 
-  // Stall TREADY from a row of plane x: the windows restart at the first plane with every row present
+  // Stall TREADY from a row of plane x and check the restart
   task automatic long_stall(int x, int row, real ns, int restart_plane, string what);
     note($sformatf("TREADY low for %0.0f ns from plane %0d row %0d", ns, x, row));
     wait_pos(x, row);
@@ -1630,9 +1632,11 @@ module rorqual_swi_tb;
     tolerance_cycles = cycles_for_ns(TOLERANCE_STALL_NS);
     note($sformatf("TREADY low for %0d cycles at 16 points of the output order", tolerance_cycles));
     for (int i = 0; i < 16; i++) begin
-      arm_stall(i, (i * 7) % 25, tolerance_cycles);
+      int q = (i + 2) % 16;
+
+      // Stall the plane with q = 15 after row 209, so both row buffers are full at the next plane start
+      arm_stall(i, q == 15 ? 24 : (i * 7) % 25, tolerance_cycles, q);
       while (stall_armed || stall_left != 0) wait_core_edge();
-      repeat (60) wait_core_edge();
     end
     expect_err(32'h0, '1, "after stalls at the tolerance");
 
@@ -1664,7 +1668,7 @@ module rorqual_swi_tb;
     expect_counts("after stalls");
   endtask
 
-  // Lane skew: at the tolerance with no loss, beyond it with recovery, and realignment after a sensor reset
+  // Lane skew
 
   task automatic lead_lanes(logic [7:0] leaders, int rows, int before_plane);
     wait_pos(before_plane - 1, 128);
@@ -1773,7 +1777,7 @@ module rorqual_swi_tb;
     bring_up();
     gap_every = 2;
     begin_traffic(0);
-    // the lost flag restarts the windows right after the plane with q = 8: rows 255 and 0 on neighbouring steps
+    // Restart through the lost flag right after the plane with q = 8
     length_fault(8'h00, 8'h40, 0, 8, "plane of 257 rows in lane 6 with q = 8");
     length_fault(8'h02, 8'h00, 248, 11, "plane of 248 rows in lane 1");
     length_fault(8'h10, 8'h08, 244, 14, "short plane in lane 4, long plane in lane 3");
@@ -1807,7 +1811,7 @@ module rorqual_swi_tb;
     expect_err(32'h0, '1, "after parity errors");
   endtask
 
-  // Resets in mid-traffic at the minimum length, swept over clock phases at plane starts and mid-plane
+  // Resets in mid-traffic
 
   task automatic test_reset(bit core, bit cfg, bit srx);
     bit cfg_only;
@@ -1823,7 +1827,7 @@ module rorqual_swi_tb;
     x = 2;
     row = 0;
 
-    // core-domain state that a cfg reset must keep
+    // Set core-domain state that a cfg reset must keep
     if (cfg_only) begin
       parity_errors(8'hFF, 1, 2);
       long_plane[7] = 1;
@@ -1837,7 +1841,7 @@ module rorqual_swi_tb;
     positions = cfg_only ? 5 : 8;
 
     for (int i = 0; i < positions; i++) begin
-      // a non-default ROI_LANES for the last positions: kept by a core reset, lost to a cfg reset
+      // Use a non-default ROI_LANES for the last positions
       if (i == positions - 2 && !cfg_only) begin
         lanes = 8'hE7;
         roi_change(lanes, x, x + 1, x + 1, END_BOUNDARY, "ROI_LANES set to E7");
@@ -1854,7 +1858,7 @@ module rorqual_swi_tb;
       #(20.0);
       release_resets();
 
-      // first access after the reset ends
+      // Make the first access after the reset ends
       if (core && cfg) begin
         reg_write(REG_CTRL, 32'h1);
         lanes = 8'hFF;
@@ -1922,7 +1926,6 @@ module rorqual_swi_tb;
     endcase
   endtask
 
-  // ------------------------------------------------------------------
   // Run control
 
   int limit_us = 40;
@@ -1938,7 +1941,8 @@ module rorqual_swi_tb;
     sensor_defaults();
     note($sformatf("test %s, core period %0d ps", test_name, core_period_ps));
 
-    // assert the resets with an edge: the synchronizers assert asynchronously and CFG_CLK is stopped
+    // Assert the resets with an edge. The synchronizers assert asynchronously,
+    // and CFG_CLK is stopped while the core is in reset.
     #(0.1);
     assert_resets(1, 1, 1);
     #(0.9);
