@@ -1041,8 +1041,13 @@ module rorqual_swi_tb;
   endtask
 
   // CFG_CLK checks
-
+  // The divider clear follows the core reset synchronizer through two more
+  // flops, so CFG_CLK toggles on the first two core edges of a core reset and
+  // rises again on the fifth core edge after the reset ends.
   real cfg_edge_t = 0.0;
+  int  cfg_toggles_in_reset = 0;
+  bit  cfg_running_at_reset = 0;
+  bit  cfg_restart_due = 0;
 
   always @(cfg_clk_out) begin
     real phase;
@@ -1050,17 +1055,31 @@ module rorqual_swi_tb;
       phase = now() - cfg_edge_t;
       if (phase < 0.99 * core_period_ps / 1000.0)
         fail($sformatf("cfg_clk_out %s phase of %0.3f ns", cfg_clk_out ? "low" : "high", phase));
-      if (cfg_clk_out === 1'b1 && !core_rst_n && core_rst_edges >= 4)
-        fail("cfg_clk_out rose late in core reset");
+      if (!core_rst_n) begin
+        if (core_rst_edges <= 2) cfg_toggles_in_reset++;
+        else if (cfg_clk_out === 1'b1) fail("cfg_clk_out rose late in core reset");
+      end else if (cfg_restart_due && cfg_clk_out === 1'b1) begin
+        if (core_out_cycles != 5)
+          fail($sformatf("cfg_clk_out rose on core edge %0d after the core reset, expected 5", core_out_cycles));
+        cfg_restart_due = 0;
+      end
     end
     cfg_edge_t = now();
     cycles_since_cfg_edge = 0;
   end
 
   function automatic void check_cfg_clock();
-    if (bench_live && !core_rst_n && core_rst_edges >= 4 && cfg_clk_out !== 1'b0)
+    if (!bench_live) return;
+    if (!core_rst_n && core_rst_edges >= 3 && cfg_clk_out !== 1'b0)
       fail("cfg_clk_out not stopped low in core reset");
-    if (bench_live && core_rst_n && core_out_cycles > 16 && cycles_since_cfg_edge > 2)
+    if (!core_rst_n && core_rst_edges == 3 && cfg_running_at_reset && cfg_toggles_in_reset != 2)
+      fail($sformatf("cfg_clk_out toggled %0d times on the first two core edges of a core reset",
+                     cfg_toggles_in_reset));
+    if (core_rst_n && cfg_restart_due && core_out_cycles >= 6) begin
+      fail("cfg_clk_out not running again five core edges after the core reset");
+      cfg_restart_due = 0;
+    end
+    if (core_rst_n && core_out_cycles > 16 && cycles_since_cfg_edge > 2)
       fail("cfg_clk_out stopped outside core reset");
   endfunction
 
@@ -1068,6 +1087,8 @@ module rorqual_swi_tb;
 
   task automatic assert_resets(bit core, bit cfg, bit srx);
     if (core) begin
+      cfg_running_at_reset = core_rst_n && core_out_cycles > 16;
+      cfg_toggles_in_reset = 0;
       core_rst_n = 1'b0;
       model_core_reset();
     end
@@ -1079,6 +1100,7 @@ module rorqual_swi_tb;
   endtask
 
   task automatic release_resets();
+    cfg_restart_due = !core_rst_n;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     srx_rst_n = 1'b1;
@@ -1091,6 +1113,7 @@ module rorqual_swi_tb;
     #(1.1);
     cfg_rst_n = 1'b1;
     #(1.2);
+    cfg_restart_due = 1;
     core_rst_n = 1'b1;
     bench_live = 1;
     repeat (20) wait_core_edge();
