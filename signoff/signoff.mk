@@ -35,10 +35,10 @@ signoff-bench: $(foreach level,$(LEVELS),signoff-bench-$(level))
 signoff-mutants: $(foreach level,$(LEVELS),signoff-mutants-$(level))
 
 $(foreach level,$(LEVELS),signoff-bench-$(level)): signoff-bench-%:
-	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only lock$(comma)design$(comma)bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.bench)
+	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only lock$(comma)design$(comma)bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci/$*.bench)
 
 $(foreach level,$(LEVELS),signoff-mutants-$(level)): signoff-mutants-%: signoff-bench-%
-	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.mutants)
+	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci/$*.mutants)
 
 # Constraints and taps of each placed level
 signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
@@ -46,7 +46,7 @@ signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 signoff-early-$(LANE): place-lane
 signoff-early-$(TOP): place-top
 $(foreach level,$(LEVELS),signoff-early-$(level)): signoff-early-%:
-	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/pnr/6_place.def -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.early)
+	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/pnr/6_place.def -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci/$*.early)
 
 # Netlists and estimated parasitics of the latest layout of each level
 check-export: place-lane place-top
@@ -91,8 +91,9 @@ checks: check-reset check-reset-netlist check-scan check-flat-timing check-clock
 # Every level rebuilt and signed off whole, one level at a time, then the project's own checks
 signoff-whole: $(foreach level,$(LEVELS),signoff-whole-$(level))
 
-signoff-whole-$(TOP): signoff-whole-$(LANE)
-$(foreach level,$(LEVELS),signoff-whole-$(level)): signoff-whole-%: $(BUILD)/%/final/%.gds
+signoff-whole-$(LANE): $(BUILD)/$(LANE)/final/$(LANE).gds
+signoff-whole-$(TOP): $(BUILD)/$(TOP)/final/$(TOP).gds signoff-whole-$(LANE)
+$(foreach level,$(LEVELS),signoff-whole-$(level)): signoff-whole-%:
 	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*)
 
 signoff: signoff-lock signoff-whole checks
