@@ -775,6 +775,7 @@ module rorqual_swi_tb;
   int       plane_rows [64];
   int       plane_rows_id [64];
   int       rows_checked = 0;
+  int       flushed_rows = 0;
 
   // Backlog measurement points
   int       meas_plane0 = -1;
@@ -850,6 +851,7 @@ module rorqual_swi_tb;
     end
     if (restart_ok && r == 0 && flags == 0 && try_new_run(seq_low, lane_total, why_new)) return;
     if (cont_flush) begin
+      if (flags_for(exp_n) != 0) flushed_rows++;
       advance_run();
       return;
     end
@@ -1875,9 +1877,9 @@ module rorqual_swi_tb;
       note($sformatf("reset at plane %0d row %0d, %0.3f ns from the row", x, row, t0 - plane_start_time(0, x) - row * PEAK_PS / 1000.0));
       if (t0 < now()) fail("reset point already passed");
       if (!cfg_only) open_restarts(core && cfg ? 8'hFF : lanes);
-      flush_ok = srx;
       wait_until(t0);
       assert_resets(core, cfg, srx);
+      flush_ok = srx;
       #(20.0);
       release_resets();
 
@@ -1917,16 +1919,21 @@ module rorqual_swi_tb;
         if (srx) steps_uncertain();
         expect_err(32'h0, '1, "after the reset");
         expect_row_count("after the reset");
+        // Space sensor resets four planes apart, so rows in flight carry completion flags
         if (row == 0) begin
-          x = x + 1;
+          x = x + (srx && !core ? 4 : 1);
           row = 128;
         end else begin
-          x = x + 2;
+          x = x + (srx && !core ? 5 : 2);
           row = 0;
         end
       end
     end
     if (cfg_only) expect_parity("kept over cfg resets");
+    if (srx && !core) begin
+      note($sformatf("%0d rows in flight at a sensor reset left with their completion flags cleared", flushed_rows));
+      if (flushed_rows == 0) fail("no row in flight at a sensor reset left with its completion flags cleared");
+    end
     finish_traffic(x, "reset");
     expect_counts("after resets");
     expect_status(1, 0, 0, lanes, "after resets");
