@@ -240,6 +240,7 @@ module rorqual_swi_tb;
   int  fast_ps = PEAK_PS;
   int  parity_sent = 0;
   int  lane_pos [8];
+  real srx_rise_t [8];
   bit  regrid [8];
   longint idle_count [8];
   real start_time [8][64];
@@ -333,6 +334,7 @@ module rorqual_swi_tb;
         srx_ctl[k] = {valid ? start : bits[40], valid};
         #(q1 / 1000.0);
         srx_clk[k] = 1'b1;
+        srx_rise_t[k] = now();
         if (valid && start) begin
           start_time[k][plane % 64] = now();
           start_id[k][plane % 64] = plane;
@@ -384,6 +386,34 @@ module rorqual_swi_tb;
 
   task automatic wait_until(real t);
     if (t > now()) #(t - now());
+  endtask
+
+  // Keep reset edges 50 ps clear of every clock edge, so that no reset and
+  // clock edge share a time step in a zero-delay netlist
+  function automatic bit near_edge(real t, real first_edge, real spacing);
+    real offset = t - first_edge;
+    offset = offset - spacing * $floor(offset / spacing);
+    return offset < 0.05 || spacing - offset < 0.05;
+  endfunction
+
+  function automatic real clear_of_edges(real t);
+    bit near;
+    do begin
+      near = near_edge(t, 1.0 + core_half_ps / 1000.0, core_period_ps / 1000.0);
+      for (int k = 0; k < 8; k++)
+        if (near_edge(t, srx_rise_t[k], srx_period_ps[k] / 2000.0)) near = 1;
+      if (near) t += 0.011;
+    end while (near);
+    return t;
+  endfunction
+
+  // Hold the chosen resets low for at least the minimum length from time t
+  task automatic pulse_resets(real t, bit core, bit cfg, bit srx);
+    wait_until(clear_of_edges(t));
+    assert_resets(core, cfg, srx);
+    if (srx) flush_ok = 1;
+    wait_until(clear_of_edges(now() + 20.0));
+    release_resets();
   endtask
 
   task automatic sensor_defaults();
@@ -1110,11 +1140,11 @@ module rorqual_swi_tb;
 
   task automatic bring_up();
     assert_resets(1, 1, 1);
-    #(31.3);
+    wait_until(clear_of_edges(31.3));
     srx_rst_n = 1'b1;
-    #(1.1);
+    wait_until(clear_of_edges(now() + 1.1));
     cfg_rst_n = 1'b1;
-    #(1.2);
+    wait_until(clear_of_edges(now() + 1.2));
     cfg_restart_due = 1;
     core_rst_n = 1'b1;
     bench_live = 1;
@@ -1755,10 +1785,7 @@ module rorqual_swi_tb;
     t4 = plane_start_time(4, x + 1) + 4 * PEAK_PS / 1000.0;
     open_restarts(8'hFF);
     flush_ok = 1;
-    wait_until(t4 - 20.0);
-    assert_resets(0, 0, 1);
-    #(20.0);
-    release_resets();
+    pulse_resets(t4 - 20.0, 0, 0, 1);
     expect_reg(REG_ROI, 32'hFF, '1, "ROI_LANES after sensor reset");
     wait_pos(x + 3, 60);
     close_restarts();
@@ -1877,11 +1904,7 @@ module rorqual_swi_tb;
       note($sformatf("reset at plane %0d row %0d, %0.3f ns from the row", x, row, t0 - plane_start_time(0, x) - row * PEAK_PS / 1000.0));
       if (t0 < now()) fail("reset point already passed");
       if (!cfg_only) open_restarts(core && cfg ? 8'hFF : lanes);
-      wait_until(t0);
-      assert_resets(core, cfg, srx);
-      flush_ok = srx;
-      #(20.0);
-      release_resets();
+      pulse_resets(t0, core, cfg, srx);
 
       // Make the first access after the reset ends
       if (core && cfg) begin
