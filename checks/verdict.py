@@ -4,12 +4,19 @@ import fnmatch
 import sys
 from pathlib import Path
 
-PENDING = Path("signoff/pending")
+# The sign-off command takes one list of open items, in either place
+LISTS = [Path("signoff/pending"), Path("tb/pending")]
 
 
-def pending_rows(name, path=PENDING):
+def pending_list():
+    found = [path for path in LISTS if path.exists()]
+    return found[0] if found else LISTS[0]
+
+
+def pending_rows(name, path=None):
     """Rows of the project's own checks: KEY REASON, KEY being NAME or NAME.ITEM (glob)."""
     rows = {}
+    path = path or pending_list()
     if not path.exists():
         return rows
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -59,7 +66,7 @@ class Check:
         used = {key for item in open_items for key in cover(item)}
         stale = sorted(set(rows) - used)
         for key in stale:
-            print(f"{self.name}: pending row {key} covers nothing that fails: remove it from {PENDING}")
+            print(f"{self.name}: pending row {key} covers nothing that fails: remove it from {pending_list()}")
         for item in open_items:
             print(f"{self.name}: {item} is open: {rows[cover(item)[0]]}")
 
@@ -68,7 +75,7 @@ class Check:
             print(f"{self.name}: FAIL")
             sys.exit(1)
         if open_items:
-            print(f"{self.name}: OPEN ({len(open_items)} items in {PENDING})")
+            print(f"{self.name}: OPEN ({len(open_items)} items in {pending_list()})")
             sys.exit(0)
         print(f"{self.name}: PASS")
         sys.exit(0)
