@@ -668,7 +668,6 @@ module rorqual_swi_tb;
   int  stall_q = -1;
   int  stall_beat;
   int  stall_len;
-  int  stall_count = 0;
   logic [31:0] rng = 32'h1234_5678;
 
   function automatic logic [31:0] next_random();
@@ -736,7 +735,6 @@ module rorqual_swi_tb;
     if (stall_armed && row_nbeats == stall_beat && stall_due()) begin
       stall_left = stall_len;
       stall_armed = 0;
-      stall_count++;
     end
     if (row_nbeats >= 24) begin
       fail("row longer than 24 beats");
@@ -751,7 +749,6 @@ module rorqual_swi_tb;
       if (stall_armed && stall_beat == 24 && stall_due()) begin
         stall_left = stall_len;
         stall_armed = 0;
-        stall_count++;
       end
       process_row();
       row_nbeats = 0;
@@ -778,14 +775,12 @@ module rorqual_swi_tb;
   } candidate_t;
 
   typedef struct {
-    real t;
     int old_start;
     int old_n;
     int old_idx;
     bit old_on;
     int seq_gap;
     int new_start;
-    logic [7:0] lanes;
   } restart_t;
 
   candidate_t    run_candidates [$];
@@ -987,9 +982,9 @@ module rorqual_swi_tb;
     end
     if (found.size() == 0) return 0;
 
-    restarts.push_back('{t: now(), old_start: run_on ? run_candidates[0].start : -1, old_n: exp_n,
+    restarts.push_back('{old_start: run_on ? run_candidates[0].start : -1, old_n: exp_n,
                          old_idx: exp_index, old_on: run_on, seq_gap: seq_gap,
-                         new_start: found.size() == 1 ? found[0].start : -1, lanes: found[0].lanes});
+                         new_start: found.size() == 1 ? found[0].start : -1});
     if (run_on && (exp_index != 0 || seq_gap != 0)) steps_known = 0;
     run_candidates = found;
     run_on = 1;
@@ -2000,6 +1995,7 @@ module rorqual_swi_tb;
     assert_resets(1, 1, 1);
     #(0.9);
     run_test();
+    note($sformatf("%0d output rows checked", rows_checked));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
