@@ -1,9 +1,4 @@
-# Equivalence of each level's last layout netlist with its RTL
-#
-# Each level is synthesized again with its inner stages kept, which guide the
-# proof and leave the netlist byte for byte as the flow's. The netlist proved
-# is the export of the level's latest database (build/checks/layout/LEVEL),
-# with its scan outputs taken off once the chains are stitched.
+# Equivalence of each level's latest netlist with its RTL
 
 EQUIV := eqcheck
 EQUIV_WALL_S := 1800
@@ -17,6 +12,8 @@ equiv_clocks = $(shell $(PYTHON) -c 'import json,sys; print(", ".join(c["port"] 
 # Write the job of a level and prove it in FOLDER, which holds ref/, net/LEVEL.v and st/:
 # $(call equiv_prove,LEVEL,FOLDER). eqcheck refuses a path through a link, and
 # inputs in its working folder, so it runs in the real folder with its inputs below.
+# Both levels have several clocks, so the pulse rule is off and glitches and
+# crossings are left unproved. scan_en is held at 0, so the proof covers functional mode alone.
 equiv_prove = { echo "input_paths:"; \
 	echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
 	echo "  - ['net/$(1).v', 'ref/ref.v.boxes']"; \
@@ -44,6 +41,8 @@ $(EQUIV_DIR)/$(1)/inputs.sha: FORCE $(3)
 	@mkdir -p $$(@D)
 	@$$(stamp) $$@ $$(call rtl_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/equiv_synth.tcl flow/kit.tcl $(3)
 
+# Synthesize again with the inner stages kept: they guide the proof and
+# leave the netlist byte for byte as the flow's
 $(EQUIV_DIR)/$(1)/st/hints.lec: $(EQUIV_DIR)/$(1)/inputs.sha
 	@echo "== $(1): synthesis with stages for the proof"
 	@rm -rf $(EQUIV_DIR)/$(1)/st $(EQUIV_DIR)/$(1)/synth && mkdir -p $(EQUIV_DIR)/$(1)/st $(EQUIV_DIR)/$(1)/synth
@@ -54,6 +53,8 @@ $(EQUIV_DIR)/$(1)/st/hints.lec: $(EQUIV_DIR)/$(1)/inputs.sha
 	@cmp -s $(EQUIV_DIR)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).v \
 	    || echo "equiv: note: the netlist of this synthesis differs from $(BUILD)/$(1)/synth/$(1).v"
 
+# Prove the export of the latest database, with the scan outputs taken off
+# once the chains are stitched
 equiv-$(1): $(EQUIV_DIR)/$(1)/st/hints.lec check-export
 	@echo "== $(1): equivalence of the latest layout with the RTL"
 	@rm -rf $(EQUIV_DIR)/$(1)/ref $(EQUIV_DIR)/$(1)/net && mkdir $(EQUIV_DIR)/$(1)/ref $(EQUIV_DIR)/$(1)/net
