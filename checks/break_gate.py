@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a netlist with one AND gate turned into an OR gate, as a bad input for the equivalence check.
-
-Usage: break_gate.py IN.v OUT.v
-"""
+"""One gate changed in a netlist copy"""
 
 import re
 import sys

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion, skew, trunk taps, gate enables and clock slew of the flat design.
-
-Usage: clock_tree.py NAME [--reuse FOLDER] [--table FILE] [--constraints FOLDER]
-
-Writes the trunk table (taps, leaf insertion and gate enable slack per region)
-as reStructuredText. --reuse judges the sessions in FOLDER/CORNER_MODE
-without running the timer.
-"""
+"""Clock trees of the flat design"""
 
 import argparse
 import re
@@ -246,9 +239,9 @@ def write_table(path, columns, enables, source):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
-    parser.add_argument("--reuse")
-    parser.add_argument("--table", default="build/checks/trunk_table.rst")
-    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--reuse", help="judge the sessions in REUSE/CORNER_MODE without running the timer")
+    parser.add_argument("--table", default="build/checks/trunk_table.rst", help="trunk table, as reStructuredText")
+    parser.add_argument("--constraints", default="constraints", help="folder of the constraints")
     args = parser.parse_args()
 
     check = Check(args.name)

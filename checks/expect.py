@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""A check must fail on a bad input and say why.
-
-Usage: expect.py NAME [--says TEXT ...] -- COMMAND...
-
-Runs COMMAND and passes only if it exits 1 and prints every TEXT.
-"""
+"""Expected failure of a check"""
 
 import argparse
 import subprocess

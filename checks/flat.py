@@ -1,4 +1,4 @@
-"""Timer sessions on the flat design: every lane's netlist and parasitics under its instance, at SS and FF in both modes."""
+"""Timer sessions of the flat design"""
 
 import hashlib
 import os

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Setup and hold slack of the flat design at SS and FF in both modes.
-
-Usage: flat_timing.py NAME [--reuse FOLDER]
-
---reuse judges the summaries in FOLDER/CORNER_MODE without running the timer.
-"""
+"""Flat timing at SS and FF"""
 
 import argparse
 import sys
@@ -31,7 +26,7 @@ def read_summary(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
-    parser.add_argument("--reuse")
+    parser.add_argument("--reuse", help="judge the summaries in REUSE/CORNER_MODE without running the timer")
     args = parser.parse_args()
 
     check = Check(args.name)

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Latest layout of a level, and the netlist and parasitics that the checks read from it.
-
-Usage: layout.py database LEVEL     prints the latest database of the level
-       layout.py netlist LEVEL      prints the netlist that the checks read for the level
-       layout.py export LEVEL...    exports the netlist and estimated parasitics of each
-                                    level's latest database, where they are older than it
-"""
+"""Latest layout of each level"""
 
 import os
 import re
@@ -14,6 +8,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+USAGE = "layout.py database LEVEL | netlist LEVEL | export LEVEL..."
 BUILD = Path("build")
 EXPORT = BUILD / "checks/layout"
 
@@ -86,4 +81,4 @@ if __name__ == "__main__":
         for name in sys.argv[2:]:
             export(name)
     else:
-        sys.exit(__doc__)
+        sys.exit(f"usage: {USAGE}")

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share, utilization and lane channels of the latest layout of both levels.
-
-Usage: layout_figures.py NAME [--facts LEVEL=FACTS.json ...]
-
-Reads the facts that the latest layout stage of each level wrote, or the
-files given. Utilization is the plan's, as flow/check_floorplan.py computes it.
-"""
+"""SLVT share, utilization and lane channels"""
 
 import argparse
 import json

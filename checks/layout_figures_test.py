@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""The layout figures check passes the latest facts of both levels and fails each broken copy of them.
-
-Usage: layout_figures_test.py [FOLDER]
-"""
+"""Test of the layout figures check"""
 
 import copy
 import json

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Verdict of a proof from the exit code of its run: only 0 passes.
-
-Usage: proof.py NAME EXIT_CODE_FILE LOG [EXPECTED]
-
-With EXPECTED, a run meant to fail must end with that exit code instead.
-"""
+"""Verdict of a proof"""
 
 import sys
 from pathlib import Path

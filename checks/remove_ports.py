@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a netlist with output ports of its top module taken off.
-
-Usage: remove_ports.py IN.v OUT.v TOP PORT...
-
-The drivers of a removed port are left with their output open.
-"""
+"""Netlist copy without some outputs"""
 
 import re
 import sys

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check of rorqual_swi.
-
-Usage: reset_x.py NAME rtl [--swap FILE=OTHER ...]
-       reset_x.py NAME netlist TOP.v LANE.v
-"""
+"""Reset from an unknown start"""
 
 import argparse
 import sys
@@ -20,7 +16,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
     parser.add_argument("view", choices=["rtl", "netlist"])
-    parser.add_argument("netlists", nargs="*")
+    parser.add_argument("netlists", nargs="*", help="the top's and the lane's netlists, or @LEVEL for the latest layout's")
     parser.add_argument("--swap", action="append", default=[], help="FILE=OTHER: simulate OTHER in place of FILE")
     parser.add_argument("--out", default="build/checks/reset_x")
     args = parser.parse_args()
@@ -32,7 +28,7 @@ def main():
         if args.view == "rtl":
             design = simulate.rtl_files("rorqual_swi")
         elif len(args.netlists) == 2:
-            design = args.netlists
+            design = simulate.netlists(args.netlists)
         else:
             check.stop("inputs", "give the top's and the lane's netlists")
         swaps = dict(pair.split("=", 1) for pair in args.swap)

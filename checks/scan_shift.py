@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift check of a stitched netlist.
-
-Usage: scan_shift.py NAME --chains CHAINS.json --top MODULE --clock PORT NETLIST...
-
-Holds test_mode and scan_en at 1, clocks PORT, shifts a pattern into every
-chain of the record that the layout flow writes, and requires it back at
-scan_out after the chain's latency, with the chain's inversion.
-"""
+"""Scan shift through every chain"""
 
 import argparse
 import json
@@ -23,7 +16,7 @@ BITS = 96
 PERIOD_NS = 10.0
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
 INDEX = re.compile(r"^(\w+)\[(\d+)\]$")
-INSTANCE = re.compile(r"^\s*\w+\s+\\?(\S+)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*\w+\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
 
 
 def chain_elements(chain):
@@ -138,7 +131,7 @@ def bench(top, clock, ports, chains):
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
-    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("netlists", nargs="+", help="netlists, or @LEVEL for the latest layout's")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", required=True)
@@ -165,13 +158,17 @@ def main():
             port = INDEX.match(chain["scan_in"])
             chains.append({"port": int(port.group(2)), "latency": latency(elements), "inverted": parity,
                            "flops": counted})
-        # Every element of the record must stand in the netlists, or they come from another layout
-        placed = {name for path in args.netlists for name in INSTANCE.findall(Path(path).read_text())}
-        listed = [e["instance"].replace("\\", "") for c in record["chains"] for e in chain_elements(c)[0]]
-        absent = [name for name in listed if name not in placed]
-        check("record matches the netlist", not absent,
-              f"({len(absent)} of {len(listed)} elements absent, such as {absent[:3]})" if absent else
-              f"({len(listed)} elements found)")
+        # Every element of the record must stand in the netlists with its scan input joined,
+        # or record and netlists come from different layouts
+        args.netlists = simulate.netlists(args.netlists)
+        placed = {name: pins for path in args.netlists for name, pins in INSTANCE.findall(Path(path).read_text())}
+        elements = [e for c in record["chains"] for e in chain_elements(c)[0]]
+        absent = [e["instance"] for e in elements if e["instance"].replace("\\", "") not in placed]
+        open_inputs = [e["instance"] for e in elements if e["instance"].replace("\\", "") in placed
+                       and not re.search(rf"\.{e['pin']}\s*\(\s*[^\s)]", placed[e["instance"].replace("\\", "")])]
+        check("record matches the netlist", not absent and not open_inputs,
+              f"({len(absent)} of {len(elements)} elements absent, {len(open_inputs)} with an open scan input, "
+              f"such as {(absent + open_inputs)[:3]})" if absent or open_inputs else f"({len(elements)} elements found)")
         ports = top_ports(args.netlists, args.top)
         names = {name for _, name, _ in ports}
         missing = {args.clock, "test_mode", "scan_en", "scan_in", "scan_out"} - names

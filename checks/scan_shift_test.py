@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""The scan shift check fails on a netlist with one scan connection cut.
-
-Usage: scan_shift_test.py NAME --chains CHAINS.json --top MODULE --clock PORT NETLIST...
-
-The first netlist is copied with the scan input of a flop in the middle of its
-longest chain tied low, and the check must fail that chain and pass the others.
-"""
+"""Test of the scan shift check on a cut chain"""
 
 import json
 import re
@@ -15,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 import scan_shift
+import simulate
 from verdict import Check
 
 
@@ -35,6 +30,7 @@ def cut_scan_input(text, instance):
 
 def main():
     args = scan_shift.arguments()
+    args.netlists = simulate.netlists(args.netlists)
 
     # Choose the middle flop of the longest chain that the netlist holds itself
     record = json.loads(Path(args.chains).read_text())

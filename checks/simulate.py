@@ -1,4 +1,4 @@
-"""File lists and simulator runs of the checks."""
+"""Simulator runs of the checks"""
 
 import json
 import os
@@ -7,9 +7,16 @@ import shlex
 import subprocess
 from pathlib import Path
 
+import layout
+
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 MEMORY_MODELS = sorted(Path("tb/models").glob("*.sv"))
 PRIMITIVE = re.compile(r"^primitive\b.*?^endprimitive\b", re.S | re.M)
+
+
+def netlists(names):
+    """Netlist paths, with @LEVEL standing for the netlist of the level's latest layout."""
+    return [str(layout.sources(name[1:], "SS")[0]) if name.startswith("@") else name for name in names]
 
 
 def rtl_files(level):

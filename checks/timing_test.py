@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""The clock and flat timing checks pass a made-up network that meets every target, and fail each broken copy of it.
-
-Usage: timing_test.py [FOLDER]
-"""
+"""Test of the clock and timing checks"""
 
 import copy
 import shutil

@@ -1,4 +1,4 @@
-"""Items and verdict of a check, with its open rows in signoff/pending."""
+"""Items and verdict of a check"""
 
 import fnmatch
 import sys

@@ -59,16 +59,13 @@ check-reset:
 check-reset-netlist: synth-lane synth-top check-export
 	@$(call timed,reset_x_synth,$(PYTHON) checks/reset_x.py reset_x_synth netlist \
 	    $(BUILD)/$(TOP)/synth/$(TOP).v $(BUILD)/$(LANE)/synth/$(LANE).v)
-	@$(call timed,reset_x_layout,$(PYTHON) checks/reset_x.py reset_x_layout netlist \
-	    $$($(PYTHON) checks/layout.py netlist $(TOP)) $$($(PYTHON) checks/layout.py netlist $(LANE)))
+	@$(call timed,reset_x_layout,$(PYTHON) checks/reset_x.py reset_x_layout netlist @$(TOP) @$(LANE))
 
 # Shift through every scan chain of each level's latest netlist
 check-scan: check-export
-	@$(call timed,scan_shift_$(LANE),$(PYTHON) checks/scan_shift.py scan_shift_$(LANE) \
-	    $$($(PYTHON) checks/layout.py netlist $(LANE)) \
+	@$(call timed,scan_shift_$(LANE),$(PYTHON) checks/scan_shift.py scan_shift_$(LANE) @$(LANE) \
 	    --chains $(BUILD)/$(LANE)/scan/chains.json --top $(LANE) --clock core_clk)
-	@$(call timed,scan_shift_$(TOP),$(PYTHON) checks/scan_shift.py scan_shift_$(TOP) \
-	    $$($(PYTHON) checks/layout.py netlist $(TOP)) $$($(PYTHON) checks/layout.py netlist $(LANE)) \
+	@$(call timed,scan_shift_$(TOP),$(PYTHON) checks/scan_shift.py scan_shift_$(TOP) @$(TOP) @$(LANE) \
 	    --chains $(BUILD)/$(TOP)/scan/chains.json --top $(TOP) --clock scan_clk)
 
 # Clock trees and timing flat across the levels, at SS and FF in both modes

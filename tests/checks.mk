@@ -35,5 +35,5 @@ test-equiv: equiv-$(LANE)
 
 # The shift through the lane's own netlist with one scan connection cut
 test-checks-layout: check-export
-	$(PYTHON) checks/scan_shift_test.py scan_shift_cut_$(LANE) $$($(PYTHON) checks/layout.py netlist $(LANE)) \
+	$(PYTHON) checks/scan_shift_test.py scan_shift_cut_$(LANE) @$(LANE) \
 	    --chains $(BUILD)/$(LANE)/scan/chains.json --top $(LANE) --clock core_clk
