@@ -1860,14 +1860,25 @@ module rorqual_swi_tb;
 
   // Resets in mid-traffic
 
+  // Arrival of row r of plane p in the last of the given lanes
+  function automatic real row_arrival(logic [7:0] lanes, int p, int r);
+    real t = 0.0;
+    for (int k = 0; k < 8; k++)
+      if (lanes[k] && plane_start_time(k, p) + r * srx_period_ps[k] / 1000.0 > t)
+        t = plane_start_time(k, p) + r * srx_period_ps[k] / 1000.0;
+    return t;
+  endfunction
+
   task automatic test_reset(bit core, bit cfg, bit srx);
     bit cfg_only;
+    bit srx_only;
     int x;
     int row;
     int positions;
     logic [7:0] lanes;
     real t0;
     cfg_only = cfg && !core;
+    srx_only = srx && !core;
     bring_up();
     lanes = 8'hFF;
     begin_traffic(0);
@@ -1887,16 +1898,24 @@ module rorqual_swi_tb;
     end
     positions = cfg_only ? 5 : 8;
 
+    // Sensor resets meet output row 134 of the plane with q = 3, so the rows in flight carry completion flags
+    if (srx_only) x = 3;
+
     for (int i = 0; i < positions; i++) begin
       // Use a non-default ROI_LANES for the last positions
       if (i == positions - 2 && !cfg_only) begin
         lanes = 8'hE7;
         roi_change(lanes, x, x + 1, x + 1, END_BOUNDARY, "ROI_LANES set to E7");
-        x = x + 2;
+        x = srx_only ? x + 4 : x + 2;
         row = 128;
       end
-      t0 = plane_start_time(0, x) + row * PEAK_PS / 1000.0 - 4.0 + i * 0.8 + 0.0037;
-      note($sformatf("reset at plane %0d row %0d, %0.3f ns from the row", x, row, t0 - plane_start_time(0, x) - row * PEAK_PS / 1000.0));
+      if (srx_only) begin
+        t0 = row_arrival(lanes, x, 134) + i * 4 * core_period_ps / 1000.0 + i * 0.093;
+        note($sformatf("sensor reset %0.3f ns after row 134 of plane %0d arrived", t0 - row_arrival(lanes, x, 134), x));
+      end else begin
+        t0 = plane_start_time(0, x) + row * PEAK_PS / 1000.0 - 4.0 + i * 0.8 + 0.0037;
+        note($sformatf("reset at plane %0d row %0d, %0.3f ns from the row", x, row, t0 - plane_start_time(0, x) - row * PEAK_PS / 1000.0));
+      end
       if (t0 < now()) fail("reset point already passed");
       if (!cfg_only) open_restarts(core && cfg ? 8'hFF : lanes);
       pulse_resets(t0, core, cfg, srx);
@@ -1937,18 +1956,19 @@ module rorqual_swi_tb;
         if (srx) steps_uncertain();
         expect_err(32'h0, '1, "after the reset");
         expect_row_count("after the reset");
-        // Space sensor resets four planes apart, so rows in flight carry completion flags
-        if (row == 0) begin
-          x = x + (srx && !core ? 4 : 1);
+        if (srx_only) begin
+          x = x + 4;
+        end else if (row == 0) begin
+          x = x + 1;
           row = 128;
         end else begin
-          x = x + (srx && !core ? 5 : 2);
+          x = x + 2;
           row = 0;
         end
       end
     end
     if (cfg_only) expect_parity("kept over cfg resets");
-    if (srx && !core) begin
+    if (srx_only) begin
       note($sformatf("%0d rows in flight at a sensor reset left with their completion flags cleared", flushed_rows));
       if (flushed_rows == 0) fail("no row in flight at a sensor reset left with its completion flags cleared");
     end
