@@ -14,14 +14,23 @@ def remove(text, top, ports):
     body = text[start.start():end]
     for port in ports:
         name = re.escape(port)
-        use = rf"(?<![\w\\.]){name}(?:\s*\[\d+(?::\d+)?\])?(?![\w\[])"
         if not re.search(rf"^\s*output\b[^;]*\b{name}\s*;", body, re.M):
             raise SystemExit(f"remove_ports: {top} has no output {port}")
         body = re.sub(rf"^\s*output\b[^;]*\b{name}\s*;\n", "", body, flags=re.M)
-        body = re.sub(rf"^\s*assign\s+{use}\s*=[^;]*;\n", "", body, flags=re.M)
-        header_end = body.index(";")
+        header_end = body.index(";") + 1
         header = re.sub(rf",\s*{name}(?=[\s,)])|{name}\s*,\s*", "", body[:header_end], count=1)
-        body = header + re.sub(rf"\(\s*{use}\s*\)", "()", body[header_end:])
+
+        # Each bit that drove the port drives a wire of its own instead
+        opens = {}
+
+        def open_wire(found):
+            bit = found.group(1)
+            wire = f"{port}_open" + (f"_{bit}" if bit else "")
+            opens[wire] = True
+            return wire
+
+        rest = re.sub(rf"(?<![\w\\.]){name}(?:\s*\[(\d+)\])?(?![\w\[])", open_wire, body[header_end:])
+        body = header + "".join(f"\n  wire {wire};" for wire in opens) + rest
     return text[:start.start()] + body + text[end:]
 
 
