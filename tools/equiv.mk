@@ -10,8 +10,9 @@ equiv_lib_list = $(shell echo 'source flow/kit.tcl; puts [join [concat [kit_libs
 equiv_clocks = $(shell $(PYTHON) -c 'import json,sys; print(", ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json)
 
 # Write the job of a level and prove it in FOLDER, which holds ref/, net/LEVEL.v and st/:
-# $(call equiv_prove,LEVEL,FOLDER). eqcheck refuses a path through a link, and
-# inputs in its working folder, so it runs in the real folder with its inputs below.
+# $(call equiv_prove,LEVEL,FOLDER,BLOCK_LIBS). eqcheck refuses a path through a link,
+# and inputs in its working folder, so it runs in the real folder with its inputs below.
+# Hardened blocks are library cells by their Liberty, since the stages name them.
 # Both levels have several clocks, so the pulse rule is off and glitches and
 # crossings are left unproved. scan_en is held at 0, so the proof covers functional mode alone.
 equiv_prove = { echo "input_paths:"; \
@@ -19,7 +20,7 @@ equiv_prove = { echo "input_paths:"; \
 	echo "  - ['net/$(1).v', 'ref/ref.v.boxes']"; \
 	echo "verilog_design1_top: '$(1)'"; \
 	echo "verilog_design2_top: '$(1)'"; \
-	echo "liberty_files: [$(equiv_lib_list)]"; \
+	echo "liberty_files: [$(equiv_lib_list)$(foreach lib,$(realpath $(3)),$(comma) $(lib))]"; \
 	echo "mode: replace"; \
 	echo "golden_x: free"; \
 	echo "coarse_cells: true"; \
@@ -65,10 +66,10 @@ equiv-$(1): $(EQUIV_DIR)/$(1)/st/hints.lec check-export
 	else \
 	    scan=""; cp $(BUILD)/checks/layout/$(1)/$(1).v $(EQUIV_DIR)/$(1)/net/$(1).v; \
 	fi; \
-	gatesyn ref --top $(1) $$(addprefix --lib ,$$(equiv_libs)) $(addprefix --blackbox ,$(2)) --all-boxes $$$$scan \
+	gatesyn ref --top $(1) $$(addprefix --lib ,$$(equiv_libs) $(3)) $(addprefix --blackbox ,$(2)) --all-boxes $$$$scan \
 	    -o $(EQUIV_DIR)/$(1)/ref/ref.v --findings $(EQUIV_DIR)/$(1)/ref/findings.txt $$(call rtl_files,$(1)) \
 	    > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { tail $(EQUIV_DIR)/$(1)/ref.log; exit 1; }; \
-	( $$(call equiv_prove,$(1),$(EQUIV_DIR)/$(1)) ); \
+	( $$(call equiv_prove,$(1),$(EQUIV_DIR)/$(1),$(3)) ); \
 	echo "time: equiv-$(1): $$$$(( $$$$(date +%s) - start )) s"
 	@$(PYTHON) checks/proof.py equiv_$(1) $(EQUIV_DIR)/$(1)/exit_code $(EQUIV_DIR)/$(1)/run.log
 endef
