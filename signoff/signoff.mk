@@ -1,5 +1,7 @@
 # Sign-off of both levels and the project's own checks
 
+comma := ,
+
 include tools/checks.mk
 include tools/equiv.mk
 include tests/checks.mk
@@ -95,5 +97,3 @@ $(foreach level,$(LEVELS),signoff-whole-$(level)): signoff-whole-%:
 
 signoff: signoff-lock signoff-whole checks
 	@echo "signoff: done"
-
-comma := ,
