@@ -6,7 +6,9 @@ and working concrete cases through it. A second set of cases was raised later
 against the same plan. Each row gives the failing case, its severity, the fix
 that the specification now carries (or the reason for none), the bench run or
 flow run that covers it, and the state of that run. Bench runs are named by
-their plusargs (``test=NAME``).
+their plusargs (``test=NAME``). A state of "passes" means that the run passes
+on the RTL under the sign-off command's bench check; "not built" means that the
+step that covers the row has not been run yet.
 
 First review
 ------------
@@ -30,7 +32,7 @@ First review
        (or at once while idle or aligning) and restarts the windows of every
        lane.
      - ``test=roi``
-     - open
+     - passes
    * - F2
      - TREADY low for 150 ns at the peak; every FIFO fills at the same row and
        rows 10 to 45 are lost. Rows 46 to 255 are stepped as rows 10 to 219
@@ -40,8 +42,8 @@ First review
        plane start or a 257th row marks the plane bad, raises a sticky error,
        and the next accepted start carries the lost flag, which restarts the
        windows.
-     - ``test=errors``
-     - open
+     - ``test=stall``, ``test=length``
+     - passes
    * - F3
      - ``srx_rst_n`` alone at the peak with write pointer 9, read pointer 6 and
        two steps in flight: the asynchronous pointer clear flips three Gray
@@ -51,8 +53,8 @@ First review
        before any pointer moves. The core side reports a write count of 0 and
        the sequencer holds its popped count at 0 and realigns. Output rows in
        flight leave with their completion flags cleared.
-     - ``test=reset_srx``, ``test=reset_all``
-     - open
+     - ``test=rst_srx``, ``test=rst_all``
+     - passes
    * - F4
      - The CFG_CLK divider clocked at a leaf (646 ps) puts CFG_CLK at 775 ps at
        best, against 765 ps.
@@ -70,8 +72,8 @@ First review
      - medium
      - Rows leave in the order ``f(q)`` = 0, 2, ..., 14, 15, 13, ..., 1, so
        output steps are at least 14 steps apart.
-     - ``row_step_cycles_x100`` in ``test=workload`` over 17 planes
-     - open
+     - ``row_step_cycles_x100`` in ``test=workload`` over 19 planes
+     - passes (200)
    * - F6
      - With a 16-row FIFO, a steady lane-to-lane skew of 12 rows overflows the
        leading lane every plane.
@@ -80,7 +82,7 @@ First review
        TREADY stall at the peak; beyond them the loss is flagged and the
        windows restart.
      - ``test=skew``, ``test=stall``
-     - open
+     - passes
    * - F7
      - A gate near the root sees the clock 85 to 110 ps after the root while its
        enable flop is a leaf at 646 ps: the enable misses setup by 50 to 75 ps.
@@ -97,8 +99,8 @@ First review
        CORE_CLK. ``cfg_rst_n`` never stops it. Control registers reset
        synchronously, and the core takes ``RUN`` and ``ROI_LANES`` only under
        the control change rules.
-     - ``test=reset_cfg``, ``test=reset_core``, four-state reset simulation
-     - open
+     - ``test=rst_cfg``, ``test=rst_core``, four-state reset simulation
+     - passes
    * - F9
      - At 600 x 700 um the top reaches only 50% utilization, and a 62% outline
        leaves under the notch a strip too low for one ring macro row.
@@ -107,7 +109,7 @@ First review
        row under the notch over lanes 3 to 7.
      - floorplan check at the first placement, global-route overflow at the
        macro pin channels
-     - open
+     - miss: 56% placed (place-r2)
 
 Second review
 -------------
@@ -130,8 +132,8 @@ Second review
      - high
      - The lost flag travels in the FIFO with the next accepted plane start,
        and the windows restart when that entry is stepped (at ``p+2``).
-     - ``test=errors``
-     - open
+     - ``test=stall``
+     - passes
    * - C2
      - Lane 0 leads by 10 rows and ``srx_rst_n`` ends between its start of
        ``p`` and the others'. Lanes 1 to 7 overflow while waiting, and lane
@@ -141,7 +143,7 @@ Second review
      - In ``ALIGN`` a lane whose head is a plane start but whose FIFO is full
        has that start dropped, so it realigns on its next plane.
      - ``test=skew``
-     - open
+     - passes
    * - C3
      - A restart after a plane with ``q`` = 8 sends row 255 and then row 0 on
        the next step. Row 0's capture replaces the eastern lanes' chain
@@ -150,7 +152,7 @@ Second review
      - An output step issues only when the previous one is at least 13 steps
        old, so the chain has shifted out.
      - ``test=roi``
-     - open
+     - passes
    * - C4
      - Lanes 4 to 7 go silent with ``ROI_LANES`` = 0xFF. A write of 0x0F or
        ``RUN`` = 0 waits for a plane start that never comes; ``ROI_LANES`` =
@@ -159,7 +161,7 @@ Second review
      - A pending change is taken at once while the sequencer is idle or
        aligning, and after 4096 cycles of waiting for a row in ``RUN``.
      - ``test=silent``
-     - open
+     - passes
    * - C5
      - ``core_rst_n`` alone: the synchronizer's asynchronous assertion reaches
        the divider's clear and can make its flop metastable, giving a short
@@ -167,8 +169,8 @@ Second review
      - medium
      - The divider clear passes two more CORE_CLK flops with no asynchronous
        input, and the minimum reset length covers them.
-     - ``test=reset_core`` (CFG_CLK pulse widths)
-     - open
+     - ``test=rst_core`` (CFG_CLK pulse widths)
+     - passes
 
 Found in the design
 -------------------
@@ -193,7 +195,7 @@ Found in the design
        four entries at it every cycle. The sequencer picks the entry from its
        own popped count, so no round trip is needed.
      - ``test=workload`` (``row_step_cycles_x100``)
-     - open
+     - passes (200)
    * - D2
      - A step issued just before a flush pops a FIFO that the flush has
        emptied, so an output row in flight can carry a wrong bit while marked
@@ -201,5 +203,5 @@ Found in the design
      - medium
      - Output steps issued in the 8 cycles before a flush is seen leave with
        their completion flags cleared.
-     - ``test=reset_srx``
-     - open
+     - ``test=rst_srx``
+     - passes
