@@ -86,7 +86,7 @@ $(eval $(call stage,$(1),2_macros,$(BUILD)/$(1)/pnr/1_floorplan.odb,flow/$(1)/ma
 $(eval $(call stage,$(1),3_pins,$(BUILD)/$(1)/pnr/2_macros.odb,flow/pins.tcl,flow/pins.py $(3)))
 $(eval $(call stage,$(1),4_grid,$(BUILD)/$(1)/pnr/3_pins.odb,flow/grid.tcl,flow/$(1)/grid.tcl $(3)))
 $(eval $(call stage,$(1),5_scan,$(BUILD)/$(1)/pnr/4_grid.odb,flow/scan.tcl,$(3)))
-$(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,flow/stitch.tcl flow/scan_chains.py flow/gates.tcl $(wildcard flow/$(1)/gates.tcl) $(3)))
+$(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,flow/stitch.tcl flow/scan_chains.py flow/gates.tcl flow/$(1)/preplace.tcl $(3)))
 $(eval $(call stage,$(1),7_cts,$(BUILD)/$(1)/pnr/6_place.odb,flow/cts.tcl,flow/clock_tree.tcl flow/gates.tcl flow/$(1)/trunk.tcl $(3)))
 $(eval $(call stage,$(1),8_grt,$(BUILD)/$(1)/pnr/7_cts.odb,flow/groute.tcl,flow/clock_tree.tcl $(3)))
 $(eval $(call stage,$(1),9_route,$(BUILD)/$(1)/pnr/8_grt.odb,flow/droute.tcl,$(3)))
@@ -111,19 +111,26 @@ LANE_LIBS := $(foreach corner,ss tt ff,$(LANE_VIEWS)/$(LANE)_$(corner).lib)
 $(eval $(call synthesis,$(LANE),,))
 $(eval $(call layout,$(LANE),lane,$(call sdc_files,$(LANE))))
 
-$(LANE_VIEWS)/views.sha: $(BUILD)/$(LANE)/pnr/6_place.odb FORCE
+$(LANE_VIEWS)/views.sha: $(BUILD)/$(LANE)/pnr/10_final.odb FORCE
 	@mkdir -p $(@D)
 	@$(stamp) $@ $< flow/abstract.tcl $(call flow_common,$(LANE)) $(call sdc_files,$(LANE))
 
+# One session for each corner, with only that corner's Liberty and parasitics
 $(LANE_VIEWS)/$(LANE).lef: $(LANE_VIEWS)/views.sha
 	@for corner in ss tt ff; do \
 	    echo "== $(LANE): timing view $$corner"; \
-	    FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/pnr/6_place.odb FLOW_CORNER=$$corner FLOW_STAGE=abstract \
+	    FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/pnr/10_final.odb FLOW_CORNER=$$corner FLOW_STAGE=abstract \
 	    FLOW_OUT=$(LANE_VIEWS) TIMING_VIEWS=1 \
 	    $(call pnr_run,flow/abstract.tcl,$(LANE_VIEWS)/$$corner.log) || exit 1; \
 	done
 
 $(LANE_LIBS): $(LANE_VIEWS)/$(LANE).lef
+
+# Clock figures and layout of the routed lane, for the top
+LANE_CLOCKS := $(BUILD)/$(LANE)/final/clocks.json
+LANE_GDS := $(BUILD)/$(LANE)/final/$(LANE).gds
+$(LANE_CLOCKS): $(BUILD)/$(LANE)/pnr/10_final.odb
+	@test -f $@
 
 synth-lane: $(BUILD)/$(LANE)/synth/$(LANE).v
 place-lane: $(BUILD)/$(LANE)/pnr/6_place.odb
@@ -136,10 +143,14 @@ picture-lane: $(BUILD)/$(LANE)/layout.png
 
 # Top level, with the lane as a hardened block
 $(eval $(call synthesis,$(TOP),$(LANE),$(LANE_VIEWS)/$(LANE)_ss.lib))
-$(eval $(call layout,$(TOP),top,$(call sdc_files,$(TOP)) $(LANE_VIEWS)/$(LANE).lef $(LANE_LIBS)))
+$(eval $(call layout,$(TOP),top,$(call sdc_files,$(TOP)) $(LANE_VIEWS)/$(LANE).lef $(LANE_LIBS) $(LANE_CLOCKS),$(LANE_GDS)))
 
 synth-top: $(BUILD)/$(TOP)/synth/$(TOP).v
 place-top: $(BUILD)/$(TOP)/pnr/6_place.odb
+cts-top: $(BUILD)/$(TOP)/pnr/7_cts.odb
+grt-top: $(BUILD)/$(TOP)/pnr/8_grt.odb
+route-top: $(BUILD)/$(TOP)/pnr/9_route.odb
+final-top: $(BUILD)/$(TOP)/final/$(TOP).gds
 picture-top: $(BUILD)/$(TOP)/layout.png
 
 # Floorplan and scan targets of both placed levels

@@ -58,9 +58,16 @@ set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_inputs
 set_output_delay {*}[at_mean_arrival cfg_clk] -max 740 $register_outputs
 set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_outputs
 
-# Scan ports are stitched later and idle in this mode
+# Scan ports: idle in this mode. They carry data only in shift mode, which
+# times the chains on one clock, so no path through them is timed here.
 set_input_delay -clock core_clk 0 [get_ports scan_in*]
 set_output_delay -clock core_clk 0 [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# The layout joins the gather's chain to the CFG_CLK registers' chain through
+# a lockup latch. Like the chain, it carries data only in shift mode.
+set_false_path -through [get_pins -quiet scan_lockup_*/Q]
 
 # Resets
 # Each reset asserts asynchronously at its synchronizers and is released

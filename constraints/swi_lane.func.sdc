@@ -33,15 +33,12 @@ set_input_delay -clock srx_clk -min 330 $sensor_inputs
 set_input_delay -clock srx_clk -clock_fall -max 646.5625 -add_delay $sensor_inputs
 set_input_delay -clock srx_clk -clock_fall -min 330 -add_delay $sensor_inputs
 
-# Scan ports: idle in this mode and timed on core_clk
+# Scan ports: idle in this mode. They carry data only in shift mode, which
+# times the chains on one clock, so no path through them is timed here.
 set_input_delay -clock core_clk 0 [get_ports scan_in*]
 set_output_delay -clock core_clk 0 [get_ports scan_out*]
-
-# The chains of the SRX flops start and end at the scan ports. Those paths
-# carry data only in shift mode, where one clock runs every flop, so they are
-# not timed between core_clk and srx_clk here.
-set_false_path -from [get_ports scan_in*] -to [get_clocks srx_clk]
-set_false_path -from [get_clocks srx_clk] -to [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # Sensor reset
 set_input_delay -clock srx_clk 0 [get_ports srx_rst_n]

@@ -9,31 +9,23 @@ proc net_driver {net} {
 
 proc is_repeater {inst} { regexp {^(BUF|INV)} [[$inst getMaster] getName] }
 
-# Nets of a tree from its root through buffers and inverters
-proc tree_nets {root} {
+proc is_clock_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+
+# Nets of a tree from its root through buffers and inverters, and through
+# clock gates when asked
+proc tree_nets {root {through_gates 0}} {
     set nets [list $root]
     for {set i 0} {$i < [llength $nets]} {incr i} {
         foreach iterm [[lindex $nets $i] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![is_repeater $inst]} continue
+            if {[$iterm isOutputSignal]} continue
+            if {![is_repeater $inst] && !($through_gates && [is_clock_gate $inst])} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
             }
         }
     }
     return $nets
-}
-
-# Pins at the ends of a tree: registers, gates, macros and ports' cells
-proc tree_sinks {root} {
-    set sinks {}
-    foreach net [tree_nets $root] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [is_repeater [$iterm getInst]]} continue
-            lappend sinks $iterm
-        }
-    }
-    return $sinks
 }
 
 proc leaf_nets {root} {
@@ -49,49 +41,118 @@ proc leaf_nets {root} {
 
 proc sta_pin {iterm} { sta::db_to_sta_pin $iterm }
 
-# Latest arrival of a rising clock edge at each register clock pin of a tree
-proc tree_arrivals {root} {
+# Latest arrival of a rising clock edge at each register, macro and block
+# clock pin of a tree, through its clock gates or up to them
+proc tree_arrivals {root {through_gates 1}} {
     set times {}
-    foreach iterm [tree_sinks $root] {
-        if {![[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} continue
-        set time [get_property [sta_pin $iterm] arrival_max_rise]
-        if {$time ne ""} { lappend times $time }
+    foreach net [tree_nets $root $through_gates] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [is_repeater $inst] || ($through_gates && [is_clock_gate $inst])} continue
+            if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} continue
+            set time [get_property [sta_pin $iterm] arrival_max_rise]
+            if {$time ne ""} { lappend times $time }
+        }
     }
     return $times
 }
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# Delay the trees that come early, with buffers at their roots, until each
-# one's mean arrival lies within the tolerance of the latest tree's. The
-# buffers are held once all are in, since a held cell takes no new neighbour.
-proc balance_trees {roots cell tolerance} {
+# Delay the trees that come early, with buffers ahead of the cell that drives
+# each root, until each one's mean arrival lies within the tolerance of the
+# target, or of the latest tree's where that is later. Delay cells take the
+# larger steps. The buffers are held once all are in,
+# since a held cell takes no new neighbour.
+proc balance_trees {roots cell tolerance {target ""} {through_gates 1}} {
     set means {}
-    foreach root $roots { dict set means [$root getName] [mean [tree_arrivals $root]] }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+    foreach root $roots { dict set means [$root getName] [mean [tree_arrivals $root $through_gates]] }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    if {$target eq "" || $target < $latest} { set target $latest }
     set added {}
     foreach root $roots {
         set name [$root getName]
+        set driver [[net_driver $root] getInst]
+        set input [lindex [lmap iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set iterm } else continue
+        }] 0]
+        set held [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
         set count 0
-        while {$target - [dict get $means $name] > $tolerance && $count < 8} {
-            set driver [[net_driver $root] getInst]
-            set loads [lmap iterm [$root getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                sta_pin $iterm
-            }]
-            lappend added [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name clk_balance \
+        while {$target - [dict get $means $name] > $tolerance && $count < $::CLOCK_BALANCE_MOST} {
+            set step_cell [expr {$target - [dict get $means $name] > $::CLOCK_DELAY_STEP_PS ? $::CLOCK_DELAY_CELL : $cell}]
+            lappend added [insert_buffer -buffer_cell $step_cell -load_pins [list [sta_pin $input]] -buffer_name clk_balance \
                 -net_name ${name}_balance -location [lmap v [$driver getLocation] { to_um $v }]]
             incr count
             estimate_parasitics -placement
-            dict set means $name [mean [tree_arrivals $root]]
+            dict set means $name [mean [tree_arrivals $root $through_gates]]
         }
-        puts [format "flow: tree %s: mean arrival %.1f ps, %d balancing buffers" $name [dict get $means $name] $count]
+        $driver setDoNotTouch $held
+        puts [format "flow: tree %s: mean arrival %.1f ps against %.1f ps, %d balancing buffers" \
+            $name [dict get $means $name] $target $count]
     }
     foreach buffer $added { set_dont_touch $buffer }
 }
 
+# A buffer of the planned trunk at a point, driven from a net; returns the
+# net that it drives
+proc trunk_buffer {name cell x y input} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $::block ${name}_net]
+    [$inst findITerm Y] connect $net
+    lappend ::trunk_cells $name
+    step_hook trunk_nets [list $input $net]
+    return $net
+}
+
+# Buffers at even steps of at most TRUNK_SPAN along a path through the given
+# points, the last at its end, a tap buffer where a cell is given for it;
+# returns the net that the last one drives
+proc trunk_run {name input points {tap_cell ""}} {
+    set legs {}
+    set length 0.0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$x1 eq ""} break
+        set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend legs [list $x0 $y0 $x1 $y1 $leg]
+        set length [expr {$length + $leg}]
+    }
+    set steps [expr {max(1, int(ceil($length / $::TRUNK_SPAN)))}]
+    set net $input
+    for {set step 1} {$step <= $steps} {incr step} {
+        set along [expr {$length * $step / $steps}]
+        lassign [lrange $points end-1 end] x y
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1 size
+            if {$along <= $size + 1e-6} {
+                set share [expr {$size > 0 ? $along / $size : 1.0}]
+                set x [expr {$x0 + ($x1 - $x0) * $share}]
+                set y [expr {$y0 + ($y1 - $y0) * $share}]
+                break
+            }
+            set along [expr {$along - $size}]
+        }
+        if {$step == $steps && $tap_cell ne ""} {
+            set net [trunk_buffer ${name}_tap $tap_cell $x $y $net]
+        } else {
+            set net [trunk_buffer ${name}_$step $::TRUNK_CELL $x $y $net]
+        }
+    }
+    return $net
+}
+
+# Move a pin to a net
+proc move_pin {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
 # Insertion and skew of each clock at the rising-edge registers that sign-off
-# counts, latest edge at the slow corner with the SDC's derates
+# counts, latest edge at the slow corner with the SDC's derates, and the
+# arrival at the loads of the clock's own port
 proc clock_summary {label} {
     set figures {}
     foreach clock [all_clocks] {
@@ -103,12 +164,30 @@ proc clock_summary {label} {
         if {![dict size $pins]} continue
         set times [lmap pin [dict keys $pins] { get_property $pin arrival_max_rise }]
         set slews [lmap pin [dict keys $pins] { get_property $pin slew_max }]
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        set slew [tcl::mathfunc::max {*}$slews]
+        set entry [dict create min [tcl::mathfunc::min {*}$times] max [tcl::mathfunc::max {*}$times] \
+            mean [mean $times] slew [tcl::mathfunc::max {*}$slews] registers [dict size $pins]]
+        set port [$::block findBTerm [get_name [lindex [get_property $clock sources] 0]]]
+        if {$port ne "NULL"} {
+            set loads [lmap iterm [[$port getNet] getITerms] { get_property [sta_pin $iterm] arrival_max_rise }]
+            dict set entry below_pin_mean [expr {[dict get $entry mean] - [mean $loads]}]
+        }
         puts [format "flow: %s: %s insertion %.1f to %.1f ps, skew %.1f ps, clock pin slew up to %.1f ps, %d registers" \
-            $label $name $low $high [expr {$high - $low}] $slew [dict size $pins]]
-        dict set figures $name [list $low $high $slew]
+            $label $name [dict get $entry min] [dict get $entry max] [expr {[dict get $entry max] - [dict get $entry min]}] \
+            [dict get $entry slew] [dict get $entry registers]]
+        dict set figures $name $entry
     }
     return $figures
+}
+
+# Clock figures as JSON, times in ps
+proc write_clock_figures {figures path} {
+    set rows {}
+    dict for {name entry} $figures {
+        lappend rows [format {"%s": {%s}} $name [join [lmap {key value} $entry {
+            format {"%s%s": %.1f} $key [expr {$key in {registers} ? "" : "_ps"}] $value
+        }] {, }]]
+    }
+    set out [open $path w]
+    puts $out "\{[join $rows {, }]\}"
+    close $out
 }

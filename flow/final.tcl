@@ -4,6 +4,7 @@ set corners {ss ff}
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/timing.tcl
+source flow/clock_tree.tcl
 set final_dir [file join [file dirname [file dirname $::env(FLOW_OUT)]] final]
 file mkdir $final_dir
 
@@ -22,6 +23,8 @@ extract_parasitics -ext_model_file $kit_rc_rules
 foreach spef_corner {ss tt ff} { write_spef $final_dir/${level}_$spef_corner.spef }
 foreach spef_corner $corners { read_spef -corner $spef_corner $final_dir/${level}_$spef_corner.spef }
 slack_summary "extracted"
+write_path_reports 10_final
+write_clock_figures [clock_summary "extracted"] $final_dir/clocks.json
 
 # Inputs of the GDS merge: the cells' layouts, and the lanes' own at the top
 set layouts $kit_cell_gds

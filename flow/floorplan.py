@@ -72,7 +72,9 @@ def top_outline(values, measure):
     count = int(values["LANE_COUNT"])
     if len(lanes) != count:
         raise SystemExit(f"expected {count} lanes, found {len(lanes)}")
-    channel = settings.number(values, "LANE_CHANNEL")
+    # Lanes stand on a pitch that keeps their pins on the top's tracks
+    pitch = snap_up(lane_width + settings.number(values, "LANE_CHANNEL"), settings.number(values, "LANE_PITCH_GRID"))
+    channel = pitch - lane_width
     trunk = settings.number(values, "TRUNK_CHANNEL")
     halo = settings.number(values, "MACRO_HALO")
     notch_x, notch_y = settings.number(values, "NOTCH_WIDTH_SHARE"), settings.number(values, "NOTCH_HEIGHT_SHARE")
@@ -92,7 +94,7 @@ def top_outline(values, measure):
     required = (cell_area + macro_area) / utilization
     by_area = (required + lane_row * lane_height) / (width * (1 - notch_x * notch_y))
     under_notch = (lane_height + trunk + ring_height + 2 * halo) / (1 - notch_y)
-    north_west = (rows * ring_height + 2 * halo) / notch_y
+    north_west = (rows * ring_height + (rows - 1) * settings.number(values, "MACRO_STACK_GAP") + 2 * halo) / notch_y
     height = snap_up(max(by_area, under_notch, north_west), 2.16)
     notch = (width * (1 - notch_x), height * (1 - notch_y))
     free = width * height - lane_row * lane_height - (width - notch[0]) * (height - notch[1])

@@ -22,7 +22,7 @@ proc place_firm {name x y} {
             lappend taken [list [$obox xMin] [$obox xMax]]
         }
         set start [expr {[$box xMin] + (($target_x - $width / 2 - [$box xMin]) / $site) * $site}]
-        for {set step 0} {$step < 400} {incr step} {
+        for {set step 0} {$step < 1200} {incr step} {
             foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
                 if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
                 set free 1
@@ -38,4 +38,27 @@ proc place_firm {name x y} {
         }
     }
     error "no free site for $name near $x $y"
+}
+
+# The one instance whose name, read without escapes, matches a pattern
+proc find_inst {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "[llength $found] instances match $pattern" }
+    return [lindex $found 0]
+}
+
+# Middle of the macros whose names start with a prefix
+proc centre_of {prefix} {
+    set xs {}
+    set ys {}
+    foreach inst [$::block getInsts] {
+        if {![string match $prefix* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [to_um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [to_um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }

@@ -55,5 +55,5 @@ source flow/facts.tcl
 
 # Options and commands of the router beyond OpenROAD's, by step
 proc step_options {step} { return {} }
-proc step_hook {step} {}
+proc step_hook {step args} {}
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }

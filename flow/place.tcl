@@ -4,12 +4,15 @@ source flow/open.tcl
 source flow/timing.tcl
 set report_dir [file dirname $::env(FLOW_OUT)]
 
-# The level's clock gates on their sites
-if {[file exists flow/$level/gates.tcl]} { source flow/$level/gates.tcl }
+# The level's clock gates on their sites, and its fences
+source flow/$level/preplace.tcl
 
 # Global placement, timing driven, then the scan chains by location
 global_placement -timing_driven -density $PLACE_DENSITY
 source flow/stitch.tcl
+
+# The constraints again, which name the lockup latches that the chains brought
+read_sdc constraints/$level.func.sdc
 
 # Electrical repair and legalization
 estimate_parasitics -placement

@@ -3,19 +3,23 @@
 
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
 # Chain groups of each level: the clock sources of their flops, and the
 # chains they fill. A group that shares a chain with the one before it is
-# joined behind a lockup latch clocked by the earlier group's clock.
+# joined behind a lockup latch clocked by the earlier group's clock. A flop
+# named by "last" ends its chain: the CFG_CLK divider, whose clock comes
+# early by design, so that no flop of the chain takes its output.
 PLANS = {
     "swi_lane": [
         {"group": "srx", "sources": ["u_srx_mux.u_mux"], "chains": [0, 1]},
         {"group": "core", "sources": ["core_clk", "u_gate.u_icg", "u_chain.u_gate.u_icg"], "chains": [2, 3]},
     ],
     "rorqual_swi": [
-        {"group": "core", "sources": ["u_clock_root.u_core_mux.u_mux"], "chains": [32, 33, 34]},
+        {"group": "core", "sources": ["u_clock_root.u_core_mux.u_mux"], "chains": [32, 33, 34],
+         "last": r"^u_clock_root\.div_q"},
         {"group": "ring_west", "sources": ["u_gate_ring_west.u_icg"], "chains": [35, 36]},
         {"group": "ring_east", "sources": ["u_gate_ring_east.u_icg"], "chains": [37, 38]},
         {"group": "gather", "sources": ["u_gate_gather.u_icg"], "chains": [39]},
@@ -102,9 +106,12 @@ def plan_chains(level, flops, ports):
             start = entry["elements"][-1] if entry["elements"] else ports[f"scan_in[{chain}]"]
 
             # Falling-edge flops lead, so that no bit passes two flops in one cycle
-            falling = walk([f for f in part if f["edge"] == "fall"], start)
-            rising = walk([f for f in part if f["edge"] == "rise"], falling[-1] if falling else start)
-            tail = falling + rising
+            ending = re.compile(group["last"]) if "last" in group else None
+            closing = [f for f in part if ending and ending.search(f["name"].replace("\\", ""))]
+            falling = walk([f for f in part if f["edge"] == "fall" and f not in closing], start)
+            rising = walk([f for f in part if f["edge"] == "rise" and f not in closing],
+                          falling[-1] if falling else start)
+            tail = falling + rising + closing
             if entry["elements"]:
                 last = entry["elements"][-1]
                 entry["elements"].append({"name": f"scan_lockup_{chain}", "kind": "lockup", "edge": "low",

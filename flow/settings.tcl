@@ -2,6 +2,7 @@
 
 # Floorplan
 set MACRO_HALO 2.16
+set MACRO_STACK_GAP 0.96
 
 # Routing
 set MIN_ROUTING_LAYER M2
@@ -23,11 +24,16 @@ set SETUP_TARGET_PS -37
 
 # Clock trees, in SLVT to keep the insertion short
 set CLOCK_BUFFERS {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set CLOCK_ROOT_CELL BUFx12f_ASAP7_75t_SL
 set CLOCK_CLUSTER_SIZE 32
 set CLOCK_SKEW_LIMIT_PS 40
 set CLOCK_BALANCE_CELL BUFx2_ASAP7_75t_SL
 set CLOCK_BALANCE_PS 8
+set CLOCK_BALANCE_MOST 12
+set CLOCK_DELAY_CELL HB4xp67_ASAP7_75t_R
+set CLOCK_DELAY_STEP_PS 100
+set TRUNK_CELL BUFx16f_ASAP7_75t_SL
+set TAP_CELL BUFx12f_ASAP7_75t_SL
+set TRUNK_SPAN 150
 
 # Fill and cells without logic, which the netlist leaves out
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -36,6 +42,8 @@ set PHYSICAL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L 
 # Cells without a layout of their own: the SRAMs, whose kit ships none
 set LAYOUT_EMPTY_CELLS fakeram.*
 
-# Timing repair after the tree
+# Timing repair after the tree, with more setup margin on global routes for
+# the detours of detailed routing
 set SETUP_MARGIN_PS 10
+set ROUTED_SETUP_MARGIN_PS 40
 set HOLD_MARGIN_PS 5

@@ -8,8 +8,9 @@ proc slack_summary {label} {
 }
 
 # Setup, then hold at every corner of the session, then legalize
-proc repair_and_legalize {} {
-    repair_timing -setup -setup_margin $::SETUP_MARGIN_PS {*}[step_options repair_setup]
+proc repair_and_legalize {{setup_margin ""}} {
+    if {$setup_margin eq ""} { set setup_margin $::SETUP_MARGIN_PS }
+    repair_timing -setup -setup_margin $setup_margin {*}[step_options repair_setup]
     repair_timing -hold -hold_margin $::HOLD_MARGIN_PS {*}[step_options repair_hold]
     detailed_placement
     check_placement

@@ -22,19 +22,24 @@ set lanes [macro_names swi_lane]
 set lane_master [[$block findInst [lindex $lanes 0]] getMaster]
 set lane_width [to_um [$lane_master getWidth]]
 set lane_height [to_um [$lane_master getHeight]]
+# The lane pitch is held to a grid on which every lane's pins fall on the
+# top's tracks, as place_macro -exact does not move them there
+set pitch [expr {ceil(($lane_width + $LANE_CHANNEL) / $LANE_PITCH_GRID - 1e-9) * $LANE_PITCH_GRID}]
+set channel [expr {$pitch - $lane_width}]
 foreach name $lanes {
     regexp {u_lane([0-9]+)} $name -> index
-    set x [expr {$core_x0 + $WEST_CHANNEL + $index * ($lane_width + $LANE_CHANNEL)}]
+    set x [expr {$core_x0 + $WEST_CHANNEL + $index * $pitch}]
     place $name $x $core_y0 R0
     if {$index > 0} {
-        create_blockage -region [list [expr {$x - $LANE_CHANNEL}] $core_y0 $x [expr {$core_y0 + $lane_height}]]
+        create_blockage -region [list [expr {$x - $channel}] $core_y0 $x [expr {$core_y0 + $lane_height}]]
     }
 }
-puts "flow: [llength $lanes] lanes of $lane_width x $lane_height um"
+puts "flow: [llength $lanes] lanes of $lane_width x $lane_height um, channels of [format %.3f $channel] um"
 
 # Ring macros in facing pairs, pins towards the channel between them: the
 # west half in the two upper rows west of the notch, the east half in the
-# lowest row there and in the row under the notch over lanes 3 to 7
+# lowest row there and in the row under the notch over lanes 3 to 7. Stacked
+# rows keep a gap, so that each macro's lowest pin stays clear of the one below.
 set ring_master [[ord::get_db] findMaster fakeram7_256x256]
 set ring_width [to_um [$ring_master getWidth]]
 set ring_height [to_um [$ring_master getHeight]]
@@ -54,9 +59,10 @@ set east [lsearch -all -inline $west u_ring_east*]
 set west [lsearch -all -inline $west u_ring_west*]
 set top_row [expr {floor(($core_y1 - $MACRO_HALO - $ring_height) / 2.16) * 2.16}]
 set under_notch [expr {floor(($notch_y0 - $MACRO_HALO - $ring_height) / 2.16) * 2.16}]
+set row_pitch [expr {$ring_height + $MACRO_STACK_GAP}]
 ring_row [lrange $west 0 7] $core_x0 $top_row
-ring_row [lrange $west 8 15] $core_x0 [expr {$top_row - $ring_height}]
-ring_row [lrange $east 0 7] $core_x0 [expr {$top_row - 2 * $ring_height}]
+ring_row [lrange $west 8 15] $core_x0 [expr {$top_row - $row_pitch}]
+ring_row [lrange $east 0 7] $core_x0 [expr {$top_row - 2 * $row_pitch}]
 ring_row [lrange $east 8 15] [expr {$core_x1 - $span}] $under_notch
 puts "flow: 32 ring macros, rows at [format %.2f $top_row] and under the notch at [format %.2f $under_notch]"
 

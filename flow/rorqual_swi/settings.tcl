@@ -7,7 +7,9 @@ set CORE_MARGIN 2.16
 set BLOCK_VIEWS {swi_lane build/swi_lane/views}
 set LANE_COUNT 8
 set LANE_CHANNEL 10.8
-set WEST_CHANNEL 15.12
+set LANE_PITCH_GRID 0.432
+set WEST_CHANNEL 17.28
+set RECV_FENCE_MARGIN 10
 set TRUNK_CHANNEL 21.6
 set NOTCH_WIDTH_SHARE 0.35
 set NOTCH_HEIGHT_SHARE 0.40
@@ -20,6 +22,13 @@ set RING_PER_ROW 8
 # rather than on the kit's mean of all layers.
 set MAX_ROUTING_LAYER M7
 set SIGNAL_WIRE_LAYERS {M4 M5 M6 M7}
-set CLOCK_ROUTING_LAYERS M4-M7
+set CLOCK_ROUTING_LAYERS M6-M7
 set CLOCK_WIRE_LAYERS {M6 M7}
+set TRUNK_LAYERS M6-M7
+
+# Clock trunk: the latency of the lane taps at SS, the least of any tap, and
+# the earlier point of the CFG_CLK divider
+set TAP_LATENCY_PS 360
+set TAP_LATENCY_LEAST_PS 300
+set DIVIDER_LATENCY_PS 490
 set SUPPLY_PIN_LAYER M7
