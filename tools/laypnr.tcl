@@ -1,9 +1,20 @@
 # laypnr options beyond OpenROAD's, by flow step
 
-# The tree builder spends skew on timing unless -max_skew bounds it
+# The tree builder spends skew on timing unless -max_skew bounds it. A tree
+# built ahead of the others, as for a divided clock, is built for the least
+# latency, since the builder would otherwise hold it back for late inputs.
 proc step_options {step} {
     switch $step {
         clock_tree { return [list -max_skew $::CLOCK_SKEW_LIMIT_PS] }
+        early_clock_tree { return [list -max_skew $::CLOCK_SKEW_LIMIT_PS -no_timing] }
         default { return {} }
+    }
+}
+
+# The trunk's nets keep to the upper layers that the level gives them, in
+# routing and in the estimates, which price a clock trunk by its layers
+proc step_hook {step args} {
+    switch $step {
+        trunk_nets { set_net_routing -layers $::TRUNK_LAYERS [get_nets [lmap net [lindex $args 0] { $net getName }]] }
     }
 }
