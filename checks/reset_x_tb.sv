@@ -112,6 +112,8 @@ module reset_x_tb;
     foreach (names[i])
       if (last_unknown[i] > 0.0)
         $display("reset_x: %s unknown from %0.3f to %0.3f ns", names[i], first_unknown[i], last_unknown[i]);
+    if ($isunknown(scan_out))
+      $display("reset_x: scan_out at the end is %b, bit 39 first", scan_out);
     if (unknown_samples == 0)
       $display("RESET_X PASS");
     else
