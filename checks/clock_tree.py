@@ -171,9 +171,11 @@ def judge_corner(check, corner, network):
     check(f"{corner}.lane_taps", spread(lane_taps) <= TAP_MATCH,
           f"({min(lane_taps):.1f} to {max(lane_taps):.1f} ps, matched within {spread(lane_taps):.1f} ps, "
           f"limit {TAP_MATCH} ps)")
-    for region in TRUNK_REGIONS[:-1]:
-        check(f"{corner}.tap.{region}", taps[region] >= TAP_LEAST,
-              f"({taps[region]:.1f} ps, at least {TAP_LEAST} ps)")
+    # The plan sets the tap's least latency at SS, where the gate enables are tightest
+    if corner == "SS":
+        for region in TRUNK_REGIONS[:-1]:
+            check(f"{corner}.tap.{region}", taps[region] >= TAP_LEAST,
+                  f"({taps[region]:.1f} ps, at least {TAP_LEAST} ps)")
 
     columns = {}
     for region in TRUNK_REGIONS:

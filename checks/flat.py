@@ -33,8 +33,6 @@ def stamp(files):
 def sessions(check):
     """Run the sessions whose inputs changed, in parallel; return their folders by (corner, mode)."""
     template = os.environ.get("CHECK_STA")
-    if not template:
-        raise RuntimeError("CHECK_STA is not set (tools/checks.mk gives the timer command)")
     folders = {}
     running = []
     for corner in CORNERS:
@@ -53,6 +51,8 @@ def sessions(check):
             if (folder / "stamp").exists() and (folder / "stamp").read_text() == key:
                 check.progress(f"{corner} {mode}: inputs unchanged, timing reused")
                 continue
+            if not template:
+                raise RuntimeError("CHECK_STA is not set (tools/checks.mk gives the timer command)")
             folder.mkdir(parents=True, exist_ok=True)
             (folder / "stamp").unlink(missing_ok=True)
             environment = dict(os.environ, CHECK_CORNER=corner, CHECK_MODE=mode, CHECK_TOP=TOP,

@@ -74,7 +74,7 @@ check-scan: check-export
 check-flat-timing: check-export
 	@$(call timed,$@,$(PYTHON) checks/flat_timing.py flat_timing)
 
-check-clock-tree: check-flat-timing
+check-clock-tree: check-export
 	@$(call timed,$@,$(PYTHON) checks/clock_tree.py clock_tree --table $(BUILD)/checks/trunk_table.rst)
 
 # SLVT share, utilization and lane channels of the latest layouts
