@@ -6,7 +6,8 @@ module reset_x_tb;
 
   localparam real CORE_PERIOD_NS = 0.7407;
   localparam real SRX_PERIOD_NS = 1.953125;
-  localparam real RESET_START_NS = 10.0;
+  // Reset edges fall between clock edges, so that a netlist run has no race at them
+  localparam real RESET_START_NS = 10.2;
   localparam real RESET_LENGTH_NS = 20.0;
   localparam int  RUN_CYCLES = 400;
 
