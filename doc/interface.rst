@@ -62,7 +62,8 @@ lane's FIFO was flushed leaves with all three flags cleared.
 
 Once ``m_axis_tvalid`` is high, it and TDATA, TLAST and TUSER hold until
 ``m_axis_tready`` is high at a rising edge of ``core_clk``. ``m_axis_tvalid``
-is low while the core domain is in reset.
+is low while the core domain is in reset, and ``m_axis_tlast`` is 0 while
+``m_axis_tvalid`` is 0.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -100,7 +101,8 @@ cycle, and the response follows on the next cycle. A read is accepted when
 ``arvalid`` is high and no read response is waiting, and the data follow on
 the next cycle. One write and one read can be outstanding at once. While the
 CFG_CLK domain or the core domain is in reset, ``awready``, ``wready``,
-``arready``, ``bvalid`` and ``rvalid`` are low.
+``arready``, ``bvalid`` and ``rvalid`` are low. ``bresp`` and ``rresp`` are 00
+while their valid is low.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,7 +158,10 @@ and ``ROW_COUNT`` hold core-domain state and are reset by ``core_rst_n``.
 ``RUN`` and ``ROI_LANES`` act through the sequencer's control change rules
 (specification, `Control changes`): a new value is taken at the next plane
 start, or at once while the sequencer is idle or aligning or has waited 4096
-cycles for a row; ``STATUS`` shows what was taken.
+cycles for a row; ``STATUS`` shows what was taken. For eight CORE_CLK cycles
+after a core reset ends, the sequencer takes both as 0, because CFG_CLK is
+stopped during the reset and the registers are defined only after its first
+edge.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -219,8 +219,8 @@ module swi_cfg_regs (
   assign s_axil_rvalid = rvalid_q & port_enable;
   assign s_axil_rdata = rdata_q;
 
-  // Respond OKAY (00) or SLVERR (10)
-  assign s_axil_bresp = {bresp_error, 1'b0};
-  assign s_axil_rresp = {rresp_error, 1'b0};
+  // Respond OKAY (00) or SLVERR (10), and 00 while no response is valid
+  assign s_axil_bresp = {bresp_error & s_axil_bvalid, 1'b0};
+  assign s_axil_rresp = {rresp_error & s_axil_rvalid, 1'b0};
 
 endmodule

@@ -306,7 +306,7 @@ module swi_out_gather
 
   assign m_axis_tdata = out_data;
   assign m_axis_tvalid = out_valid & rst_n;
-  assign m_axis_tlast = out_last;
+  assign m_axis_tlast = out_last & m_axis_tvalid;
   assign m_axis_tuser = out_user;
 
 endmodule

@@ -75,6 +75,19 @@ module swi_step_seq
   localparam logic [2:0] RING_HOLD = 3'd5;
   localparam logic [5:0] GATHER_HOLD = 6'd32;
 
+  // Wait for the control registers after a core reset
+  // CFG_CLK stops during a core reset, so the control registers hold no
+  // defined value until its first edge after the release. Take them as 0
+  // for eight cycles.
+  logic [3:0] ctrl_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ctrl_wait <= '0;
+    else if (!ctrl_wait[3])
+      ctrl_wait <= ctrl_wait + 4'd1;
+  end
+
   // Capture reports and controls
   logic [LANES*PTR-1:0] rows_q;
   logic [LANES*PTR-1:0] rd_q;
@@ -114,8 +127,8 @@ module swi_step_seq
       overflow_q <= rpt_overflow;
       length_q <= rpt_length;
       parity_q <= rpt_parity;
-      ctrl_run_q <= ctrl_run;
-      roi_q <= roi_lanes;
+      ctrl_run_q <= ctrl_run & ctrl_wait[3];
+      roi_q <= roi_lanes & {LANES{ctrl_wait[3]}};
       err_clear_q <= err_clear;
       err_clear_last <= err_clear_q;
       parity_clear_q <= parity_clear;
