@@ -94,6 +94,7 @@ module rorqual_swi_tb;
   endfunction
 
   localparam int PEAK_PS = 1952;
+  localparam int SCAN_PERIOD_PS = 10000;
   localparam int TOLERANCE_STALL_NS = 40;
   localparam int SILENT_WAIT_CYCLES = 4096;
 
@@ -107,12 +108,15 @@ module rorqual_swi_tb;
   bit    bench_live = 0;
 
   // Clocks and resets
-  logic core_clk = 1'b0;
+  // The bench clock is core_clk, or scan_clk in test mode. The clocks that
+  // test mode must ignore are then held high, so a mux left on one stops.
+  logic clock = 1'b0;
+  logic test_mode = 1'b0;
+  wire  core_clk = test_mode ? 1'b1 : clock;
+  wire  scan_clk = test_mode ? clock : 1'b0;
   logic core_rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
   logic srx_rst_n = 1'b1;
-  logic scan_clk = 1'b0;
-  logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [39:0] scan_in = '0;
   wire  [39:0] scan_out;
@@ -185,12 +189,12 @@ module rorqual_swi_tb;
     return $rtoi(ns * 1000.0 / core_period_ps);
   endfunction
 
-  // Core clock and reset edge counters
+  // Bench clock and reset edge counters
 
   initial begin
     #(1.0);
     forever begin
-      #(core_half_ps / 1000.0) core_clk = ~core_clk;
+      #(core_half_ps / 1000.0) clock = ~clock;
     end
   end
 
@@ -200,7 +204,7 @@ module rorqual_swi_tb;
   int cfg_edges_in_core_rst = 0;
   int cycles_since_cfg_edge = 0;
 
-  always @(posedge core_clk) begin
+  always @(posedge clock) begin
     core_cycle++;
     cycles_since_cfg_edge++;
     if (!core_rst_n) begin
@@ -225,6 +229,7 @@ module rorqual_swi_tb;
   int  lane_gap [8];
   int  lane_stop [8];
   int  gap_every = 0;
+  int  row_gap = 0;
   int  gap_once [8];
   int  mute_from [8];
   int  mute_to [8];
@@ -248,6 +253,29 @@ module rorqual_swi_tb;
 
   function automatic bit plane_muted(int k, int p);
     return p >= mute_from[k] && p < mute_to[k];
+  endfunction
+
+  // Planes of the FIFO entry sweep, from plane sweep_first on
+  typedef struct {
+    int rows;
+    int long_lane;
+    int gap;
+  } plane_shape_t;
+
+  plane_shape_t sweep [$];
+  int sweep_first = 1 << 30;
+
+  function automatic int last_row(int k, int p);
+    int i = p - sweep_first;
+    if (p == cut_plane[k]) return cut_len[k] - 1;
+    if (p == long_plane[k]) return 256;
+    if (i >= 0 && i < sweep.size()) return (sweep[i].long_lane == k) ? 256 : sweep[i].rows - 1;
+    return 255;
+  endfunction
+
+  function automatic int gap_after(int k, int p);
+    int i = p - sweep_first;
+    return gap_every + gap_once[k] + ((i >= 0 && i < sweep.size()) ? sweep[i].gap : 0);
   endfunction
 
   task automatic next_row(input int k, output bit valid, output bit start,
@@ -291,19 +319,15 @@ module rorqual_swi_tb;
     end
 
     // Advance, taking a long plane's extra row from the gap
-    if (p == cut_plane[k] && r == cut_len[k] - 1) begin
+    if (r < last_row(k, p)) begin
+      lane_row[k] = r + 1;
+      lane_gap[k] = row_gap;
+    end else begin
       lane_row[k] = 0;
       lane_plane[k] = p + 1;
-    end else if (r == 255 && p == long_plane[k]) begin
-      lane_row[k] = 256;
-    end else if (r >= 255) begin
-      lane_row[k] = 0;
-      lane_plane[k] = p + 1;
-      lane_gap[k] = gap_every + gap_once[k];
+      lane_gap[k] = row_gap + gap_after(k, p);
       if (r == 256 && lane_gap[k] > 0) lane_gap[k]--;
       gap_once[k] = 0;
-    end else begin
-      lane_row[k] = r + 1;
     end
   endtask
 
@@ -312,7 +336,7 @@ module rorqual_swi_tb;
       bit valid, start;
       logic [63:0] bits;
       logic [1:0] perr;
-      int plane, t, q1, q2, q3;
+      int plane, t, q1, q2, q3, grid;
       srx_data[k] = '0;
       srx_ctl[k] = '0;
       #(srx_phase_ps[k] / 1000.0);
@@ -321,10 +345,12 @@ module rorqual_swi_tb;
         t = srx_period_ps[k];
 
         // Move every lane onto one quarter-period grid after a period change.
-        // Fewer distinct event times keep the simulation fast.
+        // Fewer distinct event times keep the simulation fast. In test mode
+        // the grid is that of scan_clk.
         if (regrid[k]) begin
           longint now_ps = longint'(now() * 1000.0 + 0.5);
-          #((((k % 4) * (t / 4) - now_ps) % t + t) % t / 1000.0);
+          grid = test_mode ? srx_phase_ps[k] : (k % 4) * (t / 4);
+          #(((grid - now_ps) % t + t) % t / 1000.0);
           regrid[k] = 0;
         end
         q1 = (t + 2) / 4;
@@ -333,7 +359,7 @@ module rorqual_swi_tb;
         srx_data[k] = bits[31:0];
         srx_ctl[k] = {valid ? start : bits[40], valid};
         #(q1 / 1000.0);
-        srx_clk[k] = 1'b1;
+        if (!test_mode) srx_clk[k] = 1'b1;
         srx_rise_t[k] = now();
         if (valid && start) begin
           start_time[k][plane % 64] = now();
@@ -343,7 +369,7 @@ module rorqual_swi_tb;
         srx_data[k] = bits[63:32];
         srx_ctl[k] = {even_parity(bits[63:32]) ^ perr[1], even_parity(bits[31:0]) ^ perr[0]};
         #((q3 - q2) / 1000.0);
-        srx_clk[k] = 1'b0;
+        if (!test_mode) srx_clk[k] = 1'b0;
         #((t - q3 + srx_shift_ps[k]) / 1000.0);
         srx_shift_ps[k] = 0;
       end
@@ -373,7 +399,9 @@ module rorqual_swi_tb;
   // Poll a shared clock edge in every wait. The simulator keeps a trigger for
   // each distinct wait expression, and each trigger slows every time step.
   task automatic wait_pos(int plane, int row);
-    while (lane_pos[0] < plane * 256 + row) @(posedge srx_clk[0]);
+    while (lane_pos[0] < plane * 256 + row)
+      if (test_mode) @(posedge clock);
+      else @(posedge srx_clk[0]);
   endtask
 
   task automatic wait_cfg_edge();
@@ -381,7 +409,7 @@ module rorqual_swi_tb;
   endtask
 
   task automatic wait_core_edge();
-    @(posedge core_clk);
+    @(posedge clock);
   endtask
 
   task automatic wait_until(real t);
@@ -407,21 +435,28 @@ module rorqual_swi_tb;
     return t;
   endfunction
 
-  // Hold the chosen resets low for at least the minimum length from time t
-  task automatic pulse_resets(real t, bit core, bit cfg, bit srx);
+  // Hold the chosen resets low for at least the minimum length from time t.
+  // With take_responses set, BREADY and RREADY rise as the resets assert.
+  task automatic pulse_resets(real t, bit core, bit cfg, bit srx, bit take_responses = 0);
     wait_until(clear_of_edges(t));
     assert_resets(core, cfg, srx);
+    if (take_responses) begin
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+    end
     if (srx) flush_ok = 1;
     wait_until(clear_of_edges(now() + 20.0));
     release_resets();
   endtask
 
+  // In test mode every lane takes its rows on scan_clk, so rows follow the bench clock
   task automatic sensor_defaults();
     gap_every = 0;
     fast_from = 1 << 30;
+    if (test_mode) srx_clk = '1;
     for (int k = 0; k < 8; k++) begin
-      srx_period_ps[k] = PEAK_PS;
-      srx_phase_ps[k] = 1000 + k * PEAK_PS / 8;
+      srx_period_ps[k] = test_mode ? core_period_ps : PEAK_PS;
+      srx_phase_ps[k] = test_mode ? 1000 + core_half_ps - (core_period_ps + 2) / 4 : 1000 + k * PEAK_PS / 8;
       srx_shift_ps[k] = 0;
       lane_send[k] = 0;
       lane_stop[k] = 1 << 30;
@@ -434,7 +469,7 @@ module rorqual_swi_tb;
       parity_from[k] = 0;
       parity_to[k] = 0;
       lane_pos[k] = -1;
-      regrid[k] = 0;
+      regrid[k] = test_mode;
       for (int s = 0; s < 64; s++) start_id[k][s] = -1;
     end
   endtask
@@ -455,8 +490,9 @@ module rorqual_swi_tb;
   endtask
 
   // AXI4-Lite master
-  // Inputs change in the high phase of cfg_clk_out. Each rising edge is judged
-  // on the outputs latched at the falling core edge before it.
+  // Inputs change in the high phase of cfg_clk_out, or at the falling edge of
+  // scan_clk in test mode. Each rising edge is judged on the outputs latched
+  // at the falling bench clock edge before it.
 
   logic       pre_awready, pre_wready, pre_bvalid, pre_arready, pre_rvalid;
   logic [1:0] pre_bresp, pre_rresp;
@@ -474,6 +510,7 @@ module rorqual_swi_tb;
     pre_rdata   = s_axil_rdata;
   endfunction
 
+  int     cfg_edges_after_core_rst = 0;
   int     aw_count = 0;
   int     b_count = 0;
   int     ar_count = 0;
@@ -510,17 +547,21 @@ module rorqual_swi_tb;
     bit ar_fire;
     bit r_fire;
     bit in_reset;
+    bit withheld;
     cfg_edge_no++;
     if (!cfg_rst_n) cfg_rst_edges++;
     else cfg_rst_edges = 0;
-    if (!core_rst_n) cfg_edges_in_core_rst++;
-    else cfg_edges_in_core_rst = 0;
+    cfg_edges_in_core_rst = core_rst_n ? 0 : cfg_edges_in_core_rst + 1;
+    cfg_edges_after_core_rst = core_rst_n ? cfg_edges_after_core_rst + 1 : 0;
     if (bench_live) begin
-      aw_fire = s_axil_awvalid && pre_awready === 1'b1;
-      w_fire  = s_axil_wvalid && pre_wready === 1'b1;
-      b_fire  = s_axil_bready && pre_bvalid === 1'b1;
-      ar_fire = s_axil_arvalid && pre_arready === 1'b1;
-      r_fire  = s_axil_rready && pre_rvalid === 1'b1;
+      // A core reset gates the ports at once, while the CFG_CLK side keeps a
+      // response that waits. It must come back unchanged after the reset.
+      withheld = !core_rst_n || cfg_edges_after_core_rst <= 4;
+      aw_fire = core_rst_n && s_axil_awvalid && pre_awready === 1'b1;
+      w_fire  = core_rst_n && s_axil_wvalid && pre_wready === 1'b1;
+      b_fire  = core_rst_n && s_axil_bready && pre_bvalid === 1'b1;
+      ar_fire = core_rst_n && s_axil_arvalid && pre_arready === 1'b1;
+      r_fire  = core_rst_n && s_axil_rready && pre_rvalid === 1'b1;
       in_reset = (!cfg_rst_n && cfg_rst_edges >= 2) || (!core_rst_n && cfg_edges_in_core_rst >= 2);
 
       // No transfer in reset
@@ -535,9 +576,10 @@ module rorqual_swi_tb;
         fail("address and data of a write accepted apart");
       if (aw_fire && pre_bvalid && !s_axil_bready)
         fail("write accepted while a write response waits");
-      if (b_due && pre_bvalid !== 1'b1)
+      if (b_due && !withheld && pre_bvalid !== 1'b1)
         fail("no write response in the cycle after the write was accepted");
-      if (b_hold && !(pre_bvalid === 1'b1 && pre_bresp == b_hold_resp))
+      if (b_hold && (withheld ? pre_bvalid === 1'b1 && pre_bresp != b_hold_resp
+                              : !(pre_bvalid === 1'b1 && pre_bresp == b_hold_resp)))
         fail("write response dropped or changed before bready");
       if (pre_bvalid === 1'b1 && !w_owed && !b_due)
         fail("write response without a write");
@@ -545,9 +587,10 @@ module rorqual_swi_tb;
       // Read channel
       if (ar_fire && pre_rvalid && !s_axil_rready)
         fail("read accepted while read data wait");
-      if (r_due && pre_rvalid !== 1'b1)
+      if (r_due && !withheld && pre_rvalid !== 1'b1)
         fail("no read data in the cycle after the read was accepted");
-      if (r_hold && !(pre_rvalid === 1'b1 && pre_rresp == r_hold_resp && pre_rdata == r_hold_data))
+      if (r_hold && (withheld ? pre_rvalid === 1'b1 && (pre_rresp != r_hold_resp || pre_rdata != r_hold_data)
+                              : !(pre_rvalid === 1'b1 && pre_rresp == r_hold_resp && pre_rdata == r_hold_data)))
         fail("read data dropped or changed before rready");
       if (pre_rvalid === 1'b1 && !r_owed && !r_due)
         fail("read data without a read");
@@ -575,11 +618,15 @@ module rorqual_swi_tb;
       end
       b_due = aw_fire && w_fire;
       r_due = ar_fire;
-      b_hold = pre_bvalid === 1'b1 && !s_axil_bready;
-      r_hold = pre_rvalid === 1'b1 && !s_axil_rready;
-      b_hold_resp = pre_bresp;
-      r_hold_resp = pre_rresp;
-      r_hold_data = pre_rdata;
+      if (!withheld || b_fire) begin
+        b_hold = pre_bvalid === 1'b1 && !s_axil_bready;
+        b_hold_resp = pre_bresp;
+      end
+      if (!withheld || r_fire) begin
+        r_hold = pre_rvalid === 1'b1 && !s_axil_rready;
+        r_hold_resp = pre_rresp;
+        r_hold_data = pre_rdata;
+      end
     end
   end
 
@@ -592,11 +639,12 @@ module rorqual_swi_tb;
   endfunction
 
   task automatic drive_point();
-    do core_falling_edge(); while (cfg_clk_out !== 1'b1);
+    if (test_mode) core_falling_edge();
+    else do core_falling_edge(); while (cfg_clk_out !== 1'b1);
   endtask
 
   task automatic core_falling_edge();
-    @(negedge core_clk);
+    @(negedge clock);
   endtask
 
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
@@ -689,7 +737,7 @@ module rorqual_swi_tb;
   logic         hold_last;
   logic [15:0]  hold_user;
 
-  always @(negedge core_clk) begin
+  always @(negedge clock) begin
     bit valid;
     bit ready;
     latch_axi();
@@ -1009,7 +1057,6 @@ module rorqual_swi_tb;
     steps_model = 0;
     steps_known = 1;
     parity_base = parity_sent;
-    axi_forget();
   endtask
 
   // Restart windows
@@ -1045,7 +1092,12 @@ module rorqual_swi_tb;
     x = restarts[$];
     if (run_candidates.size() != 1)
       fail($sformatf("%s: restart plane not resolved (%0d candidates)", what, run_candidates.size()));
-    else if (x.new_start < lo || x.new_start > hi)
+    else judge_restart(what, x, lo, hi, end_mode);
+    note($sformatf("%s: windows restarted at plane %0d", what, x.new_start));
+  endtask
+
+  function automatic void judge_restart(string what, restart_t x, int lo, int hi, int end_mode);
+    if (x.new_start < lo || x.new_start > hi)
       fail($sformatf("%s: windows restarted at plane %0d, expected %0d to %0d", what, x.new_start, lo, hi));
     if (end_mode != END_ANY && !(x.old_on && x.old_idx == 0 && x.seq_gap == 0))
       fail($sformatf("%s: run from plane %0d ended at plane %0d row index %0d, sequence gap %0d",
@@ -1053,8 +1105,7 @@ module rorqual_swi_tb;
     else if (end_mode == END_BOUNDARY && x.old_start + x.old_n != x.new_start)
       fail($sformatf("%s: run from plane %0d ended before plane %0d, not before plane %0d",
                      what, x.old_start, x.old_start + x.old_n, x.new_start));
-    note($sformatf("%s: windows restarted at plane %0d", what, x.new_start));
-  endtask
+  endfunction
 
   function automatic int run_start();
     return run_on ? run_candidates[0].start : -1;
@@ -1070,7 +1121,8 @@ module rorqual_swi_tb;
   // CFG_CLK checks
   // The divider clear follows the core reset synchronizer through two more
   // flops, so CFG_CLK toggles on the first two core edges of a core reset and
-  // rises again on the fifth core edge after the reset ends.
+  // rises again on the fifth core edge after the reset ends. In test mode
+  // CFG_CLK is scan_clk itself, in reset or not.
   real cfg_edge_t = 0.0;
   int  cfg_toggles_in_reset = 0;
   bit  cfg_running_at_reset = 0;
@@ -1078,7 +1130,12 @@ module rorqual_swi_tb;
 
   always @(cfg_clk_out) begin
     real phase;
-    if (bench_live && (cfg_clk_out === 1'b0 || cfg_clk_out === 1'b1)) begin
+    if (bench_live && test_mode && (cfg_clk_out === 1'b0 || cfg_clk_out === 1'b1)) begin
+      phase = now() - cfg_edge_t;
+      if (cfg_clk_out !== clock || phase < 0.99 * core_half_ps / 1000.0)
+        fail($sformatf("cfg_clk_out does not follow scan_clk (%s phase of %0.3f ns)",
+                       cfg_clk_out ? "low" : "high", phase));
+    end else if (bench_live && (cfg_clk_out === 1'b0 || cfg_clk_out === 1'b1)) begin
       phase = now() - cfg_edge_t;
       if (phase < 0.99 * core_period_ps / 1000.0)
         fail($sformatf("cfg_clk_out %s phase of %0.3f ns", cfg_clk_out ? "low" : "high", phase));
@@ -1097,6 +1154,10 @@ module rorqual_swi_tb;
 
   function automatic void check_cfg_clock();
     if (!bench_live) return;
+    if (test_mode) begin
+      if (cycles_since_cfg_edge > 2) fail("cfg_clk_out stopped in test mode");
+      return;
+    end
     if (!core_rst_n && core_rst_edges >= 3 && cfg_clk_out !== 1'b0)
       fail("cfg_clk_out not stopped low in core reset");
     if (!core_rst_n && core_rst_edges == 3 && cfg_running_at_reset && cfg_toggles_in_reset != 2)
@@ -1135,7 +1196,7 @@ module rorqual_swi_tb;
 
   task automatic bring_up();
     assert_resets(1, 1, 1);
-    wait_until(clear_of_edges(31.3));
+    wait_until(clear_of_edges(test_mode ? 30 * core_period_ps / 1000.0 : 31.3));
     srx_rst_n = 1'b1;
     wait_until(clear_of_edges(now() + 1.1));
     cfg_rst_n = 1'b1;
@@ -1856,6 +1917,90 @@ module rorqual_swi_tb;
     expect_parity("after errors in lanes 1 and 6");
     expect_counts("after length faults");
     expect_err(32'h0, '1, "after parity errors");
+    entry_sweep(32);
+  endtask
+
+  // Plane starts at every FIFO entry
+
+  localparam int SWEEP_ROWS = 15;
+  localparam int SWEEP_VISITS = 96;
+
+  // Plan the visits from plane first on. A visit is a full plane, on every
+  // third visit a plane with a 257th row in one lane, and a plane of
+  // SWEEP_ROWS rows in every lane, which moves the next plane start on by
+  // SWEEP_ROWS FIFO entries. The gap before a start (0, 1 or 3 cycles) sets
+  // how many steps are still in flight when the sequencer judges it, mostly
+  // 2, 1 and 0, so over 96 visits every lane meets a start at nearly every
+  // entry with each of these.
+  function automatic int sweep_gap(int m);
+    return (m % 3 == 2) ? 3 : m % 3;
+  endfunction
+
+  task automatic plan_sweep(int first);
+    sweep.delete();
+    sweep_first = first;
+    for (int m = 0; m < SWEEP_VISITS; m++) begin
+      sweep.push_back('{rows: 256, long_lane: -1, gap: sweep_gap(m)});
+      if (m % 3 == 0) sweep.push_back('{rows: 256, long_lane: (m / 3) % 8, gap: sweep_gap(m / 3)});
+      sweep.push_back('{rows: SWEEP_ROWS, long_lane: -1, gap: sweep_gap(m + 1)});
+    end
+  endtask
+
+  task automatic entry_sweep(int first);
+    int shift [8] = '{0, 5, 10, 15, 3, 8, 13, 18};
+    int p;
+    int n;
+    int short_at;
+    bit lone;
+
+    note("sensor reset, then lanes 1 to 7 short by 5 to 18 rows");
+    pulse_resets(now(), 0, 0, 1);
+    close_restarts();
+    repeat (20) wait_core_edge();
+    gap_every = 0;
+    open_restarts(8'hFF);
+    start_traffic(first);
+    for (int k = 1; k < 8; k++) begin
+      short_plane[k] = first + 1;
+      short_len[k] = 256 - shift[k];
+    end
+    plan_sweep(first + 3);
+    wait_pos(first + 1, 60);
+    close_restarts();
+    expect_restarts("after a sensor reset", first, first);
+    open_restarts(8'hFF);
+    wait_pos(first + 3, 60);
+    close_restarts();
+    expect_restarts("lanes set apart", first + 2, first + 2);
+    steps_uncertain();
+    expect_err(ERR_ALIGN | 32'h0000_FE00, '1, "after lanes set apart");
+    clear_err();
+
+    // Expect a restart at every start after a short or long plane, and no other
+    p = sweep_first;
+    for (int m = 0; m < SWEEP_VISITS; m++) begin
+      lone = m % 3 == 0;
+      short_at = p + 1 + lone;
+      if (m % 16 == 0)
+        note($sformatf("FIFO entry sweep: visit %0d of %0d from plane %0d", m, SWEEP_VISITS, p));
+      wait_pos(lone ? p + 1 : short_at, lone ? 128 : 5);
+      open_restarts(8'hFF);
+      wait_pos(short_at + 1, 60);
+      close_restarts();
+      n = restarts.size() - restart_mark;
+      if (n != 1 + lone) begin
+        fail($sformatf("FIFO entry sweep: %0d window restarts at planes %0d to %0d, expected %0d",
+                       n, short_at + 1 - lone, short_at + 1, 1 + lone));
+      end else begin
+        if (lone) judge_restart("lost flag in one lane", restarts[$ - 1], short_at, short_at, END_BOUNDARY);
+        judge_restart("lost flag in every lane", restarts[$], short_at + 1, short_at + 1, END_ANY);
+      end
+      p = short_at + 1;
+    end
+    steps_uncertain();
+    finish_traffic(p, "FIFO entry sweep");
+    expect_counts("after the FIFO entry sweep");
+    expect_err(ERR_LENGTH, '1, "after the FIFO entry sweep");
   endtask
 
   // Resets in mid-traffic
@@ -1868,6 +2013,39 @@ module rorqual_swi_tb;
         t = plane_start_time(k, p) + r * srx_period_ps[k] / 1000.0;
     return t;
   endfunction
+
+  // Leave a write response and read data waiting, BREADY and RREADY low,
+  // just before a core reset at time t
+  int held_b;
+  int held_r;
+
+  task automatic hold_responses(real t);
+    int aw0 = aw_count;
+    int ar0 = ar_count;
+    wait_until(t - 20.0);
+    drive_point();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    present_write(REG_ERR, 32'h0, 1, 1);
+    s_axil_araddr = REG_CTRL;
+    s_axil_arvalid = 1'b1;
+    while (aw_count == aw0 || ar_count == ar0) wait_cfg_edge();
+    withdraw();
+    while (pre_bvalid !== 1'b1 || pre_rvalid !== 1'b1) wait_cfg_edge();
+    if (now() > t - 1.0) fail("responses not waiting before the core reset");
+    held_b = b_count;
+    held_r = r_count;
+  endtask
+
+  // The waiting responses are taken once the reset ends
+  task automatic take_held_responses();
+    for (int i = 0; i < 20 && (b_count == held_b || r_count == held_r); i++) wait_cfg_edge();
+    if (b_count == held_b || r_count == held_r)
+      fail("response waiting at a core reset lost");
+    else if (b_resp_last != RESP_OKAY || r_resp_last != RESP_OKAY || r_data_last != 32'h1)
+      fail($sformatf("responses kept over a core reset: write %b, read %b with %08h, expected CTRL 00000001",
+                     b_resp_last, r_resp_last, r_data_last));
+  endtask
 
   task automatic test_reset(bit core, bit cfg, bit srx);
     bit cfg_only;
@@ -1917,8 +2095,10 @@ module rorqual_swi_tb;
         note($sformatf("reset at plane %0d row %0d, %0.3f ns from the row", x, row, t0 - plane_start_time(0, x) - row * PEAK_PS / 1000.0));
       end
       if (t0 < now()) fail("reset point already passed");
+      if (core && !cfg) hold_responses(t0);
       if (!cfg_only) open_restarts(core && cfg ? 8'hFF : lanes);
-      pulse_resets(t0, core, cfg, srx);
+      pulse_resets(t0, core, cfg, srx, core && !cfg);
+      if (core && !cfg) take_held_responses();
 
       // Make the first access after the reset ends
       if (core && cfg) begin
@@ -1977,6 +2157,23 @@ module rorqual_swi_tb;
     expect_status(1, 0, 0, lanes, "after resets");
   endtask
 
+  // Test mode
+
+  // With test_mode set and scan_en clear, scan_clk runs the core, CFG_CLK and
+  // every lane's sensor side. Rows follow scan_clk, one in three cycles to
+  // stay below the step rate.
+  task automatic test_scan_clock();
+    bring_up();
+    row_gap = 2;
+    note("rows on scan_clk, sensor and core clocks held high");
+    begin_traffic(0);
+    finish_traffic(2, "test mode");
+    expect_counts("in test mode");
+    expect_status(1, 0, 0, 8'hFF, "in test mode");
+    expect_err(32'h0, '1, "in test mode");
+    expect_parity("in test mode");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1990,19 +2187,21 @@ module rorqual_swi_tb;
       "rst_cfg":  test_reset(0, 1, 0);
       "rst_srx":  test_reset(0, 0, 1);
       "rst_all":  test_reset(1, 1, 1);
+      "test_mode": test_scan_clock();
       default:    fail({"unknown test ", test_name});
     endcase
   endtask
 
   // Run control
 
-  int limit_us = 40;
+  int limit_us = 120;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
-    core_half_ps = $rtoi(period_ns * 500.0 + 0.5);
+    test_mode = test_name == "test_mode";
+    core_half_ps = test_mode ? SCAN_PERIOD_PS / 2 : $rtoi(period_ns * 500.0 + 0.5);
     core_period_ps = 2 * core_half_ps;
     rng = 32'h9E37_79B9 ^ seed;
     for (int s = 0; s < 64; s++) plane_rows_id[s] = -1;
