@@ -116,7 +116,8 @@
       "+test=rst_core",
       "+test=rst_cfg",
       "+test=rst_srx",
-      "+test=rst_all"
+      "+test=rst_all",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",
