@@ -1,0 +1,2 @@
+# model: rmw_pipeline
+# expect: pass

@@ -1,0 +1,3 @@
+# model: step_protocol
+# expect: pass
+s/^  CONTROL_WRITES: true;/  CONTROL_WRITES: false;/

@@ -1,0 +1,4 @@
+# model: step_protocol
+# base: step_faults
+# expect: rows of different planes or rows stepped together
+s/explained := restart_plane;/explained := false;/
