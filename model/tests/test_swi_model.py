@@ -200,6 +200,20 @@ def test_overflow_in_one_lane_loses_the_next_plane_too():
         check_counts(output, stepped, restart=3 if output.plane >= 3 else 0)
 
 
+def test_lanes_losing_different_starts_mix_planes_in_a_restart():
+    planes = random_planes(7, seed=25)
+    events = stream(planes[:3]) + plane_rows(planes[3], full={(1, 0), (0, 1)}) + stream(planes[4:])
+    model = running(events)
+    assert model.registers()["ERR"] == 0xFF | ERR_ALIGN | ERR_SKEW
+    assert model.restarts == [0, 3, 4]
+    # The first restart steps lane 1's start of plane 4 with the others' start of plane 3.
+    mixed = [o for o in model.outputs if o.plane == 3]
+    assert len(mixed) == 1 and mixed[0].complete == (False, False, False)
+    stepped = planes[3].copy()
+    stepped[1] = planes[4][1]
+    check_counts(mixed[0], [stepped] * 4, restart=3)
+
+
 def test_lost_start_on_every_lane_restarts_without_align_error():
     planes = random_planes(4, seed=10)
     full = {(lane, 255) for lane in range(LANES)}
