@@ -410,6 +410,8 @@ class SwiModel:
         self._take_control()
 
     def _srx_reset(self, event):
+        if event.inflight_steps > self.recent_steps.maxlen:
+            raise ValueError(f"at most {self.recent_steps.maxlen} steps are in flight at a flush")
         recent = list(self.recent_steps)[-event.inflight_steps:] if event.inflight_steps else []
         for index in recent:
             if index is not None:
