@@ -13,16 +13,16 @@ Sensor lanes
 
 Each lane ``N`` (0 to 7, west to east on the south edge) has 35 pins.
 
-================= ===== ==============================================================
-Port              Dir   Description
-================= ===== ==============================================================
-``srxN_clk``      in    forwarded clock, 512 MHz; one row per cycle
-``srxN_data[31:0]`` in  columns ``64N+c``; rising edge: c = 0 to 31, falling edge:
-                        c = 32 to 63 (bit i is column ``64N+i`` or ``64N+32+i``)
-``srxN_ctl[1:0]`` in    rising edge: bit 0 row valid, bit 1 plane start;
-                        falling edge: bit 0 even parity of columns 0 to 31, bit 1
-                        even parity of columns 32 to 63 (of the same row)
-================= ===== ==============================================================
+=================== ===== ==============================================================
+Port                Dir   Description
+=================== ===== ==============================================================
+``srxN_clk``        in    forwarded clock, 512 MHz; one row per cycle
+``srxN_data[31:0]`` in    columns ``64N+c``; rising edge: c = 0 to 31, falling edge:
+                          c = 32 to 63 (bit i is column ``64N+i`` or ``64N+32+i``)
+``srxN_ctl[1:0]``   in    rising edge: bit 0 row valid, bit 1 plane start;
+                          falling edge: bit 0 even parity of columns 0 to 31, bit 1
+                          even parity of columns 32 to 63 (of the same row)
+=================== ===== ==============================================================
 
 Data and control are centre-aligned about each edge, with at least 330 ps of
 setup and 330 ps of hold at the pins. A row is the rising-edge half followed by
@@ -38,17 +38,17 @@ AXI4-Stream to the ISP
 
 On ``core_clk``, west edge.
 
-====================== ===== =========================================================
-Port                   Dir   Description
-====================== ===== =========================================================
-``m_axis_tdata[255:0]`` out  one beat of counter words
-``m_axis_tvalid``      out
-``m_axis_tready``      in
-``m_axis_tlast``       out   last beat of a row
-``m_axis_tuser[15:0]`` out   [7:0] row number; [8] count4 complete; [9] count8
-                             complete; [10] count16 complete; [15:11] plane sequence
-                             number mod 32
-====================== ===== =========================================================
+======================= ===== =========================================================
+Port                    Dir   Description
+======================= ===== =========================================================
+``m_axis_tdata[255:0]`` out   one beat of counter words
+``m_axis_tvalid``       out
+``m_axis_tready``       in
+``m_axis_tlast``        out   last beat of a row
+``m_axis_tuser[15:0]``  out   [7:0] row number; [8] count4 complete; [9] count8
+                              complete; [10] count16 complete; [15:11] plane sequence
+                              number mod 32
+======================= ===== =========================================================
 
 A row has three beats for each lane that was active when its step issued, in
 lane order; beat ``b`` of lane ``k`` carries bits ``256b+255`` to ``256b`` of
@@ -192,7 +192,7 @@ TREADY low with a row pending               TVALID stays high with the beat held
 A plane start in one active lane and not    ``ERR.ALIGN`` is set; lanes drop rows to
 in another at the same step                 their next plane start and the windows
                                             restart there.
-Two output steps closer than 13 steps       The second waits.
+Two output steps closer than 13 step slots  The second waits.
 (only after a restart)
 =========================================== ===========================================
 
@@ -210,9 +210,11 @@ Port                      Dir   Description
 ``core_clk``              in    tap of the trunk, north edge
 ``core_rst_n``            in    synchronous to ``core_clk``, from the top's synchronizer
 ``srx_rst_n``             in    raw asynchronous sensor reset
-``srx_clk``, ``srx_data[31:0]``, in  sensor lane, south edge, as at the top
-``srx_ctl[1:0]``
-``test_mode``, ``scan_en`` in   test controls
+``srx_clk``               in    sensor lane, south edge, as at the top
+``srx_data[31:0]``        in
+``srx_ctl[1:0]``          in
+``test_mode``             in    test controls
+``scan_en``               in
 ``scan_in[3:0]``          in    lane chains
 ``scan_out[3:0]``         out
 ``step_valid``            in    pop the head and step it (lane active)

@@ -187,12 +187,16 @@ Hazards
 * A counter row is written at ``E+7`` and read again at the earliest by a step
   of the next plane. After a window restart a plane can start soon after row
   0 was last stepped, so a step of row 0 waits until the last step of row 0
-  is at least 4 steps old.
+  is at least 4 step slots (8 cycles) old, counted whether or not steps
+  issue. The wait is a margin only, because a counter is read only in a
+  plane that follows a complete plane. Counting issued steps instead would
+  hang a restart that follows a row-0 step at once.
 * A ring row of slot ``p`` is read at ``E+1`` and written at ``E+6`` by the
   same step. The next step on that slot and row is 16 planes later.
 * The output chain of a lane is busy from ``E+7`` to ``E+31`` of an output
   step. An output step issues only when the previous one is at least 13
-  steps old, so its load at ``E'+7`` falls after the last shift.
+  step slots (26 cycles) old, counted whether or not steps issue, so its
+  load at ``E'+7`` falls after the last shift.
 
 Sequencer
 ---------
@@ -216,10 +220,12 @@ States:
   becomes ``RUN``.
 * ``RUN``: a step issues on an even edge when every active lane holds a row,
   all their heads agree on the plane-start flag, and, for an output step, a
-  row buffer is free and the previous output step is at least 13 steps old. A
-  disagreement of plane-start flags, or a row beyond 255 without a plane
-  start, sets ``ERR.ALIGN`` and enters ``ALIGN``. A plane start whose lost
-  flag is set in any active lane restarts the windows at that plane.
+  row buffer is free and the previous output step is at least 13 step slots
+  old. A disagreement of plane-start flags sets ``ERR.ALIGN`` and enters
+  ``ALIGN``. A row beyond 255 without a plane start is handled the same way;
+  the SRX side drops a 257th row first, so this rule is a defence only. A
+  plane start whose lost flag is set in any active lane restarts the windows
+  at that plane.
 
 Inactive lanes (``ROI_LANES`` bit 0) have their rows dropped in every state.
 A drop is a pop without a step; each lane takes at most one pop every two
@@ -253,11 +259,30 @@ current plane bad and drops rows up to the next plane start when:
 * the lane leaves a sensor or core reset.
 
 The next plane start that it accepts carries the lost flag, so the windows
-restart exactly at the first plane whose rows are all present. A parity error
-on either half of a row is counted in ``PARITY_COUNT`` and the row is used.
+restart at the first plane whose rows are all present in that lane. A parity
+error on either half of a row is counted in ``PARITY_COUNT`` and the row is
+used. Parity is counted for every valid row taken outside reset, including
+rows that are then dropped.
 
-The sequencer sets ``ERR.SKEW`` when it waits for a row in one active lane
-while another active lane's FIFO is full.
+The sequencer sets ``ERR.SKEW`` in ``RUN`` when it waits for a row in one
+active lane while another active lane's FIFO is full. A lane that overflows
+holds no row until its next plane start, so the other active lanes overflow
+as well and the plane after it is lost too.
+
+``ALIGN`` matches plane starts by their flag only. When lanes lose different
+plane starts, a restart can step two planes together. The next plane start
+then disagrees, ``ERR.ALIGN`` is set and the windows restart again, and the
+rows sent in between have all their completion flags clear.
+
+Some faults are found late or not at all:
+
+* A row lost on the sensor link is found at the next plane start
+  (``ERR.LENGTH``). Until then the lane's later rows are stepped one row
+  early, and the output rows of that plane keep their completion flags.
+* A lost plane start whose missing rows are made up by rows of the next plane,
+  so that 256 rows arrive between two starts, is not detected.
+* When ``ROI_LANES`` adds a lane, the restart can come one plane after the
+  change is taken, if the new lane's plane start was already dropped.
 
 Tolerances at the sensor's peak
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +292,12 @@ up to 7 rows in flight at the peak. With TREADY high and all lanes at the
 peak, a lane may lead another by up to 16 rows (31.2 ns) with no row lost.
 With equal lanes, TREADY may stay low for up to 40 ns at any point of the
 output order with no row lost. Beyond either figure, rows may be lost; the
-error is flagged and the windows restart as above.
+error is flagged and the windows restart as above. Alignment relies on a
+lane FIFO, the rows in flight and the largest lead together holding less than
+a plane (32 + 7 + 16 rows, against 256).
+
+The protocol models that check these rules, their sizes and what they leave
+out are described in :doc:`models`.
 
 Clocks and modes
 ----------------
