@@ -16,5 +16,13 @@ proc step_options {step} {
 proc step_hook {step args} {
     switch $step {
         trunk_nets { set_net_routing -layers $::TRUNK_LAYERS [get_nets [lmap net [lindex $args 0] { $net getName }]] }
+        routed_repair { routed_repair {*}$args }
     }
+}
+
+# After detailed routing: setup and hold on extracted wires in rounds, each
+# routed again, keeping the router's marker report current
+proc routed_repair {drc_report} {
+    repair_routed_timing -setup_margin $::SETUP_MARGIN_PS -hold_margin $::HOLD_MARGIN_PS \
+        -extract_args [list -ext_model_file $::kit_rc_rules] -route_args [list -output_drc $drc_report]
 }
