@@ -59,15 +59,20 @@ set_output_delay {*}[at_mean_arrival cfg_clk] -max 740 $register_outputs
 set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_outputs
 
 # Scan ports: idle in this mode. They carry data only in shift mode, which
-# times the chains on one clock, so no path through them is timed here.
+# times the chains on one clock, so here only the wire is bounded, to one core
+# period, and hold is dropped.
 set_input_delay -clock core_clk 0 [get_ports scan_in*]
 set_output_delay -clock core_clk 0 [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 740 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 740 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # The layout joins the gather's chain to the CFG_CLK registers' chain through
-# a lockup latch. Like the chain, it carries data only in shift mode.
-set_false_path -through [get_pins -quiet scan_lockup_*/Q]
+# a lockup latch, which like the chain carries data only in shift mode: its
+# wire is bounded in the same way.
+set_max_delay -ignore_clock_latency 740 -through [get_pins -quiet scan_lockup_*/Q]
+set_false_path -hold -through [get_pins -quiet scan_lockup_*/Q]
 
 # Resets
 # Each reset asserts asynchronously at its synchronizers and is released

@@ -12,11 +12,22 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# cfg_clk_out forwards the scan clock through the CFG_CLK mux
+create_generated_clock -name cfg_clk_out -source [get_pins u_clock_root.u_cfg_mux.u_mux/Y] -divide_by 1 \
+    [get_ports cfg_clk_out]
+
 source constraints/swi_common.sdc
 
-# Every port: 3 ns on scan_clk
+# Every port but the forwarded clock: 3 ns on scan_clk
 set shift_inputs [delete_from_list [all_inputs] [get_ports {scan_clk test_mode scan_en}]]
+set shift_outputs [delete_from_list [all_outputs] [get_ports cfg_clk_out]]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 $shift_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_inputs
-set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 [all_outputs]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [all_outputs]
+set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 $shift_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_outputs
+
+# Only the scan inputs carry data in this mode. The other inputs feed the data
+# pins of scan flops, which take their scan inputs now, or assert the reset
+# synchronizers, which release through their own stages. Their paths keep
+# setup and recovery, and drop hold and removal.
+set_false_path -hold -from [delete_from_list $shift_inputs [get_ports scan_in*]]

@@ -34,11 +34,14 @@ set_input_delay -clock srx_clk -clock_fall -max 646.5625 -add_delay $sensor_inpu
 set_input_delay -clock srx_clk -clock_fall -min 330 -add_delay $sensor_inputs
 
 # Scan ports: idle in this mode. They carry data only in shift mode, which
-# times the chains on one clock, so no path through them is timed here.
+# times the chains on one clock, so here only the wire is bounded, to one core
+# period, and hold is dropped.
 set_input_delay -clock core_clk 0 [get_ports scan_in*]
 set_output_delay -clock core_clk 0 [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 740 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 740 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # Sensor reset
 set_input_delay -clock srx_clk 0 [get_ports srx_rst_n]
