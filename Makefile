@@ -33,11 +33,14 @@ include signoff/signoff.mk
 CI_TARGETS += signoff
 endif
 
-.PHONY: help ci synth-lane place-lane abstract-lane picture-lane synth-top place-top picture-top \
-	check-floorplan check-floorplan-test check-sdc ci-flow record
+.PHONY: help ci synth-lane place-lane cts-lane grt-lane route-lane final-lane abstract-lane picture-lane \
+	synth-top place-top cts-top grt-top route-top final-top picture-top views views-lane views-top \
+	check-floorplan check-floorplan-test check-layout check-layout-lane check-layout-top check-layout-test \
+	check-sdc ci-flow record
 help:
-	@echo "Flow targets: synth-lane place-lane abstract-lane picture-lane"
-	@echo "              synth-top place-top picture-top check-floorplan check-sdc ci-flow"
+	@echo "Flow targets: synth-lane place-lane cts-lane grt-lane route-lane final-lane abstract-lane picture-lane"
+	@echo "              synth-top place-top cts-top grt-top route-top final-top abstract-top picture-top"
+	@echo "              views check-floorplan check-layout check-sdc ci-flow record"
 	@echo "CI runs:      $(CI_TARGETS)"
 
 # Inputs of a level
@@ -97,11 +100,46 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/pnr/10_final.odb flow/gds.py $(4)
 	$(PYTHON) flow/gds.py $(BUILD)/$(1)/final/stream.json $$@ > $(BUILD)/$(1)/final/gds.log 2>&1 || { tail $(BUILD)/$(1)/final/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/final/gds.log
 
-$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/pnr/6_place.odb flow/picture.tcl
+# Final timing, one session for each corner with only its Liberty and parasitics
+$(BUILD)/$(1)/final/timing.sha: $(BUILD)/$(1)/pnr/10_final.odb FORCE
+	@$(stamp) $$@ $$< flow/report.tcl flow/clock_tree.tcl $(call flow_common,$(1)) $(3)
+
+$(BUILD)/$(1)/final/timing_ss.json: $(BUILD)/$(1)/final/timing.sha
+	@for corner in ss tt ff; do \
+	    echo "== $(1): timing at $$$$corner"; \
+	    FLOW_LEVEL=$(1) FLOW_IN=$(BUILD)/$(1)/pnr/10_final.odb FLOW_CORNER=$$$$corner FLOW_STAGE=report \
+	    FLOW_OUT=$(BUILD)/$(1)/final $(call pnr_run,flow/report.tcl,$(BUILD)/$(1)/final/report_$$$$corner.log) || exit 1; \
+	    grep -h "^flow: [a-z]* $$$$corner:" $(BUILD)/$(1)/final/report_$$$$corner.log; \
+	done
+
+# Views of the routed level for the level above: a LEF, and one timing view
+# of each corner, each written in a session with only that corner loaded
+$(BUILD)/$(1)/views/views.sha: $(BUILD)/$(1)/pnr/10_final.odb FORCE
+	@mkdir -p $$(@D)
+	@$(stamp) $$@ $$< flow/abstract.tcl $(call flow_common,$(1)) $(3)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/views.sha
+	@for corner in ss tt ff; do \
+	    echo "== $(1): timing view $$$$corner"; \
+	    FLOW_LEVEL=$(1) FLOW_IN=$(BUILD)/$(1)/pnr/10_final.odb FLOW_CORNER=$$$$corner FLOW_STAGE=abstract \
+	    FLOW_OUT=$(BUILD)/$(1)/views TIMING_VIEWS=1 \
+	    $(call pnr_run,flow/abstract.tcl,$(BUILD)/$(1)/views/$$$$corner.log) || exit 1; \
+	done
+
+$(foreach corner,ss tt ff,$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/pnr/10_final.odb flow/picture.tcl
 	@echo "== $(1): picture"
-	FLOW_LEVEL=$(1) FLOW_DEF=$(BUILD)/$(1)/pnr/6_place.def FLOW_OUT=$$@ \
+	FLOW_LEVEL=$(1) FLOW_DEF=$(BUILD)/$(1)/final/$(1).def FLOW_OUT=$$@ \
 	$$(call picture_run,flow/picture.tcl,$(BUILD)/$(1)/picture.log)
 	@$(PYTHON) flow/thumbnail.py $$@ doc/layout_$(2).png
+
+# Every hand-off view of the level
+views-$(2): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/timing_ss.json $(BUILD)/$(1)/views/$(1).lef
+
+# The routed level against what CI holds it to
+check-layout-$(2): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/timing_ss.json
+	$(PYTHON) flow/check_layout.py $(1)
 endef
 
 # Lane partition
@@ -110,21 +148,6 @@ LANE_LIBS := $(foreach corner,ss tt ff,$(LANE_VIEWS)/$(LANE)_$(corner).lib)
 
 $(eval $(call synthesis,$(LANE),,))
 $(eval $(call layout,$(LANE),lane,$(call sdc_files,$(LANE))))
-
-$(LANE_VIEWS)/views.sha: $(BUILD)/$(LANE)/pnr/10_final.odb FORCE
-	@mkdir -p $(@D)
-	@$(stamp) $@ $< flow/abstract.tcl $(call flow_common,$(LANE)) $(call sdc_files,$(LANE))
-
-# One session for each corner, with only that corner's Liberty and parasitics
-$(LANE_VIEWS)/$(LANE).lef: $(LANE_VIEWS)/views.sha
-	@for corner in ss tt ff; do \
-	    echo "== $(LANE): timing view $$corner"; \
-	    FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/pnr/10_final.odb FLOW_CORNER=$$corner FLOW_STAGE=abstract \
-	    FLOW_OUT=$(LANE_VIEWS) TIMING_VIEWS=1 \
-	    $(call pnr_run,flow/abstract.tcl,$(LANE_VIEWS)/$$corner.log) || exit 1; \
-	done
-
-$(LANE_LIBS): $(LANE_VIEWS)/$(LANE).lef
 
 # Clock figures and layout of the routed lane, for the top
 LANE_CLOCKS := $(BUILD)/$(LANE)/final/clocks.json
@@ -151,6 +174,7 @@ cts-top: $(BUILD)/$(TOP)/pnr/7_cts.odb
 grt-top: $(BUILD)/$(TOP)/pnr/8_grt.odb
 route-top: $(BUILD)/$(TOP)/pnr/9_route.odb
 final-top: $(BUILD)/$(TOP)/final/$(TOP).gds
+abstract-top: $(BUILD)/$(TOP)/views/$(TOP).lef
 picture-top: $(BUILD)/$(TOP)/layout.png
 
 # Floorplan and scan targets of both placed levels
@@ -167,11 +191,18 @@ check-sdc: place-lane place-top
 check-floorplan-test: place-lane
 	$(PYTHON) flow/check_floorplan_test.py $(LANE) $(BUILD)/$(LANE)/pnr/6_place.facts.json
 
-ci-flow: check-floorplan check-floorplan-test abstract-lane picture-lane picture-top
+# Routed levels, with the check's own test
+check-layout: check-layout-lane check-layout-top
+check-layout-test: views-lane
+	$(PYTHON) flow/check_layout_test.py $(LANE)
+
+views: views-lane views-top
+
+ci-flow: check-floorplan check-floorplan-test check-layout check-layout-test views picture-lane picture-top
 	@echo "ci-flow: done"
 
-# Record the placed levels in runs/runs.csv: make record RUN=name
-record: place-lane place-top
+# Record the routed levels in runs/runs.csv: make record RUN=name
+record: $(BUILD)/$(LANE)/final/timing_ss.json $(BUILD)/$(TOP)/final/timing_ss.json
 	@test -n "$(RUN)" || { echo "record: give RUN=name"; exit 1; }
 	$(PYTHON) flow/record_run.py $(RUN)-lane $(LANE)
 	$(PYTHON) flow/record_run.py $(RUN)-top $(TOP)

@@ -9,7 +9,10 @@ proc net_driver {net} {
 
 proc is_repeater {inst} { regexp {^(BUF|INV)} [[$inst getMaster] getName] }
 
-proc is_clock_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+# Clock gates, and the test muxes of the clocks, which the arrivals pass
+proc is_clock_gate {inst} {
+    expr {[string match ICG* [[$inst getMaster] getName]] || [string match *_mux.u_mux [$inst getName]]}
+}
 
 # Nets of a tree from its root through buffers and inverters, and through
 # clock gates when asked
@@ -50,7 +53,7 @@ proc tree_arrivals {root {through_gates 1}} {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal] || [is_repeater $inst] || ($through_gates && [is_clock_gate $inst])} continue
             if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} continue
-            set time [get_property [sta_pin $iterm] arrival_max_rise]
+            set time [scene_arrival [sta_pin $iterm] $::arrival_scene]
             if {$time ne ""} { lappend times $time }
         }
     }
@@ -73,9 +76,7 @@ proc balance_trees {roots cell tolerance {target ""} {through_gates 1}} {
     foreach root $roots {
         set name [$root getName]
         set driver [[net_driver $root] getInst]
-        set input [lindex [lmap iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} { set iterm } else continue
-        }] 0]
+        set input [$driver findITerm [expr {[is_clock_gate $driver] ? "CLK" : "A"}]]
         set held [$driver isDoNotTouch]
         $driver setDoNotTouch 0
         set count 0
@@ -150,25 +151,57 @@ proc move_pin {iterm net} {
     $iterm connect $net
 }
 
-# Insertion and skew of each clock at the rising-edge registers that sign-off
-# counts, latest edge at the slow corner with the SDC's derates, and the
-# arrival at the loads of the clock's own port
+# Latest arrival of a rising clock edge at a pin, over the clocks of one scene
+proc scene_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set latest ""
+    foreach {match late} [regexp -all -inline {\^\) r [-0-9.]+:([-0-9.]+)} $text] {
+        if {$latest eq "" || $late > $latest} { set latest $late }
+    }
+    return $latest
+}
+
+# Scene whose arrivals the tree walks read: the session's first corner
+set arrival_scene [lindex $corners 0]
+
+# Late arrival of a clock's rising edge at a pin, in one scene
+proc late_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return $late
+}
+
+# Insertion and skew of each clock at the rising-edge registers that it
+# reaches, as sign-off counts them without macros and dividers, latest edge at
+# the slow corner with the SDC's derates, and the arrival at the loads of the
+# clock's own port
 proc clock_summary {label} {
     set figures {}
+    set scene [lindex $::corners 0]
     foreach clock [all_clocks] {
         set name [get_name $clock]
         set pins {}
-        dict for {corner latencies} [::clock_arrival::sinks $name] {
-            foreach pin [dict keys $latencies] { dict set pins $pin 1 }
+        set times {}
+        foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro]} continue
+            if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+            set time [late_arrival $pin $name $scene]
+            if {$time eq ""} continue
+            lappend pins $pin
+            lappend times $time
         }
-        if {![dict size $pins]} continue
-        set times [lmap pin [dict keys $pins] { get_property $pin arrival_max_rise }]
-        set slews [lmap pin [dict keys $pins] { get_property $pin slew_max }]
+        if {![llength $times]} continue
+        set slews [lmap pin $pins { get_property $pin slew_max }]
         set entry [dict create min [tcl::mathfunc::min {*}$times] max [tcl::mathfunc::max {*}$times] \
-            mean [mean $times] slew [tcl::mathfunc::max {*}$slews] registers [dict size $pins]]
+            mean [mean $times] slew [tcl::mathfunc::max {*}$slews] registers [llength $times]]
         set port [$::block findBTerm [get_name [lindex [get_property $clock sources] 0]]]
         if {$port ne "NULL"} {
-            set loads [lmap iterm [[$port getNet] getITerms] { get_property [sta_pin $iterm] arrival_max_rise }]
+            set loads [lmap iterm [[$port getNet] getITerms] { late_arrival [sta_pin $iterm] $name $scene }]
             dict set entry below_pin_mean [expr {[dict get $entry mean] - [mean $loads]}]
         }
         puts [format "flow: %s: %s insertion %.1f to %.1f ps, skew %.1f ps, clock pin slew up to %.1f ps, %d registers" \

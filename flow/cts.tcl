@@ -20,15 +20,23 @@ foreach nets [list $early_tree_nets $tree_nets] step {early_clock_tree clock_tre
         -sink_clustering_size $CLOCK_CLUSTER_SIZE {*}[step_options $step]
 }
 
-# Port budgets now follow the built tree
+# Port budgets now follow the built tree, in both modes
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 clock_summary "tree built"
 
 # Gated and ungated branches to one mean arrival
 balance_trees $balanced $CLOCK_BALANCE_CELL $CLOCK_BALANCE_PS $balance_target
+
+# The test clock's own feeds to the registers that it reaches apart, in shift mode
+set_mode shift
+set arrival_scene shift_[lindex $corners 0]
+foreach {root reference} $shift_balance {
+    balance_trees [list $root] $CLOCK_BALANCE_CELL $CLOCK_BALANCE_PS [mean [tree_arrivals $reference]]
+}
+set arrival_scene [lindex $corners 0]
+set_mode func
 detailed_placement
 estimate_parasitics -placement
 set balanced_figures [clock_summary "trees balanced"]
@@ -39,7 +47,7 @@ set registers [dict get $balanced_figures core_clk]
 set apart {}
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set time [get_property [sta_pin [$inst findITerm clk]] arrival_max_rise]
+    set time [late_arrival [sta_pin [$inst findITerm clk]] core_clk [lindex $corners 0]]
     if {$time < [dict get $registers min] - $CLOCK_SKEW_LIMIT_PS || $time > [dict get $registers max] + $CLOCK_SKEW_LIMIT_PS} {
         lappend apart "[$inst getName] [format %.1f $time]"
     }
@@ -47,12 +55,12 @@ foreach inst [$block getInsts] {
 if {[llength $apart]} { error "SRAMs clocked apart from their registers: [lrange $apart 0 3]" }
 puts "flow: every SRAM clocked within the registers' range"
 report_clock_skew -digits 1 > $report_dir/7_cts.skew.rpt
-slack_summary "before repair"
+mode_summary "before repair"
 
-# Setup, then hold at SS and FF
+# Setup, then hold at SS and FF, in both modes
 repair_and_legalize
 estimate_parasitics -placement
-slack_summary "repaired"
+mode_summary "repaired"
 clock_summary "repaired"
 write_path_reports 7_cts
 

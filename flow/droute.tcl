@@ -3,9 +3,14 @@
 set corners {ss ff}
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/timing.tcl
 set report_dir [file dirname $::env(FLOW_OUT)]
+read_modes
 
 detailed_route -output_drc $report_dir/9_route.drc.rpt {*}[step_options detailed_route]
+
+# Repair on the extracted wires where the router has the means, and route again
+step_hook routed_repair $report_dir/9_route.drc.rpt
 
 # Markers left by the router
 set markers 0

@@ -13,6 +13,25 @@ filler_placement $FILL_CELLS
 global_connect
 check_placement
 
+# Supply pins left without a net, and signal nets that join pins without wire
+set open_supplies 0
+set unrouted {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_supplies }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+set facts [open $final_dir/layout.json w]
+puts $facts [format {{"level": "%s", "open_supply_pins": %d, "unrouted_nets": %d, "unrouted_examples": [%s]}} \
+    $level $open_supplies [llength $unrouted] [join [lmap name [lrange $unrouted 0 4] { json_string $name }] {, }]]
+close $facts
+puts "flow: $open_supplies supply pins without a net, [llength $unrouted] signal nets without wire"
+
 # Database, DEF and netlist, before extraction, which drops the router's patches
 save_stage
 write_def $final_dir/$level.def

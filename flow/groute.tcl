@@ -6,18 +6,19 @@ source flow/open.tcl
 source flow/timing.tcl
 source flow/clock_tree.tcl
 set report_dir [file dirname $::env(FLOW_OUT)]
+read_modes
 
 # Route, then repair on the routed estimates and route again where cells changed
 set congestion $report_dir/8_grt.congestion.rpt
 file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion {*}[step_options global_route]
 estimate_parasitics -global_routing
-slack_summary "globally routed"
+mode_summary "globally routed"
 global_route -start_incremental
 repair_and_legalize $ROUTED_SETUP_MARGIN_PS
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
-slack_summary "repaired on global routes"
+mode_summary "repaired on global routes"
 clock_summary "global routes"
 write_path_reports 8_grt
 

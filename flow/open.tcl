@@ -16,12 +16,13 @@ set block_views [expr {[info exists BLOCK_VIEWS] ? $BLOCK_VIEWS : {}}]
 foreach {block folder} $block_views { read_lef $folder/$block.lef }
 
 # Liberty of each corner; the SRAMs have one typical view for all of them
-if {[llength $corners] > 1} { define_corners {*}$corners }
+proc corner_libs {view_corner} {
+    concat [kit_libs [string toupper $view_corner]] [lmap macro $::kit_macros { kit_macro_lib $macro }] \
+        [lmap {block folder} $::block_views { set _ $folder/${block}_$view_corner.lib }]
+}
+define_corners {*}$corners
 foreach view_corner $corners {
-    set option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
-    foreach lib [kit_libs [string toupper $view_corner]] { read_liberty {*}$option $lib }
-    foreach macro $kit_macros { read_liberty {*}$option [kit_macro_lib $macro] }
-    foreach {block folder} $block_views { read_liberty {*}$option $folder/${block}_$view_corner.lib }
+    foreach lib [corner_libs $view_corner] { read_liberty -corner $view_corner $lib }
 }
 
 # Design

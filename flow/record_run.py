@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Add a placed run of a level to runs/runs.csv."""
+"""Add a run of a level to runs/runs.csv, routed where the level has been."""
 
 import csv
 import datetime
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -14,19 +15,42 @@ COLUMNS = ["run", "date", "commit", "level", "stage", "wns_ps", "tns_ps", "worst
            "overflow", "drc", "cell_area_um2", "utilization_pct"]
 
 
+def cell_area(facts):
+    return sum((i[3][2] - i[3][0]) * (i[3][3] - i[3][1]) for i in facts["instances"] if i[2] == "cell")
+
+
+def routed(level, folder):
+    """Setup at SS in func mode, the worst hold of both modes at every corner, overflow and markers."""
+    final = folder.parent / "final"
+    timing = [json.loads(path.read_text()) for path in sorted(final.glob("timing_*.json"))]
+    if not timing or not (folder / "10_final.facts.json").exists():
+        return None
+    ss = next(t for t in timing if t["corner"] == "ss")["modes"]["func"]
+    hold = min(m["hold_wns_ps"] for t in timing for m in t["modes"].values())
+    overflow = re.search(r"flow: global route: (\d+) gcell edges", (folder / "8_grt.log").read_text()).group(1)
+    drc = sum(1 for line in (folder / "9_route.drc.rpt").read_text().splitlines() if line.startswith("violation type:"))
+    facts = json.load(open(folder / "10_final.facts.json"))
+    return {"stage": facts["stage"], "wns_ps": f"{ss['setup_wns_ps']:.1f}", "tns_ps": f"{ss['setup_tns_ps']:.1f}",
+            "worst_hold_ps": f"{hold:.1f}", "overflow": overflow, "drc": str(drc),
+            "cell_area_um2": f"{cell_area(facts):.0f}", "utilization_pct": f"{plan_utilization(facts):.1f}"}
+
+
+def placed(folder):
+    """Placed runs reach neither routing overflow nor DRC markers."""
+    metrics = json.load(open(folder / "6_place.metrics.json"))
+    facts = json.load(open(folder / "6_place.facts.json"))
+    return {"stage": facts["stage"], "wns_ps": f"{metrics['wns_ps']:.1f}", "tns_ps": f"{metrics['tns_ps']:.1f}",
+            "worst_hold_ps": f"{metrics['hold_ps']:.1f}", "overflow": "-", "drc": "-",
+            "cell_area_um2": f"{metrics['cell_area_um2']:.0f}", "utilization_pct": f"{plan_utilization(facts):.1f}"}
+
+
 def main():
     run, level = sys.argv[1], sys.argv[2]
     folder = Path("build") / level / "pnr"
-    metrics = json.load(open(folder / "6_place.metrics.json"))
-    facts = json.load(open(folder / "6_place.facts.json"))
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                             check=True).stdout.strip()
-
-    # Routing overflow and DRC markers come with routing, which placement runs do not reach
-    row = {"run": run, "date": datetime.date.today().isoformat(), "commit": commit, "level": level,
-           "stage": facts["stage"], "wns_ps": f"{metrics['wns_ps']:.1f}", "tns_ps": f"{metrics['tns_ps']:.1f}",
-           "worst_hold_ps": f"{metrics['hold_ps']:.1f}", "overflow": "-", "drc": "-",
-           "cell_area_um2": f"{metrics['cell_area_um2']:.0f}", "utilization_pct": f"{plan_utilization(facts):.1f}"}
+    row = {"run": run, "date": datetime.date.today().isoformat(), "commit": commit, "level": level}
+    row.update(routed(level, folder) or placed(folder))
 
     table = Path("runs/runs.csv")
     rows = list(csv.DictReader(table.open())) if table.exists() else []

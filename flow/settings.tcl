@@ -15,8 +15,10 @@ set PIN_PITCH_TRACKS 2
 # Taps: every cell within 30 um of a tap along both wells
 set TAP_DISTANCE 25
 
-# Scan: synchronizer first stages, which stay plain flops
+# Scan: synchronizer first stages, which stay plain flops, and the buffer
+# that ends each chain
 set SYNC_FIRST_STAGE *_sync.stage1*
+set SCAN_END_CELL BUFx2_ASAP7_75t_R
 
 # Placement
 set PLACE_DENSITY 0.55
@@ -46,4 +48,4 @@ set LAYOUT_EMPTY_CELLS fakeram.*
 # the detours of detailed routing
 set SETUP_MARGIN_PS 10
 set ROUTED_SETUP_MARGIN_PS 40
-set HOLD_MARGIN_PS 5
+set HOLD_MARGIN_PS 15

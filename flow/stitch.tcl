@@ -60,8 +60,16 @@ proc pin_net {iterm name} {
     return $net
 }
 
-# End a chain at its scan_out port: the port's buffer takes the last flop's output
-proc end_chain {chain net} {
+# End a chain at its scan_out port: the port's buffer takes the last flop's
+# output through a buffer beside that flop, so that the flop, the CFG_CLK
+# divider among them, does not drive the long way to the pin
+proc end_chain {chain net last} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::SCAN_END_CELL] scan_end_$chain]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::block scan_end_${chain}_net]
+    [$buffer findITerm Y] connect $net
     set port_net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$port_net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -85,8 +93,8 @@ set chain ""
 set stitched 0
 set old_drivers {}
 proc close_chain {} {
-    global chain net old_drivers
-    if {$chain ne ""} { lappend old_drivers [end_chain $chain $net] }
+    global chain net old_drivers last_inst
+    if {$chain ne ""} { lappend old_drivers [end_chain $chain $net $last_inst] }
 }
 while {[gets $order line] >= 0} {
     lassign $line kind name clock_of
@@ -105,6 +113,7 @@ while {[gets $order line] >= 0} {
             set inst [$block findInst $name]
             [$inst findITerm SI] connect $net
             set net [pin_net [$inst findITerm QN] scan_${chain}_$stitched]
+            set last_inst $inst
             incr stitched
         }
         lockup {
@@ -117,6 +126,7 @@ while {[gets $order line] >= 0} {
             [$latch findITerm D] connect $net
             set net [odb::dbNet_create $block ${name}_q]
             [$latch findITerm Q] connect $net
+            set last_inst $latch
         }
     }
 }

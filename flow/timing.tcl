@@ -23,3 +23,25 @@ proc write_path_reports {stage} {
     report_checks -path_delay max -group_path_count 100 -format end -digits 1 > $stem.setup_ends.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $stem.hold.rpt
 }
+
+# Both modes at every corner of the session, so that repairs see the shift
+# paths too: func takes the place of the first mode, and shift gets scenes of
+# its own before its constraints are read, which measure its clock's arrival
+proc read_modes {} {
+    read_sdc -mode func constraints/$::level.func.sdc
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    foreach corner $::corners { define_scene shift_$corner -mode shift -liberty [corner_libs $corner] }
+    read_sdc -mode shift constraints/$::level.shift.sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
+# Slack of each mode, over its scenes
+proc mode_summary {label} {
+    foreach mode {func shift} prefix {{} shift_} {
+        set setup [tcl::mathfunc::min {*}[lmap corner $::corners { worst_slack -max -scene $prefix$corner }]]
+        set hold [tcl::mathfunc::min {*}[lmap corner $::corners { worst_slack -min -scene $prefix$corner }]]
+        puts [format "flow: %s, %s mode: setup WNS %.1f ps, worst hold %.1f ps" $label $mode $setup $hold]
+    }
+}

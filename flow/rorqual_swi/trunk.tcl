@@ -100,11 +100,20 @@ set scan_net [[$block findBTerm scan_clk] getNet]
 set box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
 set scan_y [to_um [[$block getCoreArea] yMax]]
-foreach {label pattern} {core {^u_clock_root\.u_core_mux\.u_mux$} cfg {^u_clock_root\.u_cfg_mux\.u_mux$}} {
-    set iterm [[find_inst $pattern] findITerm B1]
-    lassign [pin_point $iterm] x y
-    move_pin $iterm [trunk_run trunk_scan_$label $scan_net [list $scan_x $scan_y $x $scan_y $x $y] $TAP_CELL]
-}
+set core_input [[find_inst {^u_clock_root\.u_core_mux\.u_mux$}] findITerm B1]
+lassign [pin_point $core_input] x y
+move_pin $core_input [trunk_run trunk_scan_core $scan_net [list $scan_x $scan_y $x $scan_y $x $y] $TAP_CELL]
+
+# In shift mode the CFG_CLK registers take the scan clock straight from
+# their mux. Their feed therefore runs the way of the trunk to the middle of
+# the channel and back, so that it scales with the trunk from corner to
+# corner, and is delayed to the ungated registers once the trees stand.
+set cfg_input [[find_inst {^u_clock_root\.u_cfg_mux\.u_mux$}] findITerm B1]
+lassign [pin_point $cfg_input] x y
+set cfg_feed [trunk_run trunk_scan_cfg $scan_net [list $scan_x $scan_y $mux_x $scan_y $mux_x $channel_y \
+    $centre_x $channel_y $x $channel_y $x $y] $TAP_CELL]
+move_pin $cfg_input $cfg_feed
+set shift_balance [list $cfg_feed $core_tap]
 
 # The forwarded CFG_CLK leaves through a buffer of its own by its pin, so
 # that the mux drives the tree alone

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Routed-layout check of a level: what CI holds the flow to."""
+
+import argparse
+import fnmatch
+import json
+import re
+import sys
+from pathlib import Path
+
+from check_floorplan import Check, inside, overlap
+
+CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "shift")
+
+# Messages of the timer that tell of a constraint that found nothing
+UNMATCHED = re.compile(r"^\[WARNING STA-(0349|0351|0363|0366|0471)\].*$", re.M)
+
+
+def pending_keys(path):
+    """Keys of the open items, NAME:CHECK or NAME:CHECK:ITEM, one a row."""
+    if not path.exists():
+        return []
+    keys = []
+    for line in path.read_text().splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def is_pending(keys, level, check, item):
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) < 2 or not fnmatch.fnmatchcase(level, parts[0]) or parts[1] != check:
+            continue
+        if len(parts) == 2 or fnmatch.fnmatchcase(item, ":".join(parts[2:])):
+            return True
+    return False
+
+
+def count_markers(path):
+    return sum(1 for line in path.read_text().splitlines() if line.startswith("violation type:"))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("--build", default="build", help="folder that holds the level's build")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    args = parser.parse_args()
+    root = Path(args.build) / args.level
+    check = Check()
+    print(f"check: {args.level} from {root}")
+
+    try:
+        layout = json.loads((root / "final" / "layout.json").read_text())
+        facts = json.loads((root / "pnr" / "10_final.facts.json").read_text())
+        markers = count_markers(root / "pnr" / "9_route.drc.rpt")
+        timing = {corner: json.loads((root / "final" / f"timing_{corner}.json").read_text()) for corner in CORNERS}
+        logs = {corner: (root / "final" / f"report_{corner}.log").read_text() for corner in CORNERS}
+    except (OSError, ValueError) as error:
+        print(f"check: cannot read the layout of {args.level}: {error}")
+        sys.exit(2)
+    keys = pending_keys(Path(args.pending))
+
+    # Wiring and supplies
+    check("stage", facts.get("stage") == "10_final", f"({facts.get('stage')})")
+    check("router DRC markers", markers == 0, f"({markers})")
+    check("unrouted nets", layout["unrouted_nets"] == 0,
+          f"({layout['unrouted_nets']}, such as {layout['unrouted_examples']})" if layout["unrouted_nets"] else "(0)")
+    check("supply pins on a net", layout["open_supply_pins"] == 0, f"({layout['open_supply_pins']} without one)")
+
+    # Macros and blocks: inside the die, held, and clear of each other
+    blocks = [i for i in facts["instances"] if i[2] in ("macro", "block")]
+    outside = [b[0] for b in blocks if not inside(b[3], facts["die"])]
+    loose = [b[0] for b in blocks if b[5] not in ("FIRM", "FIXED", "LOCKED")]
+    crossing = [f"{a[0]} and {b[0]}" for n, a in enumerate(blocks) for b in blocks[n + 1:] if overlap(a[3], b[3]) > 1e-6]
+    check("macros legal", not (outside or loose or crossing),
+          f"({len(blocks)} macros and blocks; outside {outside[:2]}, not held {loose[:2]}, overlapping {crossing[:2]})")
+
+    # Constraints: every endpoint timed, every name found
+    for corner in CORNERS:
+        unmatched = sorted(set(m.group(0) for m in UNMATCHED.finditer(logs[corner])))
+        check(f"constraints match at {corner}", not unmatched, f"({len(unmatched)}, such as {unmatched[:2]})" if unmatched else "")
+        for mode in MODES:
+            count = int(timing[corner]["modes"][mode]["unconstrained"])
+            check(f"{mode} {corner} endpoints constrained", count == 0, f"({count} unconstrained)")
+
+    # Slack, unless the miss is an open item
+    for corner in CORNERS:
+        for mode in MODES:
+            figures = timing[corner]["modes"][mode]
+            for side in ("setup", "hold"):
+                wns = figures[f"{side}_wns_ps"]
+                item = f"{side}/{mode}/{corner.upper()}"
+                listed = wns < 0 and is_pending(keys, args.level, "slack", item)
+                check(f"{item} slack", wns >= 0 or listed,
+                      f"(WNS {wns:.1f} ps, TNS {figures[f'{side}_tns_ps']:.1f} ps" + (", listed as open)" if listed else ")"))
+
+    print(f"{args.level}: {check.passed} passed, {check.failed} failed")
+    sys.exit(1 if check.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
