@@ -145,8 +145,8 @@ def plain_channels(facts, notch):
 
 
 def plan_utilization(facts):
-    """Cells and macros over the core, less lanes, plain channels and notch."""
-    cells = sum(area(i[3]) for i in facts["instances"] if i[2] in ("cell", "tap"))
+    """Cells and macros over the core, less lanes, plain channels and notch; fill does not count."""
+    cells = sum(area(i[3]) for i in facts["instances"] if i[2] in ("cell", "tap") and not i[1].startswith("FILLER"))
     rams = sum(area(i[3]) for i in facts["instances"] if i[2] == "macro")
     lanes = sum(area(i[3]) for i in facts["instances"] if i[2] == "block")
     notch = notch_box(facts)

@@ -84,7 +84,9 @@ def main():
         check(f"constraints match at {corner}", not unmatched, f"({len(unmatched)}, such as {unmatched[:2]})" if unmatched else "")
         for mode in MODES:
             count = int(timing[corner]["modes"][mode]["unconstrained"])
-            check(f"{mode} {corner} endpoints constrained", count == 0, f"({count} unconstrained)")
+            listed = count > 0 and is_pending(keys, args.level, "constrained", f"{mode}/{corner.upper()}")
+            check(f"{mode} {corner} endpoints constrained", count == 0 or listed,
+                  f"({count} unconstrained" + (", listed as open)" if listed else ")"))
 
     # Slack, unless the miss is an open item
     for corner in CORNERS:

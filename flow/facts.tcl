@@ -31,7 +31,7 @@ proc write_facts {path} {
             set kind [expr {[string match fakeram* [$master getName]] ? "macro" : "block"}]
         } elseif {[$master getType] eq "CORE_WELLTAP"} {
             set kind tap
-        } elseif {[string match *FILL* [$master getType]] || [string match DECAP* [$master getName]]} {
+        } elseif {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
             set kind fill
         } else {
             set kind cell

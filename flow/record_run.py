@@ -16,15 +16,17 @@ COLUMNS = ["run", "date", "commit", "level", "stage", "wns_ps", "tns_ps", "worst
 
 
 def cell_area(facts):
-    return sum((i[3][2] - i[3][0]) * (i[3][3] - i[3][1]) for i in facts["instances"] if i[2] == "cell")
+    return sum((i[3][2] - i[3][0]) * (i[3][3] - i[3][1]) for i in facts["instances"]
+               if i[2] == "cell" and not i[1].startswith("FILLER"))
 
 
 def routed(level, folder):
     """Setup at SS in func mode, the worst hold of both modes at every corner, overflow and markers."""
     final = folder.parent / "final"
-    timing = [json.loads(path.read_text()) for path in sorted(final.glob("timing_*.json"))]
-    if not timing or not (folder / "10_final.facts.json").exists():
+    paths = [final / f"timing_{corner}.json" for corner in ("ss", "tt", "ff")]
+    if not all(path.exists() for path in paths) or not (folder / "10_final.facts.json").exists():
         return None
+    timing = [json.loads(path.read_text()) for path in paths]
     ss = next(t for t in timing if t["corner"] == "ss")["modes"]["func"]
     hold = min(m["hold_wns_ps"] for t in timing for m in t["modes"].values())
     overflow = re.search(r"flow: global route: (\d+) gcell edges", (folder / "8_grt.log").read_text()).group(1)
