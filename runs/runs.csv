@@ -3,3 +3,7 @@ place-r1-lane,2026-12-25,18cfec1,swi_lane,6_place,-44.7,-65.1,-7.7,-,-,-,-
 place-r1-top,2026-12-25,1510dbf,rorqual_swi,6_place,-577.6,-92275.8,40.4,-,-,-,-
 place-r2-lane,2026-12-25,82fb321,swi_lane,6_place,47.8,0.0,-7.7,-,-,3104,65.6
 place-r2-top,2026-12-25,82fb321,rorqual_swi,6_place,12.0,0.0,48.3,-,-,9296,56.0
+route-r1-lane,2026-12-25,68fe466,swi_lane,10_final,30.2,0.0,3.6,1,0,-,61.8
+route-r2-top,2026-12-25,5e778b9,rorqual_swi,10_final,-14.2,-221.6,8.5,0,0,-,-
+route-r3-lane,2026-12-25,00e8459,swi_lane,10_final,6.5,0.0,13.7,0,0,3345,65.1
+route-r3-top,2026-12-25,00e8459,rorqual_swi,10_final,12.1,0.0,15.1,0,0,10254,59.3
