@@ -247,6 +247,7 @@ module rorqual_swi_tb;
   int  lane_pos [8];
   real srx_rise_t [8];
   bit  regrid [8];
+  bit  sensors_set = 0;
   longint idle_count [8];
   real start_time [8][64];
   int  start_id [8][64];
@@ -337,8 +338,12 @@ module rorqual_swi_tb;
       logic [63:0] bits;
       logic [1:0] perr;
       int plane, t, q1, q2, q3, grid;
+      longint now_ps;
       srx_data[k] = '0;
       srx_ctl[k] = '0;
+
+      // Wait for the phases, because initial blocks start in no fixed order
+      wait (sensors_set);
       #(srx_phase_ps[k] / 1000.0);
       forever begin
         next_row(k, valid, start, bits, perr, plane);
@@ -348,7 +353,7 @@ module rorqual_swi_tb;
         // Fewer distinct event times keep the simulation fast. In test mode
         // the grid is that of scan_clk.
         if (regrid[k]) begin
-          longint now_ps = longint'(now() * 1000.0 + 0.5);
+          now_ps = longint'(now() * 1000.0 + 0.5);
           grid = test_mode ? srx_phase_ps[k] : (k % 4) * (t / 4);
           #(((grid - now_ps) % t + t) % t / 1000.0);
           regrid[k] = 0;
@@ -2206,6 +2211,7 @@ module rorqual_swi_tb;
     rng = 32'h9E37_79B9 ^ seed;
     for (int s = 0; s < 64; s++) plane_rows_id[s] = -1;
     sensor_defaults();
+    sensors_set = 1;
     note($sformatf("test %s, core period %0d ps", test_name, core_period_ps));
 
     // Assert the resets with an edge. The synchronizers assert asynchronously,
