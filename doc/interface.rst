@@ -103,6 +103,8 @@ the next cycle. One write and one read can be outstanding at once. While the
 CFG_CLK domain or the core domain is in reset, ``awready``, ``wready``,
 ``arready``, ``bvalid`` and ``rvalid`` are low. ``bresp`` and ``rresp`` are 00
 while their valid is low.
+A core reset alone does not reset the AXI4-Lite slave: a write response or
+read data that is waiting when it asserts is held and delivered after it.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
