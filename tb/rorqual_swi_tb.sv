@@ -505,6 +505,10 @@ module rorqual_swi_tb;
 
 
   function automatic void latch_axi();
+    if (bench_live && s_axil_bvalid === 1'b0 && s_axil_bresp !== 2'b00)
+      fail("s_axil_bresp not 00 while s_axil_bvalid is low");
+    if (bench_live && s_axil_rvalid === 1'b0 && s_axil_rresp !== 2'b00)
+      fail("s_axil_rresp not 00 while s_axil_rvalid is low");
     pre_awready = s_axil_awready;
     pre_wready  = s_axil_wready;
     pre_bvalid  = s_axil_bvalid;
@@ -754,6 +758,10 @@ module rorqual_swi_tb;
     if (bench_live && hold_valid && core_rst_n &&
         (!valid || m_axis_tdata !== hold_data || m_axis_tlast !== hold_last || m_axis_tuser !== hold_user))
       fail("stream beat changed or withdrawn before TREADY");
+
+    // Check TLAST is 0 while TVALID is 0
+    if (bench_live && m_axis_tvalid === 1'b0 && m_axis_tlast !== 1'b0)
+      fail("m_axis_tlast not 0 while m_axis_tvalid is 0");
 
     // Check TVALID is low in core reset from the first edge after assertion
     if (bench_live && !core_rst_n && core_rst_edges >= 1 && m_axis_tvalid !== 1'b0)
