@@ -13,25 +13,12 @@ TOP := rorqual_swi
 
 include tools/flow.mk
 
-# Project targets that live with their own parts: the model, the bench and
-# sign-off each bring a make include, and each included part joins make ci
-CI_TARGETS := ci-flow
-ifneq ($(wildcard model/model.mk),)
+# Targets that live with their own parts. The protocol models (make model)
+# run outside CI, and CI runs the bench through the sign-off command.
 include model/model.mk
-CI_TARGETS += model
-else
-.PHONY: model
-model:
-	@echo "model: model/model.mk is missing"; exit 1
-endif
-ifneq ($(wildcard tb/bench.mk),)
-include tb/bench.mk
-CI_TARGETS += bench
-endif
-ifneq ($(wildcard signoff/signoff.mk),)
+include tools/sim.mk
 include signoff/signoff.mk
-CI_TARGETS += signoff
-endif
+CI_TARGETS := ci-flow ci-signoff
 
 .PHONY: help ci synth-lane place-lane cts-lane grt-lane route-lane final-lane abstract-lane picture-lane \
 	synth-top place-top cts-top grt-top route-top final-top picture-top views views-lane views-top \

@@ -6,11 +6,8 @@ include tools/checks.mk
 include tools/equiv.mk
 include tests/checks.mk
 
-# make ci takes the short sign-off; make signoff rebuilds every level and signs
-# it off whole, which takes far longer than CI allows.
-# The Makefile adds the target named signoff to CI, so the list is set here
-# with override, which keeps that later addition out.
-override CI_TARGETS := $(filter-out signoff,$(CI_TARGETS)) ci-signoff
+# make ci takes the short sign-off (ci-signoff); make signoff rebuilds every
+# level and signs it off whole, which takes far longer than CI allows.
 
 SIGNOFF := signoff
 SIGNOFF_THREADS := 4
