@@ -68,6 +68,11 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 740 -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
+# The lanes' timing views count their own clock insertion in the arc to
+# scan_out, which -ignore_clock_latency cannot take out, so the chains that
+# leave a lane get the SRX insertion budget (380 ps) on top.
+set_max_delay -ignore_clock_latency 1120 -through [get_pins u_lane*/scan_out*] -to [get_ports scan_out*]
+
 # The layout joins the gather's chain to the CFG_CLK registers' chain through
 # a lockup latch, which like the chain carries data only in shift mode: its
 # wire is bounded in the same way.

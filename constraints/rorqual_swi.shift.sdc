@@ -26,8 +26,8 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 $shift_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_outputs
 
-# Only the scan inputs carry data in this mode. The other inputs feed the data
-# pins of scan flops, which take their scan inputs now, or assert the reset
-# synchronizers, which release through their own stages. Their paths keep
-# setup and recovery, and drop hold and removal.
-set_false_path -hold -from [delete_from_list $shift_inputs [get_ports scan_in*]]
+# Resets assert asynchronously at their synchronizers and are released
+# through them, in this mode as in the functional one, so only their wire is
+# bounded, to one scan period, and removal is dropped
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n cfg_rst_n srx_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n srx_rst_n}]
