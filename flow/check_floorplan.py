@@ -222,7 +222,9 @@ def check_top(check, facts, values, cells, macros):
     # Lanes along the south edge in order, plain channels of at most 12 um
     names = [lane[0] for lane in lanes]
     check("lanes in order west to east", names == [f"u_lane{n}" for n in range(8)], f"({names})")
-    check("lanes on the south edge", all(abs(lane[3][1] - core[1]) < 1e-3 and lane[4] == "R0" for lane in lanes))
+    strip = settings.number(values, "PORT_STRIP")
+    check("lanes on the south edge", all(abs(lane[3][1] - core[1] - strip) < 1e-3 and lane[4] == "R0" for lane in lanes),
+          f"({strip} um over the core's edge)")
     channels = [b[0] - a[2] for a, b in zip((l[3] for l in lanes), (l[3] for l in lanes[1:]))]
     check("lane channels at most 12 um", channels and max(channels) <= 12.0, f"({min(channels):.2f} to {max(channels):.2f} um)")
     plain = plain_channels(facts, notch)

@@ -182,13 +182,23 @@ proc late_arrival {pin clock scene} {
 proc clock_summary {label} {
     set figures {}
     set scene [lindex $::corners 0]
+
+    # Registers that divide a clock come early by design and are no sinks
+    set dividers {}
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_generated]} continue
+        foreach source [get_property $clock sources] {
+            foreach cell [get_fanin -to $source -flat -only_cells] { lappend dividers [get_full_name $cell] }
+        }
+    }
+
     foreach clock [all_clocks] {
         set name [get_name $clock]
         set pins {}
         set times {}
         foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
-            if {[get_property $cell is_macro]} continue
+            if {[get_property $cell is_macro] || [get_full_name $cell] in $dividers} continue
             if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
             set time [late_arrival $pin $name $scene]
             if {$time eq ""} continue

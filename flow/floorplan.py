@@ -76,6 +76,7 @@ def top_outline(values, measure):
     pitch = snap_up(lane_width + settings.number(values, "LANE_CHANNEL"), settings.number(values, "LANE_PITCH_GRID"))
     channel = pitch - lane_width
     trunk = settings.number(values, "TRUNK_CHANNEL")
+    strip = settings.number(values, "PORT_STRIP")
     halo = settings.number(values, "MACRO_HALO")
     notch_x, notch_y = settings.number(values, "NOTCH_WIDTH_SHARE"), settings.number(values, "NOTCH_HEIGHT_SHARE")
     pair = 2 * ring_width + settings.number(values, "RING_PIN_CHANNEL")
@@ -93,7 +94,7 @@ def top_outline(values, measure):
     # notch, raised where the ring rows need more
     required = (cell_area + macro_area) / utilization
     by_area = (required + lane_row * lane_height) / (width * (1 - notch_x * notch_y))
-    under_notch = (lane_height + trunk + ring_height + 2 * halo) / (1 - notch_y)
+    under_notch = (strip + lane_height + trunk + ring_height + 2 * halo) / (1 - notch_y)
     north_west = (rows * ring_height + (rows - 1) * settings.number(values, "MACRO_STACK_GAP") + 2 * halo) / notch_y
     height = snap_up(max(by_area, under_notch, north_west), 2.16)
     notch = (width * (1 - notch_x), height * (1 - notch_y))

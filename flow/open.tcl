@@ -32,8 +32,16 @@ if {[file extension $::env(FLOW_IN)] eq ".v"} {
 } else {
     read_db $::env(FLOW_IN)
 }
-read_sdc constraints/$level.func.sdc
-if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+
+# Constraints. Clocks that reach only hardened blocks, by wire, have no tree
+# at this level and are propagated from the start.
+proc read_constraints {} {
+    read_sdc constraints/$::level.func.sdc
+    if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+    if {[info exists ::WIRED_CLOCKS]} { set_propagated_clock [get_clocks $::WIRED_CLOCKS] }
+}
+read_constraints
+
 source $kit_rc
 if {[info exists SIGNAL_WIRE_LAYERS]} { set_wire_rc -signal -layers $SIGNAL_WIRE_LAYERS }
 set_wire_rc -clock [expr {[llength $CLOCK_WIRE_LAYERS] > 1 ? "-layers" : "-layer"}] $CLOCK_WIRE_LAYERS

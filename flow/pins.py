@@ -98,18 +98,23 @@ def top_plan(values, facts, ports):
             plan.append((port, vertical, x, die[1]))
 
     # West, above the lanes: clock at mid-west with the core and sensor resets
-    # below it, the AXI4-Stream ports above, then the AXI4-Lite ports with
-    # their forwarded clock and reset, so that the CFG_CLK domain stays together
+    # below it, the AXI4-Stream ports packed above it by the gather's row
+    # buffers, so that the outgoing words stay short, then the AXI4-Lite ports
+    # with their forwarded clock and reset, so that the CFG_CLK domain stays
+    # together
     middle = (die[1] + die[3]) / 2
     below = bits(ports, "srx_rst_n") + bits(ports, "core_rst_n")
     for port, y in spread(below, lane_top + 2, middle - 2, horizontal, gap):
         plan.append((port, horizontal, die[0], y))
     plan.append(("core_clk", horizontal, die[0], spread(["core_clk"], middle - 1, middle + 1, horizontal, 1)[0][1]))
-    above = (bits(ports, "m_axis_tdata", 256) + bits(ports, "m_axis_tvalid") + bits(ports, "m_axis_tready")
-             + bits(ports, "m_axis_tlast") + bits(ports, "m_axis_tuser", 16) + bits(ports, "cfg_clk_out")
-             + bits(ports, "cfg_rst_n")
-             + sorted((p for p in ports if p.startswith("s_axil_")), key=lambda p: (p.split("[")[0], len(p), p)))
-    for port, y in spread(above, middle + 2, core[3] - 1, horizontal, gap):
+    stream = (bits(ports, "m_axis_tdata", 256) + bits(ports, "m_axis_tvalid") + bits(ports, "m_axis_tready")
+              + bits(ports, "m_axis_tlast") + bits(ports, "m_axis_tuser", 16))
+    stream_top = middle + 2 + len(stream) * settings.number(values, "STREAM_PIN_PITCH")
+    for port, y in spread(stream, middle + 2, stream_top, horizontal, gap):
+        plan.append((port, horizontal, die[0], y))
+    lite = (bits(ports, "cfg_clk_out") + bits(ports, "cfg_rst_n")
+            + sorted((p for p in ports if p.startswith("s_axil_")), key=lambda p: (p.split("[")[0], len(p), p)))
+    for port, y in spread(lite, stream_top + 2, core[3] - 1, horizontal, gap):
         plan.append((port, horizontal, die[0], y))
 
     # North, west of the notch: scan clock, test controls and the top's own chains

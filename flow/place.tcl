@@ -12,9 +12,10 @@ global_placement -timing_driven -density $PLACE_DENSITY
 source flow/stitch.tcl
 
 # The constraints again, which name the lockup latches that the chains brought
-read_sdc constraints/$level.func.sdc
+read_constraints
 
-# Electrical repair and legalization
+# A buffer at every port, then electrical repair and legalization
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

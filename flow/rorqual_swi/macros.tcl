@@ -17,7 +17,8 @@ set notch_y0 [to_um [[$notch getBBox] yMin]]
 
 # Lanes side by side along the south edge, lane 0 at the west, with plain
 # channels between them and a channel with rows west of lane 0 for the
-# receive flops of its output chain
+# receive flops of its output chain. A strip with rows under the lanes holds
+# the buffers of the ports below them, as the channels are too narrow for rows.
 set lanes [macro_names swi_lane]
 set lane_master [[$block findInst [lindex $lanes 0]] getMaster]
 set lane_width [to_um [$lane_master getWidth]]
@@ -29,9 +30,10 @@ set channel [expr {$pitch - $lane_width}]
 foreach name $lanes {
     regexp {u_lane([0-9]+)} $name -> index
     set x [expr {$core_x0 + $WEST_CHANNEL + $index * $pitch}]
-    place $name $x $core_y0 R0
+    place $name $x [expr {$core_y0 + $PORT_STRIP}] R0
     if {$index > 0} {
-        create_blockage -region [list [expr {$x - $channel}] $core_y0 $x [expr {$core_y0 + $lane_height}]]
+        create_blockage -region [list [expr {$x - $channel}] [expr {$core_y0 + $PORT_STRIP}] \
+            $x [expr {$core_y0 + $PORT_STRIP + $lane_height}]]
     }
 }
 puts "flow: [llength $lanes] lanes of $lane_width x $lane_height um, channels of [format %.3f $channel] um"
@@ -68,7 +70,7 @@ puts "flow: 32 ring macros, rows at [format %.2f $top_row] and under the notch a
 
 # Row buffers: a facing pair at the west edge above the trunk channel, by the AXI4-Stream pins
 set buffers [macro_names fakeram7_64x256]
-set buffer_y [expr {ceil(($core_y0 + $lane_height + $TRUNK_CHANNEL) / 2.16) * 2.16}]
+set buffer_y [expr {ceil(($core_y0 + $PORT_STRIP + $lane_height + $TRUNK_CHANNEL) / 2.16) * 2.16}]
 ring_row $buffers $core_x0 $buffer_y
 
 # Rows, taps and end caps around the macros; rows too short for a tap are dropped

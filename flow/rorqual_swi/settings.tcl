@@ -7,6 +7,7 @@ set CORE_MARGIN 2.16
 set BLOCK_VIEWS {swi_lane build/swi_lane/views}
 set LANE_COUNT 8
 set LANE_CHANNEL 10.8
+set PORT_STRIP 4.32
 set LANE_PITCH_GRID 0.432
 set WEST_CHANNEL 17.28
 set RECV_FENCE_MARGIN 10
@@ -16,6 +17,7 @@ set NOTCH_HEIGHT_SHARE 0.40
 set RING_PIN_CHANNEL 19.44
 set RING_ROWS_NORTH_WEST 3
 set RING_PER_ROW 8
+set STREAM_PIN_PITCH 0.384
 
 # Routing and supplies
 # Long top-level wires are estimated on M4 to M7, where the router puts them,
@@ -25,6 +27,11 @@ set SIGNAL_WIRE_LAYERS {M4 M5 M6 M7}
 set CLOCK_ROUTING_LAYERS M6-M7
 set CLOCK_WIRE_LAYERS {M6 M7}
 set TRUNK_LAYERS M6-M7
+
+# The sensor clocks run from their ports straight to the lanes' pins. Ideal,
+# they would take off the lanes' own insertion (about 234 ps), which the
+# lanes' timing views already count in their setup times.
+set WIRED_CLOCKS {srx*_clk}
 
 # Clock trunk: the latency of the lane taps at SS, the least of any tap, and
 # the earlier point of the CFG_CLK divider

@@ -21,10 +21,17 @@ foreach iterm [$pin_net getITerms] {
     }
 }
 
-# The SRX mux's test input takes core_clk by a run of its own, so that in
-# shift mode the SRX registers are clocked with the others
-set mux_input [[$block findInst u_srx_mux.u_mux] findITerm B1]
+# The SRX mux takes srx_clk from the south pin, and its test input core_clk
+# from the north pin, each by a run of its own
+set mux [$block findInst u_srx_mux.u_mux]
+set mux_input [$mux findITerm B1]
 lassign [$mux_input getAvgXY] found mux_x mux_y
+set sensor_net [$block findNet srx_clk]
+set box [[lindex [[$block findBTerm srx_clk] getBPins] 0] getBBox]
+set sensor_x [to_um [$box xMin]]
+set sensor_y [expr {[to_um [[$block getCoreArea] yMin]] + 1.0}]
+set sensor_feed [trunk_run clk_sensor $sensor_net [list $sensor_x $sensor_y $sensor_x [to_um $mux_y] [to_um $mux_x] [to_um $mux_y]] $TAP_CELL]
+move_pin [$mux findITerm A1] $sensor_feed
 set test_feed [trunk_run clk_test $pin_net [list $pin_x $tap_y $pin_x [to_um $mux_y] [to_um $mux_x] [to_um $mux_y]] $TAP_CELL]
 move_pin $mux_input $test_feed
 set shift_balance [list $test_feed [dict get $taps core]]
