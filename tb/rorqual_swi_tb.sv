@@ -1938,13 +1938,13 @@ module rorqual_swi_tb;
   localparam int SWEEP_ROWS = 15;
   localparam int SWEEP_VISITS = 96;
 
-  // Plan the visits from plane first on. A visit is a full plane, on every
-  // third visit a plane with a 257th row in one lane, and a plane of
-  // SWEEP_ROWS rows in every lane, which moves the next plane start on by
-  // SWEEP_ROWS FIFO entries. The gap before a start (0, 1 or 3 cycles) sets
-  // how many steps are still in flight when the sequencer judges it, mostly
-  // 2, 1 and 0, so over 96 visits every lane meets a start at nearly every
-  // entry with each of these.
+  // Plan the visits from plane first on. A visit is a full plane, a plane
+  // with a 257th row in one lane, taken in turn, and a plane of SWEEP_ROWS
+  // rows in every lane, which moves the next plane start on by SWEEP_ROWS
+  // FIFO entries. The gap before a start (0, 1 or 3 cycles) sets how many
+  // steps are still in flight when the sequencer judges it, mostly 2, 1 and
+  // 0, so over 96 visits every lane meets a start at nearly every entry with
+  // each of these, and a lost start alone at 12 entries.
   function automatic int sweep_gap(int m);
     return (m % 3 == 2) ? 3 : m % 3;
   endfunction
@@ -1954,7 +1954,7 @@ module rorqual_swi_tb;
     sweep_first = first;
     for (int m = 0; m < SWEEP_VISITS; m++) begin
       sweep.push_back('{rows: 256, long_lane: -1, gap: sweep_gap(m)});
-      if (m % 3 == 0) sweep.push_back('{rows: 256, long_lane: (m / 3) % 8, gap: sweep_gap(m / 3)});
+      sweep.push_back('{rows: 256, long_lane: m % 8, gap: sweep_gap(m + 2)});
       sweep.push_back('{rows: SWEEP_ROWS, long_lane: -1, gap: sweep_gap(m + 1)});
     end
   endtask
@@ -1964,7 +1964,6 @@ module rorqual_swi_tb;
     int p;
     int n;
     int short_at;
-    bit lone;
 
     note("sensor reset, then lanes 1 to 7 short by 5 to 18 rows");
     pulse_resets(now(), 0, 0, 1);
@@ -1992,20 +1991,19 @@ module rorqual_swi_tb;
     // Expect a restart at every start after a short or long plane, and no other
     p = sweep_first;
     for (int m = 0; m < SWEEP_VISITS; m++) begin
-      lone = m % 3 == 0;
-      short_at = p + 1 + lone;
+      short_at = p + 2;
       if (m % 16 == 0)
         note($sformatf("FIFO entry sweep: visit %0d of %0d from plane %0d", m, SWEEP_VISITS, p));
-      wait_pos(lone ? p + 1 : short_at, lone ? 128 : 5);
+      wait_pos(p + 1, 128);
       open_restarts(8'hFF);
       wait_pos(short_at + 1, 60);
       close_restarts();
       n = restarts.size() - restart_mark;
-      if (n != 1 + lone) begin
-        fail($sformatf("FIFO entry sweep: %0d window restarts at planes %0d to %0d, expected %0d",
-                       n, short_at + 1 - lone, short_at + 1, 1 + lone));
+      if (n != 2) begin
+        fail($sformatf("FIFO entry sweep: %0d window restarts at planes %0d to %0d, expected 2",
+                       n, short_at, short_at + 1));
       end else begin
-        if (lone) judge_restart("lost flag in one lane", restarts[$ - 1], short_at, short_at, END_BOUNDARY);
+        judge_restart("lost flag in one lane", restarts[$ - 1], short_at, short_at, END_BOUNDARY);
         judge_restart("lost flag in every lane", restarts[$], short_at + 1, short_at + 1, END_ANY);
       end
       p = short_at + 1;
@@ -2060,6 +2058,13 @@ module rorqual_swi_tb;
                      b_resp_last, r_resp_last, r_data_last));
   endtask
 
+  // Spread core resets over the sensor side's write pointer. Even positions
+  // fall in the first 32 rows of a plane, where FIFO entry 0 still holds the
+  // plane's own start, so a sensor side left unflushed restarts on it.
+  function automatic int core_reset_row(int n);
+    return (n % 2 == 0) ? (n * 9) % 32 : 32 + (n * 53) % 160;
+  endfunction
+
   task automatic test_reset(bit core, bit cfg, bit srx);
     bit cfg_only;
     bit srx_only;
@@ -2087,7 +2092,7 @@ module rorqual_swi_tb;
       x = 3;
       row = 128;
     end
-    positions = cfg_only ? 5 : 8;
+    positions = cfg_only ? 5 : (core && !cfg) ? 20 : 8;
 
     // Sensor resets meet output row 134 of the plane with q = 3, so the rows in flight carry completion flags
     if (srx_only) x = 3;
@@ -2151,6 +2156,9 @@ module rorqual_swi_tb;
         expect_row_count("after the reset");
         if (srx_only) begin
           x = x + 4;
+        end else if (core && !cfg) begin
+          x = x + 2;
+          row = core_reset_row(i + 1);
         end else if (row == 0) begin
           x = x + 1;
           row = 128;
@@ -2207,7 +2215,7 @@ module rorqual_swi_tb;
 
   // Run control
 
-  int limit_us = 120;
+  int limit_us = 160;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
