@@ -7,7 +7,7 @@ import sys
 import zlib
 from pathlib import Path
 
-LIMIT = 300 * 1024
+LIMIT = 300 * 1000
 
 
 def add_text(path, key, text):
@@ -26,9 +26,9 @@ def main():
                         "-colors", "128", f"PNG8:{target}"], check=True)
         if target.stat().st_size < LIMIT:
             add_text(target, "Software", f"flow/picture.tcl and flow/thumbnail.py, from {source}")
-            print(f"{target}: {target.stat().st_size // 1024} KB at {width} px")
+            print(f"{target}: {target.stat().st_size // 1000} KB at {width} px")
             return
-    sys.exit(f"{target}: still over {LIMIT // 1024} KB")
+    sys.exit(f"{target}: still over {LIMIT // 1000} KB")
 
 
 if __name__ == "__main__":
