@@ -60,8 +60,29 @@ Clock pin slew at TT, worst      25.8 ps           32.6 ps
 ================================ ================= =================
 
 The top's CORE_CLK range starts at the CFG_CLK divider (426 ps), which comes
-early by design; the lane's includes its pin's driver, 22 ps. The lane pins
-came at 359 ps, with the lanes' registers 251 ps below them.
+early by design; the lane's includes its pin's driver, 22 ps.
+
+Flat, with every lane's netlist and parasitics under its instance, the
+registers of CORE_CLK came within 558 to 636 ps at SS (357 to 405 ps at FF),
+the CFG_CLK divider aside, which is 78 ps of skew over all of them:
+
+============== ============ ============== ============== ============
+Tap            Tap at SS    Registers, SS  Below the tap  Skew
+============== ============ ============== ============== ============
+Lanes 0 to 3   325-326 ps   561-586 ps     236-260 ps     23 ps
+Lanes 4 to 7   336 ps       569-596 ps     233-260 ps     23 ps
+Ungated core   338 ps       558-581 ps     220-243 ps     23 ps
+West ring half 357 ps       585-602 ps     228-245 ps     17 ps
+East ring half 347 ps       575-588 ps     228-241 ps     13 ps
+Gather         409 ps       605-636 ps     196-227 ps     31 ps
+CFG_CLK        divider 426  688-690 ps                    2 ps
+============== ============ ============== ============== ============
+
+The lane taps match within 11 ps. The taps come at 325 to 409 ps, earlier
+than the plan's 400 ps for most, because the lane's own tree takes 260 ps
+below its pin, which leaves that much of the 646 ps to the trunk. SRX_CLK
+came within 221 to 235 ps in every lane (skew 13 ps), and the worst clock
+pin slew was 35 ps at SS.
 
 Open points
 -----------
