@@ -1764,6 +1764,41 @@ module rorqual_swi_tb;
     end
     expect_err(32'h0, '1, "after stalls at the tolerance");
 
+    // Move every lane's plane starts to FIFO entry 8
+    x = lane_plane[0] + 1;
+    wait_pos(x - 1, 128);
+    for (int k = 0; k < 8; k++) begin
+      cut_plane[k] = x;
+      cut_len[k] = 232;
+    end
+    open_restarts(8'hFF);
+    wait_pos(x + 1, 200);
+    close_restarts();
+    expect_restarts("planes of 232 rows", x + 1, x + 1);
+    steps_uncertain();
+    expect_err(ERR_LENGTH, '1, "after planes of 232 rows");
+    clear_err();
+
+    // Drain a backlog through a lost plane start, one lane at a time. Steps
+    // then issue back to back, so the sequencer takes the lost flag from the
+    // far end of the reported four entries.
+    x = x + 2;
+    for (int k = 0; k < 8; k++) begin
+      string what = $sformatf("plane of 257 rows in lane %0d, TREADY low up to its end", k);
+      note(what);
+      long_plane[k] = x;
+      wait_pos(x, 222 + 3 * k);
+      stall_left = tolerance_cycles;
+      open_restarts(8'hFF);
+      wait_pos(x + 2, 60);
+      close_restarts();
+      expect_restarts(what, x + 1, x + 1, 1, 1, END_BOUNDARY);
+      expect_err(32'h0000_0100 << k, '1, what);
+      expect_row_count(what);
+      clear_err();
+      x = x + 2;
+    end
+
     x = lane_plane[0] + 1;
     long_stall(x, 10, 280.0, x + 1, "rows lost early in a plane");
     long_stall(x + 2, 150, 330.0, x + 4, "plane start lost to a full FIFO");
