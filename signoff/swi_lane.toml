@@ -62,3 +62,31 @@ driver = "BUFx8_ASAP7_75t_R"
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# Scan outputs take the last flop of each chain, whatever its clock
+[[crossing]]
+scheme = "other"
+from = ["u_capture.overflow_toggle", "u_fifo.storage"]
+to = ["scan_out"]
+reason = "scan_out carries data only in shift mode, where every chain is clocked by scan_clk"
+
+# FIFO pointers and error toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_capture.overflow_toggle", "u_capture.length_toggle", "u_capture.parity_toggle"]
+reason = "Gray-coded FIFO pointers, and error toggles that change at most once per SRX_CLK cycle"
+
+# FIFO words read on the core side
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+to = ["u_ctrl.rpt_lost", "u_ctrl.rpt_start", "u_step.head_row"]
+reason = "an entry's flags and row are loaded only once the synchronized write pointer shows the entry written"
+
+# Reset and flush synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "srx_rst_n"]
+to = ["u_srx_flush_sync.stage1", "u_srx_flush_sync.stage2", "u_core_flush_sync.stage1", "u_core_flush_sync.stage2", "u_srx_rst_sync.stage1", "u_srx_rst_sync.stage2"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizers"
