@@ -9,3 +9,5 @@ route-r3-lane,2026-12-25,00e8459,swi_lane,10_final,6.5,0.0,13.7,0,0,3345,65.1
 route-r3-top,2026-12-25,00e8459,rorqual_swi,10_final,12.1,0.0,15.1,0,0,10254,59.3
 route-r4-lane,2026-12-25,1a075e6,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3
 route-r4-top,2026-12-25,1a075e6,rorqual_swi,10_final,12.7,0.0,8.9,0,0,10584,58.1
+route-r5-lane,2026-12-25,242e115,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3
+route-r5-top,2026-12-25,242e115,rorqual_swi,10_final,-3.1,-9.0,-90.3,0,0,10664,58.1
