@@ -22,15 +22,14 @@ arrival, so the port misses hold in shift mode::
 The repair after the new constraints also left one functional path 3.1 ps
 short at SS.
 
-=============================== ============ ============
-Figure (top)                    route-r4     route-r5
-=============================== ============ ============
-Setup WNS func, SS              +12.7 ps     -3.1 ps
-Hold WNS shift, SS / TT / FF    +10.9 / +14.7 -90.3 / -61.5
-                                / +8.9 ps    / -68.3 ps
-Hold WNS func, SS / FF          +10.9 / +8.9 +21.5 / +14.4
-Overflow, DRC markers           0, 0         0, 0
-=============================== ============ ============
+================================ ================= =================
+Figure (top)                     route-r4          route-r5
+================================ ================= =================
+Setup WNS func, SS               +12.7 ps          -3.1 ps
+Hold WNS shift, SS / TT / FF     +10.9/+14.7/+8.9  -90.3/-61.5/-68.3
+Hold WNS func, SS / FF           +10.9/+8.9        +21.5/+14.4
+Overflow, DRC markers            0, 0              0, 0
+================================ ================= =================
 
 Both misses are listed in ``signoff/pending``. The forwarded clock needs a
 constraint that the sign-off's timer can finish with, such as a generated
