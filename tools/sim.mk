@@ -5,7 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := rorqual_swi_tb
 BENCH_PERIOD_NS := 0.7407
-BENCH_RUNS := workload regs roi silent stall skew length rst_core rst_cfg rst_srx rst_all test_mode
+# Runs as the design description lists them for sign-off (+test=NAME)
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("designs/rorqual_swi.json"))["bench"]["plusargs"]))')
 
 # RTL with the package first, the SRAM models, then the bench
 BENCH_FILES := rtl/swi_pkg.sv $(filter-out rtl/swi_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
