@@ -1,8 +1,9 @@
 # Tests of the project's own checks: each must fail on a bad input
 
-.PHONY: test-checks test-checks-layout test-reset-x test-scan-shift test-timing-checks test-layout-figures test-equiv
+.PHONY: test-checks test-checks-layout test-reset-x test-scan-shift test-timing-checks test-flat-timing \
+	test-layout-figures test-equiv
 
-test-checks: test-reset-x test-scan-shift test-timing-checks test-layout-figures test-equiv
+test-checks: test-reset-x test-scan-shift test-timing-checks test-flat-timing test-layout-figures test-equiv
 	@echo "test-checks: done"
 
 # A reset synchronizer that never asserts leaves the handshake outputs unknown
@@ -20,6 +21,28 @@ test-scan-shift:
 # The clock and timing judges on a made-up network and its broken copies
 test-timing-checks:
 	$(PYTHON) checks/timing_test.py $(BUILD)/checks/tests/timing
+
+# Flat timing of two made-up lanes, whose crossings pass under the lane's own
+# exceptions. It must fail once a name of those exceptions is lost, once a
+# crossing is left without its bound, and on an exception between clocks alone.
+FLAT_TESTS := $(BUILD)/flat/tests
+flat_pair = $(PYTHON) checks/flat_timing.py $(1) --out $(FLAT_TESTS)/$(1) --top flat_pair --lane flat_pair_lane \
+    --constraints $(2) --netlists tests/cases/flat_pair_lane.v tests/cases/flat_pair.v
+flat_pair_broken = rm -rf $(FLAT_TESTS)/$(1)/constraints && mkdir -p $(FLAT_TESTS)/$(1)/constraints && \
+    cp tests/cases/flat_pair*.sdc $(FLAT_TESTS)/$(1)/constraints/ && \
+    sed -i $(2) $(FLAT_TESTS)/$(1)/constraints/flat_pair_lane.func.sdc
+
+test-flat-timing:
+	$(call flat_pair,flat_pair,tests/cases)
+	@$(call flat_pair_broken,flat_pair_unmatched,'s/u_fifo.storage/u_fifo.store/')
+	$(PYTHON) checks/expect.py test_flat_unmatched --says "{u_fifo.store*}] matches nothing under u_lane0" -- \
+	    $(call flat_pair,flat_pair_unmatched,$(FLAT_TESTS)/flat_pair_unmatched/constraints)
+	@$(call flat_pair_broken,flat_pair_unbound,'/u_fifo.write_gray/d')
+	$(PYTHON) checks/expect.py test_flat_unbound --says "SS.func.setup: FAILED" --says "worst from u_lane" -- \
+	    $(call flat_pair,flat_pair_unbound,$(FLAT_TESTS)/flat_pair_unbound/constraints)
+	@$(call flat_pair_broken,flat_pair_clocks,'$$a set_false_path -from [get_clocks srx_clk] -to [get_clocks core_clk]')
+	$(PYTHON) checks/expect.py test_flat_clocks --says "can't be confined to one lane" -- \
+	    $(call flat_pair,flat_pair_clocks,$(FLAT_TESTS)/flat_pair_clocks/constraints)
 
 # The layout figures on broken copies of the latest facts
 test-layout-figures: place-lane place-top
