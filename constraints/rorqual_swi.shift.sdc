@@ -12,14 +12,22 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# cfg_clk: scan_clk through the CFG_CLK mux, forwarded on cfg_clk_out
+# The forwarded clock takes the mux output's clock as its master, as in the
+# functional mode. Sourced straight from the mux output with scan_clk as the
+# master, it made the timer's path search run without end.
+create_generated_clock -name cfg_clk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 \
+    [get_pins u_clock_root.u_cfg_mux.u_mux/Y]
+set_clock_uncertainty -setup 50 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
+create_generated_clock -name cfg_clk_out -source [get_pins u_clock_root.u_cfg_mux.u_mux/Y] -master_clock cfg_clk \
+    -divide_by 1 [get_ports cfg_clk_out]
+
 source constraints/swi_common.sdc
 
-# Every port: 3 ns on scan_clk
-# cfg_clk_out carries scan_clk in this mode and is timed as an output of it.
-# A generated clock on that port made the timer's path search run without
-# end in the sign-off sessions of this mode.
+# Every port but the forwarded clock: 3 ns on scan_clk
 set shift_inputs [delete_from_list [all_inputs] [get_ports {scan_clk test_mode scan_en}]]
-set shift_outputs [all_outputs]
+set shift_outputs [delete_from_list [all_outputs] [get_ports cfg_clk_out]]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 $shift_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 $shift_outputs
