@@ -15,6 +15,13 @@ sdc = ["constraints/rorqual_swi.func.sdc"]
 name = "shift"
 sdc = ["constraints/rorqual_swi.shift.sdc"]
 
+# CFG_CLK carries scan_clk in shift mode and is held to the scan clock's limits
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.050]
+
 # Plane ring
 [[macro]]
 name = "fakeram7_256x256"
@@ -55,3 +62,31 @@ reason = "only aligned 32-bit accesses are defined, and no register has bits abo
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) only"
+
+# Lockup latch between the gather's chain and the CFG_CLK registers' chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the layout's scan stitching joins the two clock domains of one chain through a negative-level lockup latch"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2", "u_regs.u_core_rst_sync.stage1", "u_regs.u_core_rst_sync.stage2", "u_cfg_rst_sync.stage1", "u_cfg_rst_sync.stage2"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizers"
+
+# Resets into the lanes
+[[crossing]]
+scheme = "other"
+from = ["srx_rst_n", "u_link.gen_lane[*].core_rst_q"]
+to = ["u_lane*.srx_rst_n", "u_lane*.core_rst_n"]
+reason = "each lane releases both resets through its own two-flop synchronizers, which the lane's sign-off checks as reset crossings"
+
+# Scan chains through the lanes
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_lane*.scan_out"]
+to = ["u_lane*.scan_in", "scan_out"]
+reason = "the chains carry data only in shift mode, where scan_clk clocks every register of the chain"
