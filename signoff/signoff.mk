@@ -29,12 +29,12 @@ ci-signoff: signoff-lock signoff-bench signoff-mutants signoff-early check-reset
 signoff-lock:
 	@$(call timed,signoff-lock,$(SIGNOFF) lock)
 
-# Design and bench of each level, then the error injection once the bench passes
+# Design, bench and coverage of each level, then the error injection once the bench passes
 signoff-bench: $(foreach level,$(LEVELS),signoff-bench-$(level))
 signoff-mutants: $(foreach level,$(LEVELS),signoff-mutants-$(level))
 
 $(foreach level,$(LEVELS),signoff-bench-$(level)): signoff-bench-%:
-	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only lock$(comma)design$(comma)bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci/$*.bench)
+	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci/$*.bench)
 
 $(foreach level,$(LEVELS),signoff-mutants-$(level)): signoff-mutants-%: signoff-bench-%
 	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci/$*.mutants)
