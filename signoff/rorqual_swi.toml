@@ -90,3 +90,9 @@ scheme = "other"
 from = ["scan_in", "u_lane*.scan_out"]
 to = ["u_lane*.scan_in", "scan_out"]
 reason = "the chains carry data only in shift mode, where scan_clk clocks every register of the chain"
+
+# Power over whole planes at the sensor's peak with full windows, before the backlog
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

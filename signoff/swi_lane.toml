@@ -90,3 +90,9 @@ modes = ["func"]
 from = ["core_rst_n", "srx_rst_n"]
 to = ["u_srx_flush_sync.stage1", "u_srx_flush_sync.stage2", "u_core_flush_sync.stage1", "u_core_flush_sync.stage2", "u_srx_rst_sync.stage1", "u_srx_rst_sync.stage2"]
 reason = "asynchronous assertion, release through the two-flop reset synchronizers"
+
+# Power over whole planes at the sensor's peak with full windows, before the backlog
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

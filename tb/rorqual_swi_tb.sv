@@ -1312,14 +1312,18 @@ module rorqual_swi_tb;
     int backlog_planes;
     int p0;
     int pb;
+    int steady;
     int last;
     int lost;
     int steps;
     int x100;
-    peak_planes = 15;
+    real steady_from;
+    real steady_to;
+    peak_planes = 24;
     backlog_planes = 19;
     p0 = 0;
     pb = p0 + peak_planes;
+    steady = p0 + 17;
     last = pb + backlog_planes - 1;
     bring_up();
 
@@ -1335,9 +1339,16 @@ module rorqual_swi_tb;
     fast_from = pb;
     meas_plane0 = pb + 1;
     meas_plane1 = pb + 18;
-    wait_pos(pb - 1, 128);
+    wait_pos(p0 + 15, 128);
     tready_pct = 100;
+
+    // Keep whole planes of steady traffic for the power figures. The peak
+    // phase must also outlast the backlog, because the clock's usual period
+    // over the whole run is the one that power is judged at.
+    note("peak rate, windows full, TREADY high");
     wait_pos(pb, 0);
+    steady_from = plane_start_time(0, steady);
+    steady_to = plane_start_time(0, pb - 1);
 
     note($sformatf("backlog, one row every %0d ps", fast_ps));
     finish_traffic(last, "workload");
@@ -1347,6 +1358,8 @@ module rorqual_swi_tb;
     for (int p = p0; p < pb; p++)
       if (plane_rows_id[p % 64] != p || plane_rows[p % 64] != 16) lost += 256;
     $display("FIGURE peak_rows_lost %0d", lost);
+    $display("FIGURE steady_from_ns %0.3f", steady_from);
+    $display("FIGURE steady_to_ns %0.3f", steady_to);
     if (lost != 0) fail($sformatf("%0d rows lost or miscounted at the peak rate", lost));
     if (meas_cycle0 < 0 || meas_cycle1 < 0) begin
       fail("backlog measurement missing");
