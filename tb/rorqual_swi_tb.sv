@@ -2113,6 +2113,55 @@ module rorqual_swi_tb;
     return (n % 2 == 0) ? (n * 9) % 32 : 32 + (n * 53) % 160;
   endfunction
 
+  // Release the sensor reset so that plane p starts on the given rising edge
+  // after the release in lane 0, and on no earlier edge in any other lane.
+  // The synchronizer holds the sensor side in reset up to the second edge,
+  // so a start on that edge is dropped and one on the third is taken.
+  task automatic release_before_start(int p, int edges, logic [7:0] lanes);
+    string what;
+    real period;
+    real first;
+    real last;
+    real lo;
+    real hi;
+    real t;
+    int restart_plane;
+    what = $sformatf("sensor reset released %0d edges before the start of plane %0d", edges, p);
+    note(what);
+    period = PEAK_PS / 1000.0;
+    first = plane_start_time(0, p);
+    last = first;
+    for (int k = 1; k < 8; k++) begin
+      if (plane_start_time(k, p) < first) fail($sformatf("%s: lane %0d starts before lane 0", what, k));
+      if (plane_start_time(k, p) > last) last = plane_start_time(k, p);
+    end
+
+    // Find a release time clear of every clock edge
+    lo = first - edges * period;
+    hi = first - (edges - 1) * period;
+    if (edges <= 2 && last - 2 * period > lo) lo = last - 2 * period;
+    t = clear_of_edges(lo + 0.05);
+    if (t > hi - 0.05 || t - 21.0 < now()) begin
+      fail($sformatf("%s: no release point between %0.3f and %0.3f ns", what, lo, hi));
+      return;
+    end
+
+    // Hold the reset for 21 ns up to that time
+    open_restarts(lanes);
+    wait_until(clear_of_edges(t - 21.0));
+    assert_resets(0, 0, 1);
+    flush_ok = 1;
+    wait_until(t);
+    release_resets();
+    restart_plane = (edges <= 2) ? p + 1 : p;
+    wait_pos(restart_plane + 1, 60);
+    close_restarts();
+    expect_restarts(what, restart_plane, restart_plane);
+    steps_uncertain();
+    expect_err(32'h0, '1, what);
+    expect_row_count(what);
+  endtask
+
   task automatic test_reset(bit core, bit cfg, bit srx);
     bit cfg_only;
     bit srx_only;
@@ -2220,6 +2269,9 @@ module rorqual_swi_tb;
     if (srx_only) begin
       note($sformatf("%0d rows in flight at a sensor reset left with their completion flags cleared", flushed_rows));
       if (flushed_rows == 0) fail("no row in flight at a sensor reset left with its completion flags cleared");
+      release_before_start(x, 2, lanes);
+      release_before_start(x + 3, 3, lanes);
+      x = x + 5;
     end
     finish_traffic(x, "reset");
     expect_counts("after resets");
