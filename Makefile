@@ -126,7 +126,7 @@ views-$(2): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/timing_ss.json $(BU
 
 # The routed level against what CI holds it to
 check-layout-$(2): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/timing_ss.json
-	$(PYTHON) flow/check_layout.py $(1)
+	$(PYTHON) flow/check_layout.py $(1) --build $(BUILD)
 endef
 
 # Lane partition
@@ -191,8 +191,8 @@ ci-flow: check-floorplan check-floorplan-test check-layout check-layout-test vie
 # Record the routed levels in runs/runs.csv: make record RUN=name
 record: $(BUILD)/$(LANE)/final/timing_ss.json $(BUILD)/$(TOP)/final/timing_ss.json
 	@test -n "$(RUN)" || { echo "record: give RUN=name"; exit 1; }
-	$(PYTHON) flow/record_run.py $(RUN)-lane $(LANE)
-	$(PYTHON) flow/record_run.py $(RUN)-top $(TOP)
+	$(PYTHON) flow/record_run.py $(RUN)-lane $(LANE) $(BUILD)
+	$(PYTHON) flow/record_run.py $(RUN)-top $(TOP) $(BUILD)
 
 # Everything CI runs
 ci: $(CI_TARGETS)

@@ -48,7 +48,8 @@ def placed(folder):
 
 def main():
     run, level = sys.argv[1], sys.argv[2]
-    folder = Path("build") / level / "pnr"
+    build = sys.argv[3] if len(sys.argv) > 3 else "build"
+    folder = Path(build) / level / "pnr"
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                             check=True).stdout.strip()
     row = {"run": run, "date": datetime.date.today().isoformat(), "commit": commit, "level": level}
