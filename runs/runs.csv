@@ -12,3 +12,5 @@ route-r4-top,2026-12-25,1a075e6,rorqual_swi,10_final,12.7,0.0,8.9,0,0,10584,58.1
 route-r5-lane,2026-12-25,242e115,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3
 route-r5-top,2026-12-25,242e115,rorqual_swi,10_final,-3.1,-9.0,-90.3,0,0,10664,58.1
 signoff-lane-r1,2026-12-25,1a075e6,swi_lane,signoff,38.2,0.0,14.3,0,0,3383,-
+route-r6-lane,2026-12-25,1865d5b,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3
+route-r6-top,2026-12-25,1865d5b,rorqual_swi,10_final,13.1,0.0,4.7,0,0,10648,58.1
