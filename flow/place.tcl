@@ -16,6 +16,20 @@ read_constraints
 
 # A buffer at every port, then electrical repair and legalization
 buffer_ports
+
+# Freeze each port's net to its one buffer. Hold and setup repairs otherwise
+# hang logic or delay cells straight on the port, which leaves it unbuffered.
+set frozen_ports 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [$block findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    set loads [lmap term [$net getITerms] { set _ [[$term getInst] getMaster] }]
+    if {[llength $loads] == 1 && [string match BUF* [[lindex $loads 0] getName]]} {
+        $net setDoNotTouch 1
+        incr frozen_ports
+    }
+}
+puts "flow: $frozen_ports port nets held to their buffers"
 estimate_parasitics -placement
 repair_design
 detailed_placement
