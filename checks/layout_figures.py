@@ -66,10 +66,12 @@ def main():
     check("slvt.overall", len(lanes) == 8 and 100 * slvt / cells <= SLVT_SHARE,
           f"({slvt} of {cells} cells with {len(lanes)} lanes, {100 * slvt / cells:.1f}%, limit {SLVT_SHARE:.0f}%)")
 
-    # Utilization as the plan defines it, held to the floorplan's accepted range
+    # Utilization as the plan defines it: the target at least, and at most 6 points over it for routing
     for level in facts:
-        check_floorplan.utilization(lambda item, ok, detail="": check(f"utilization.{level}", ok, detail),
-                                    values[level], facts[level])
+        reached = check_floorplan.plan_utilization(facts[level])
+        target = settings.number(values[level], "CORE_UTILIZATION")
+        check(f"utilization.{level}", target <= reached <= target + 6,
+              f"({reached:.1f}% of the free core, target {target:.0f}% to {target + 6:.0f}%)")
 
     # Plain channels between neighbouring lanes
     boxes = [lane[3] for lane in sorted(lanes, key=lambda lane: lane[3][0])]
