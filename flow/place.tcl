@@ -17,10 +17,12 @@ read_constraints
 # A buffer at every port, then electrical repair and legalization
 buffer_ports
 
-# Freeze each port's net to its one buffer. Hold and setup repairs otherwise
-# hang logic or delay cells straight on the port, which leaves it unbuffered.
+# Freeze each data port's net to its one buffer. Hold and setup repairs
+# otherwise hang logic or delay cells straight on the port, which leaves it
+# unbuffered. Clock ports of either mode stay free for the trunk.
 set frozen_ports 0
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[string match *clk* [get_full_name $port]]} continue
     set net [$block findNet [get_full_name $port]]
     if {$net eq "NULL"} continue
     set loads [lmap term [$net getITerms] { set _ [[$term getInst] getMaster] }]
