@@ -70,15 +70,17 @@ module reset_x_tb;
   end
 
   // Control outputs, in the order of the names below
-  wire [51:0] control = {m_axis_tvalid, m_axis_tlast, s_axil_awready, s_axil_wready, s_axil_arready,
-                         s_axil_bvalid, s_axil_rvalid, s_axil_bresp, s_axil_rresp, cfg_clk_out, scan_out};
-  string names [11] = '{"m_axis_tvalid", "m_axis_tlast", "s_axil_awready", "s_axil_wready", "s_axil_arready",
-                        "s_axil_bvalid", "s_axil_rvalid", "s_axil_bresp", "s_axil_rresp", "cfg_clk_out", "scan_out"};
-  int widths [11] = '{1, 1, 1, 1, 1, 1, 1, 2, 2, 1, 40};
+  // scan_out is left out: in a stitched netlist each bit is the last flop of
+  // a chain, a data register that the reset leaves unknown until it shifts.
+  wire [11:0] control = {m_axis_tvalid, m_axis_tlast, s_axil_awready, s_axil_wready, s_axil_arready,
+                         s_axil_bvalid, s_axil_rvalid, s_axil_bresp, s_axil_rresp, cfg_clk_out};
+  string names [10] = '{"m_axis_tvalid", "m_axis_tlast", "s_axil_awready", "s_axil_wready", "s_axil_arready",
+                        "s_axil_bvalid", "s_axil_rvalid", "s_axil_bresp", "s_axil_rresp", "cfg_clk_out"};
+  int widths [10] = '{1, 1, 1, 1, 1, 1, 1, 2, 2, 1};
 
   int unknown_samples = 0;
-  real first_unknown [11];
-  real last_unknown [11];
+  real first_unknown [10];
+  real last_unknown [10];
   bit judging = 1'b0;
 
   // Keep the first and last unknown sample of each output
@@ -88,7 +90,7 @@ module reset_x_tb;
       low = 0;
       unknown_samples++;
       for (int i = $size(names) - 1; i >= 0; i--) begin
-        if ($isunknown((control >> low) & ((52'd1 << widths[i]) - 1))) begin
+        if ($isunknown((control >> low) & ((12'd1 << widths[i]) - 1))) begin
           if (last_unknown[i] == 0.0)
             first_unknown[i] = $realtime;
           last_unknown[i] = $realtime;
@@ -114,7 +116,7 @@ module reset_x_tb;
       if (last_unknown[i] > 0.0)
         $display("reset_x: %s unknown from %0.3f to %0.3f ns", names[i], first_unknown[i], last_unknown[i]);
     if ($isunknown(scan_out))
-      $display("reset_x: scan_out at the end is %b, bit 39 first", scan_out);
+      $display("reset_x: scan_out at the end is %b, bit 39 first (not judged)", scan_out);
     if (unknown_samples == 0)
       $display("RESET_X PASS");
     else
