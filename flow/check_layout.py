@@ -84,7 +84,9 @@ def main():
         check(f"constraints match at {corner}", not unmatched, f"({len(unmatched)}, such as {unmatched[:2]})" if unmatched else "")
         for mode in MODES:
             count = int(timing[corner]["modes"][mode]["unconstrained"])
-            listed = count > 0 and is_pending(keys, args.level, "constrained", f"{mode}/{corner.upper()}")
+            # Endpoints behind a clock pin that takes no clock count under that item
+            listed = count > 0 and (is_pending(keys, args.level, "constrained", f"{mode}/{corner.upper()}")
+                                    or is_pending(keys, args.level, "constrained", f"clock/{mode}"))
             check(f"{mode} {corner} endpoints constrained", count == 0 or listed,
                   f"({count} unconstrained" + (", listed as open)" if listed else ")"))
 
