@@ -49,3 +49,6 @@ set LAYOUT_EMPTY_CELLS fakeram.*
 set SETUP_MARGIN_PS 10
 set ROUTED_SETUP_MARGIN_PS 40
 set HOLD_MARGIN_PS 15
+
+# Electrical repair on global routes with this slew margin, 0 to skip it
+set ROUTED_SLEW_MARGIN_PCT 0

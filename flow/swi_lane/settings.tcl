@@ -17,3 +17,14 @@ set CLOCK_ROUTING_LAYERS M4-M5
 set CLOCK_WIRE_LAYERS M5
 set TRUNK_LAYERS M4-M5
 set SUPPLY_PIN_LAYER M5
+
+# Timing repair with more setup margin than the top: the lane's timing view
+# carries a minimum period for core_clk that moves with the lane's own slack
+set SETUP_MARGIN_PS 30
+set ROUTED_SETUP_MARGIN_PS 60
+
+# Electrical repair on global routes with slew margin: after detailed routing
+# the sign-off read slews up to 11% over the Liberty limit on lane nets that
+# the routed repair's estimate held under it. At the top the same repair
+# resized the clock trunk and cost 100 ps of insertion.
+set ROUTED_SLEW_MARGIN_PCT 20
