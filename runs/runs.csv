@@ -14,3 +14,7 @@ route-r5-top,2026-12-25,242e115,rorqual_swi,10_final,-3.1,-9.0,-90.3,0,0,10664,5
 signoff-lane-r1,2026-12-25,1a075e6,swi_lane,signoff,38.2,0.0,14.3,0,0,3383,-
 route-r6-lane,2026-12-25,1865d5b,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3
 route-r6-top,2026-12-25,1865d5b,rorqual_swi,10_final,13.1,0.0,4.7,0,0,10648,58.1
+route-r7-lane,2026-12-25,fbe6167,swi_lane,10_final,42.0,0.0,15.1,0,0,3413,65.5
+route-r7-top,2026-12-25,fbe6167,rorqual_swi,10_final,12.5,0.0,6.7,0,0,10844,58.2
+route-r8-lane,2026-12-25,fbe6167+,swi_lane,10_final,32.7,0.0,15.2,0,0,3413,65.5
+route-r8-top,2026-12-25,fbe6167+,rorqual_swi,10_final,-137.0,-50964.1,-17.4,0,0,11082,58.4
