@@ -438,20 +438,39 @@ of the top (81,763 placed instances there, taps included).
 Outline
 ~~~~~~~
 
-A lane holds six counter macros (16.72 x 84 um each, 8,427 um2) and about
-2,800 um2 of cells once its flops are scan flops. At 64% this needs a core of
-17,561 um2. The macros stand in two columns of three (252 um), and the logic
-column between them is at least 20 um wide so that its rows get taps, which
-gives a lane of 54.5 x 329.7 um.
+The outline below is the one at RTL freeze. The flow derives it from the
+synthesized netlist (``flow/floorplan.py``), so the figures follow the cell
+area with scan flops, 2,811 um2 in a lane and 4,623 um2 in the top.
 
-The top places the eight lanes wall to wall along the south edge with plain
-channels of 10.8 um. Above them a trunk channel of 21.6 um carries the clock
-trunk and the link flops. The row of east-half ring macros under the notch
-(four facing pairs over lanes 3 to 7, 344 um) sets the core width to 554.9 um.
-That row must fit between the lanes and the notch, which is 40% of the
-height, so the core is 734.4 um tall. The utilization by the plan's
-definition is then 56% once placed, against the target of 62%. The figure is
-listed as a miss with this cause (``doc/layout_top.png``, run place-r2).
+A lane holds six counter macros of 16.72 x 84 um (8,427 um2). At 64% the
+cells and macros need a core of 17,560 um2. The macros stand in two columns of
+three, 253.9 um tall with their gaps, and face a logic column of at least
+26 um so that its rows get taps and its pins reach the macros. That gives a
+width of 59.45 um. The south band under the macros holds the SRX capture, the
+FIFO and the output chain, and is sized to keep them at 60% density (47.67 um).
+With a 4.32 um strip at the north edge, the core is 59.45 x 305.91 um and the
+lane's footprint 60.53 x 306.99 um. The floorplan starts at 61.8%, because the
+band and the logic column are held to their minimum sizes, and the routed lane
+reaches 65.3%.
+
+The top places the eight lanes along the south edge at a pitch that keeps
+their pins on the top's tracks, which leaves plain channels of 11.18 um. With
+a 17.28 um channel at the west edge for the clock root and the AXI4-Lite
+registers, the lane row sets the core width to 579.80 um. Under the notch
+the core must stack the port strip (4.32 um), a lane (306.99 um), the trunk
+channel (21.6 um) and one row of ring macros (84 um) with their halos, and
+that stack is 60% of the height. The core is therefore 579.80 x 704.16 um
+(die 584.12 x 708.48 um), and the notch is 205.04 x 283.77 um at the
+north-east corner, 35.1% of the width and 40.1% of the height.
+
+At 62% the cells and macros alone would need a core height of 660.4 um, so
+the notch row costs 44 um of height. The top starts at 54.4% and reaches
+58.1% once routed (route-r6). The miss is listed in ``signoff/pending``. Two
+outlines have been laid out: a core 734.4 um tall with the first, taller lane
+outline (place-r1-top and place-r2, 56.0% placed), and the present one (from
+route-r3 on). A third would make the lanes shorter, for example with three
+columns of two counter macros, so that the stack under the notch no longer
+sets the height. It has not been tried.
 
 FIFO depth and tolerances
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,3 +497,16 @@ the neighbour's chain flop) in the top, with the lane taps matched within
 30 ps. Each side gets half the period: 370 ps of input and output delay at the
 lane's pins. The sensor pins pass straight from the top's pads to the lane
 below them and keep the top's pin timing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d09e214. From then on, a change to ``rtl/`` needs
+a reason from a report, a review finding or a failing test, named in its
+commit message, and the outline above is kept unless such a change moves the
+synthesized cell area.
+
+The whole bench covers 100% of the RTL's lines and branches at both levels,
+as the sign-off command's coverage check counts them (signoff-top-r1 for the
+top, signoff-lane-r3 for the lane). No exclusion is needed. CI runs the check
+at both levels with the bench (``make ci``).

@@ -18,3 +18,5 @@ route-r7-lane,2026-12-25,fbe6167,swi_lane,10_final,42.0,0.0,15.1,0,0,3413,65.5
 route-r7-top,2026-12-25,fbe6167,rorqual_swi,10_final,12.5,0.0,6.7,0,0,10844,58.2
 route-r8-lane,2026-12-25,fbe6167+,swi_lane,10_final,32.7,0.0,15.2,0,0,3413,65.5
 route-r8-top,2026-12-25,fbe6167+,rorqual_swi,10_final,-137.0,-50964.1,-17.4,0,0,11082,58.4
+route-r9-lane,2026-12-25,8888c4e,swi_lane,10_final,48.7,0.0,15.3,0,0,3431,65.6
+route-r9-top,2026-12-25,8888c4e,rorqual_swi,10_final,9.5,0.0,11.2,0,0,10867,58.2
