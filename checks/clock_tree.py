@@ -23,6 +23,8 @@ GATES = {"ring_west": "u_gate_ring_west.u_icg", "ring_east": "u_gate_ring_east.u
 TRUNK_REGIONS = [f"lane{k}" for k in range(LANES)] + list(GATES) + ["core"]
 TITLES = {"ring_west": "West ring half", "ring_east": "East ring half", "gather": "Output gather",
           "core": "Ungated core"} | {f"lane{k}": f"Lane {k}" for k in range(LANES)}
+# The trunk's early point, which clocks the CFG_CLK divider
+DIVIDER_TAP = "trunk_divider_tap"
 SLEW = re.compile(r"^\s*set_max_transition\b(.*)$", re.M)
 
 
@@ -124,7 +126,7 @@ def judge_corner(check, corner, network):
         else:
             raise ValueError(f"sink {name} on clock '{clock}' in functional mode")
         insertion.setdefault(clock, []).append(network.latency(name))
-        if network.pins[name]["generator"] != "1":
+        if network.pins[name]["generator"] != "1" and not network.pins[name]["parent"].startswith(DIVIDER_TAP):
             for key in keys:
                 groups.setdefault(key, []).append(name)
     latencies = {key: [network.latency(name) for name in names] for key, names in groups.items()}
