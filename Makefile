@@ -37,7 +37,7 @@ flow_common = flow/kit.tcl flow/open.tcl flow/facts.tcl flow/timing.tcl flow/set
 
 # A stamp holds the hash of a step's inputs and changes only with them, so
 # make redoes a step when the content of its inputs changes, not their dates.
-stamp = $(PYTHON) flow/stamp.py
+stamp = STAMP_BUILD=$(BUILD) $(PYTHON) flow/stamp.py
 
 # Synthesis of one level: $(1) level, $(2) black boxes, $(3) Liberty of hardened blocks
 define synthesis

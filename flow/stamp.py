@@ -2,15 +2,24 @@
 """Hash stamp of a step's inputs."""
 
 import hashlib
+import os
 import sys
 from pathlib import Path
 
 
+def key(name, build):
+    """The name as the stamp counts it: inside the build folder, relative to it."""
+    if build and Path(name).is_relative_to(build):
+        return "BUILD/" + Path(name).relative_to(build).as_posix()
+    return name
+
+
 def main():
     stamp = Path(sys.argv[1])
+    build = os.environ.get("STAMP_BUILD")
     digest = hashlib.sha256()
     for name in sorted(set(sys.argv[2:])):
-        digest.update(name.encode() + b"\0")
+        digest.update(key(name, build).encode() + b"\0")
         with open(name, "rb") as source:
             for block in iter(lambda: source.read(1 << 20), b""):
                 digest.update(block)
