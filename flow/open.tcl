@@ -12,7 +12,7 @@ puts "flow: $level $::env(FLOW_STAGE) at [join $corners { and }]"
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs { read_lef $lef }
 foreach macro $kit_macros { read_lef [kit_macro_lef $macro] }
-set block_views [expr {[info exists BLOCK_VIEWS] ? $BLOCK_VIEWS : {}}]
+source flow/blocks.tcl
 foreach {block folder} $block_views { read_lef $folder/$block.lef }
 
 # Liberty of each corner; the SRAMs have one typical view for all of them

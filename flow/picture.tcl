@@ -7,9 +7,8 @@ source flow/$level/settings.tcl
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs { read_lef $lef }
 foreach macro $kit_macros { read_lef [kit_macro_lef $macro] }
-if {[info exists BLOCK_VIEWS]} {
-    foreach {block folder} $BLOCK_VIEWS { read_lef $folder/$block.lef }
-}
+source flow/blocks.tcl
+foreach {block folder} $block_views { read_lef $folder/$block.lef }
 read_def $::env(FLOW_DEF)
 
 # Draw cells, macros, pins and the supply straps in the viewer, which renders offscreen

@@ -4,7 +4,7 @@
 set CORE_UTILIZATION 62
 set UTILIZATION_FLOOR 50
 set CORE_MARGIN 2.16
-set BLOCK_VIEWS {swi_lane build/swi_lane/views}
+set BLOCK_VIEWS {swi_lane swi_lane/views}
 set LANE_COUNT 8
 set LANE_CHANNEL 10.8
 set PORT_STRIP 4.32

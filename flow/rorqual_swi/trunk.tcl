@@ -144,6 +144,6 @@ set tree_nets [list $core_tap \
 set balanced [concat [list $core_tap] $gate_taps]
 set lane_pin_arrival [mean [lmap tap $lane_taps { mean [tree_arrivals $tap] }]]
 set lane_clocks [exec python3 -c {import json,sys; print(json.load(open(sys.argv[1]))["core_clk"]["below_pin_mean_ps"])} \
-    [file join [file dirname [lindex $BLOCK_VIEWS 1]] final clocks.json]]
+    [file join [file dirname [lindex $::block_views 1]] final clocks.json]]
 set balance_target [expr {$lane_pin_arrival + $lane_clocks}]
 puts [format "flow: lane pins at %.1f ps, lane registers %.1f ps below them" $lane_pin_arrival $lane_clocks]
