@@ -7,8 +7,8 @@ against the same plan. Each row gives the failing case, its severity, the fix
 that the specification now carries (or the reason for none), the bench run or
 flow run that covers it, and the state of that run. Bench runs are named by
 their plusargs (``test=NAME``). A state of "passes" means that the run passes
-on the RTL under the sign-off command's bench check; "not built" means that the
-step that covers the row has not been run yet.
+on the RTL under the sign-off command's bench check, or that the named run
+meets the row's figure.
 
 First review
 ------------
@@ -64,7 +64,8 @@ First review
        ``core_clk`` to ``cfg_clk`` registers get hold padding at FF.
      - insertion and trunk-table scripts after clock tree synthesis; hold at FF
        in sign-off
-     - not built
+     - passes: CFG_CLK 701 to 704 ps at SS, divider point 439 ps (route-r9);
+       hold at FF in signoff-top-r2
    * - F5
      - With the plain output order, rows 255 and 0 send on consecutive steps
        once every 16 planes. The second waits 14 cycles for a row buffer, which
@@ -90,7 +91,8 @@ First review
      - Every gate sits after the trunk's balancing delay (tap latency about
        400 ps, at least 300 ps), with its enable flop beside it.
      - trunk table with each gate's enable slack in both modes at SS and FF
-     - not built
+     - passes: taps 320 to 383 ps at SS, enable setup slack at least 250 ps
+       (route-r9)
    * - F8
      - ``cfg_rst_n`` stopping the divider cuts a CFG_CLK pulse to 350 ps, and
        ``RUN`` and ``ROI_LANES`` clear at an arbitrary instant.
@@ -109,7 +111,7 @@ First review
        row under the notch over lanes 3 to 7.
      - floorplan check at the first placement, global-route overflow at the
        macro pin channels
-     - miss: 56% placed (place-r2)
+     - miss: 58.2% routed (route-r9), listed in ``signoff/pending``
 
 Second review
 -------------
