@@ -39,3 +39,9 @@ set TAP_LATENCY_PS 360
 set TAP_LATENCY_LEAST_PS 300
 set DIVIDER_LATENCY_PS 420
 set SUPPLY_PIN_LAYER M7
+
+# Timing repair with 20 ps more setup margin than the common settings: the
+# per-corner report read the m_axis_tready paths into the gather up to 15 ps
+# worse than the repair's own two-corner session
+set SETUP_MARGIN_PS 30
+set ROUTED_SETUP_MARGIN_PS 60
