@@ -20,3 +20,5 @@ route-r8-lane,2026-12-25,fbe6167+,swi_lane,10_final,32.7,0.0,15.2,0,0,3413,65.5
 route-r8-top,2026-12-25,fbe6167+,rorqual_swi,10_final,-137.0,-50964.1,-17.4,0,0,11082,58.4
 route-r9-lane,2026-12-25,8888c4e,swi_lane,10_final,48.7,0.0,15.3,0,0,3431,65.6
 route-r9-top,2026-12-25,8888c4e,rorqual_swi,10_final,9.5,0.0,11.2,0,0,10867,58.2
+route-r10-lane,2026-12-25,7c572ae,swi_lane,10_final,48.7,0.0,15.3,0,0,3431,65.6
+route-r10-top,2026-12-25,7c572ae,rorqual_swi,10_final,30.9,0.0,15.0,0,0,10790,58.2
