@@ -64,8 +64,8 @@ First review
        ``core_clk`` to ``cfg_clk`` registers get hold padding at FF.
      - insertion and trunk-table scripts after clock tree synthesis; hold at FF
        in sign-off
-     - passes: CFG_CLK 701 to 704 ps at SS, divider point 439 ps (route-r9);
-       hold at FF in signoff-top-r2
+     - passes: CFG_CLK 698 to 700 ps at SS, divider point 431 ps
+       (route-r10); hold at FF in signoff-top-r3
    * - F5
      - With the plain output order, rows 255 and 0 send on consecutive steps
        once every 16 planes. The second waits 14 cycles for a row buffer, which
@@ -91,8 +91,8 @@ First review
      - Every gate sits after the trunk's balancing delay (tap latency about
        400 ps, at least 300 ps), with its enable flop beside it.
      - trunk table with each gate's enable slack in both modes at SS and FF
-     - passes: taps 320 to 383 ps at SS, enable setup slack at least 250 ps
-       (route-r9)
+     - passes: taps 319 to 392 ps at SS, enable setup slack at least 281 ps
+       (route-r10)
    * - F8
      - ``cfg_rst_n`` stopping the divider cuts a CFG_CLK pulse to 350 ps, and
        ``RUN`` and ``ROI_LANES`` clear at an arbitrary instant.
@@ -111,7 +111,7 @@ First review
        row under the notch over lanes 3 to 7.
      - floorplan check at the first placement, global-route overflow at the
        macro pin channels
-     - miss: 58.2% routed (route-r9), listed in ``signoff/pending``
+     - miss: 58.2% routed (route-r10), listed in ``signoff/pending``
 
 Second review
 -------------
