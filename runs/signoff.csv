@@ -1,4 +1,21 @@
 name,figure,value
+rorqual_swi,bench_peak_rows_lost,0
+rorqual_swi,bench_row_step_cycles_x100,200
+rorqual_swi,bench_steady_from_ns,8555.15
+rorqual_swi,bench_steady_to_ns,11553.4
+rorqual_swi,cell_area_um2,10789.9
+rorqual_swi,core_area_um2,408271
+rorqual_swi,die_area_um2,413836
+rorqual_swi,excepted_endpoints,266
+rorqual_swi,exceptions,19
+rorqual_swi,hold_slack_ns,0.009975
+rorqual_swi,max_delays_ns,13.813
+rorqual_swi,period_ns,0.7407
+rorqual_swi,power_mw,504.495
+rorqual_swi,setup_slack_ns,0.002051
+rorqual_swi,synth_cells,26258
+rorqual_swi,timed_endpoints,57042
+rorqual_swi,wire_length_um,1.85487e+06
 swi_lane,bench_peak_rows_lost,0
 swi_lane,bench_row_step_cycles_x100,200
 swi_lane,bench_steady_from_ns,8555.15
