@@ -2,8 +2,8 @@ signoff-top-r3
 ==============
 
 The whole sign-off of the top on route-r10 (commit 7c572ae), with the lane of
-signoff-lane-r4, run with ``--record``. It took 77 minutes, 11 of them in DRC
-after the other checks.
+signoff-lane-r4, run with ``--record``. It took 77 minutes, and DRC ended 11
+minutes after the other checks.
 
 Verdict: ``SIGNOFF FAIL rorqual_swi (not signed off): 27 passed; failed: ir;
 open: constrained``.
@@ -17,8 +17,8 @@ Minimum period at lane pins      -4.4 ps              +5.2 ps
 Ports without a buffer           8                    0
 Power, workload at TT            not judged           504.5 mW
 Static IR drop, VDD / VSS        not judged           12.1% / 12.2%
-Mutants, all / control           26 / 17 of 30 / 20   26 / 17
-Coverage, lines / branches       100% / 100%          100% / 100%
+Mutants, all / control           pass                 26 of 30 / 17 of 20
+Coverage, lines / branches       pass                 100% / 100%
 DRC, LVS                         pass                 pass
 Levels (lane's run on this GDS)  fail                 pass
 ================================ ==================== ====================
