@@ -465,7 +465,7 @@ north-east corner, 35.1% of the width and 40.1% of the height.
 
 At 62% the cells and macros alone would need a core height of 660.4 um, so
 the notch row costs 44 um of height. The top starts at 54.4% and reaches
-58.1% once routed (route-r6). The miss is listed in ``signoff/pending``. Two
+58.2% once routed (route-r10). The miss is listed in ``signoff/pending``. Two
 outlines have been laid out: a core 734.4 um tall with the first, taller lane
 outline (place-r1-top and place-r2, 56.0% placed), and the present one (from
 route-r3 on). A third would make the lanes shorter, for example with three
