@@ -41,3 +41,22 @@ CFG_CLK insertion, SS         698 to 699 ps
 Overflow, DRC markers         0, 0
 Utilization (plan's)          58.2%
 ============================= =================
+
+Project checks on this layout (``make checks``)
+-----------------------------------------------
+
+================================ ============================================
+Check                            Result
+================================ ============================================
+Reset from an unknown start      RTL, synthesized and layout netlists pass
+Scan shift                       4 lane chains and 40 top chains pass
+Flat timing, func                setup +13.9 ps (SS), hold +14.6 ps (SS),
+                                 +15.0 ps (FF)
+Flat timing, shift               hold +43.4 ps (SS), -17.1 ps (FF, open)
+Clock tree                       178 items pass; CORE_CLK insertion 653.0 ps
+                                 at the lockup latch's falling edge (open)
+Layout figures                   SLVT 31.0% at the top (open), utilization
+                                 58.2% at the top (open); lane and channel
+                                 figures pass
+Equivalence with the RTL         both levels proved
+================================ ============================================
