@@ -9,7 +9,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON := python3
 BUILD := build
 
-# The layout scripts find the lane's views and layout under it
+# The layout scripts find the lane's views and layout under it, and the
+# stamps count the files inside it by their relative path
 export FLOW_BUILD = $(BUILD)
 LANE := swi_lane
 TOP := rorqual_swi
@@ -40,7 +41,7 @@ flow_common = flow/kit.tcl flow/open.tcl flow/blocks.tcl flow/facts.tcl flow/tim
 
 # A stamp holds the hash of a step's inputs and changes only with them, so
 # make redoes a step when the content of its inputs changes, not their dates.
-stamp = STAMP_BUILD=$(BUILD) $(PYTHON) flow/stamp.py
+stamp = $(PYTHON) flow/stamp.py
 
 # Synthesis of one level: $(1) level, $(2) black boxes, $(3) Liberty of hardened blocks
 define synthesis

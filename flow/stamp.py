@@ -16,7 +16,7 @@ def key(name, build):
 
 def main():
     stamp = Path(sys.argv[1])
-    build = os.environ.get("STAMP_BUILD")
+    build = os.environ.get("FLOW_BUILD")
     digest = hashlib.sha256()
     for name in sorted(set(sys.argv[2:])):
         digest.update(key(name, build).encode() + b"\0")
