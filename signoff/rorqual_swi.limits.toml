@@ -88,3 +88,12 @@ max = 200
 [[goal]]
 figure = "bench_peak_rows_lost"
 max = 0
+
+# Outline at the starting utilization of 62% in the top and 64% in each lane:
+# the frozen netlist's 4,623 um2 of cells with scan flops and 92,488 um2 of
+# ring and row-buffer macros need 156,631 um2 of top area, which with eight
+# 60.53 x 296.44 um lanes, seven 11.18 um channels and the 35% x 40% notch
+# gives a die of 584.12 x 653.79 um (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 381900

@@ -34,3 +34,11 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.050]
+
+# Outline at the starting utilization of 64%: the frozen netlist's 2,811 um2 of
+# cells with scan flops and 8,427 um2 of counter macros need a core of
+# 17,560 um2; with the 0.54 um die margin on each side at the 60.53 um width
+# that is a die of 60.53 x 296.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 17944
