@@ -20,6 +20,10 @@ def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
 def lane_outline(values, measure):
     utilization = settings.number(values, "CORE_UTILIZATION") / 100
     # Gates carry no unit name, so the band takes the share that its units have of the named cells
@@ -47,7 +51,8 @@ def lane_outline(values, measure):
     column = max(column, settings.number(values, "LOGIC_COLUMN_MIN"))
     width = snap_up(columns * macro_width + column, SITE_WIDTH)
     lowest_band = band_area / (settings.number(values, "BAND_DENSITY_MAX") * width)
-    height = snap_up(max(core_area / width, stack + strip + lowest_band), ROW_HEIGHT)
+    # The height snaps down to whole rows, so that the start is at the target or just over it
+    height = max(snap_down(core_area / width, ROW_HEIGHT), snap_up(stack + strip + lowest_band, ROW_HEIGHT))
     band = height - stack - strip
     band_density = band_area / (band * width)
 
@@ -83,11 +88,13 @@ def top_outline(values, measure):
     pairs = int(values["RING_PER_ROW"]) // 2
     rows = int(values["RING_ROWS_NORTH_WEST"])
 
-    # Width: the lane row, wide enough for a ring row over lanes 3 to 7 and
-    # another west of the notch
+    # Width: the lane row, wide enough for the row buffers and a ring row
+    # beside them under the notch, and for a ring row west of the notch
     lane_row = count * lane_width + (count - 1) * channel
     west = settings.number(values, "WEST_CHANNEL")
-    width = max(west + lane_row, west + 3 * (lane_width + channel) + pairs * pair, pairs * pair / (1 - notch_x))
+    buffers = [m for m in rams if m["master"] != "fakeram7_256x256"]
+    buffer_pair = sum(m["width"] for m in buffers) + settings.number(values, "RING_PIN_CHANNEL")
+    width = max(west + lane_row, buffer_pair + 2 * halo + pairs * pair, pairs * pair / (1 - notch_x))
     width = snap_up(width, SITE_WIDTH)
 
     # Height: the target utilization over the core less lanes, channels and
@@ -96,7 +103,9 @@ def top_outline(values, measure):
     by_area = (required + lane_row * lane_height) / (width * (1 - notch_x * notch_y))
     under_notch = (strip + lane_height + trunk + ring_height + 2 * halo) / (1 - notch_y)
     north_west = (rows * ring_height + (rows - 1) * settings.number(values, "MACRO_STACK_GAP") + 2 * halo) / notch_y
-    height = snap_up(max(by_area, under_notch, north_west), 2.16)
+    # The height snaps down to the 2.16 um grid from the target's, so that the
+    # start is at the target or just over it, unless the macro rows need more
+    height = max(snap_down(by_area, 2.16), snap_up(max(under_notch, north_west), 2.16))
     notch = (width * (1 - notch_x), height * (1 - notch_y))
     free = width * height - lane_row * lane_height - (width - notch[0]) * (height - notch[1])
     reached = 100 * (cell_area + macro_area) / free

@@ -6,7 +6,9 @@ set UTILIZATION_FLOOR 50
 set CORE_MARGIN 2.16
 set BLOCK_VIEWS {swi_lane swi_lane/views}
 set LANE_COUNT 8
-set LANE_CHANNEL 10.8
+# Lane channels carry only the chain wires, straight across on M4 from pin to
+# pin, and no cells
+set LANE_CHANNEL 2.0
 set PORT_STRIP 4.32
 set LANE_PITCH_GRID 0.432
 set WEST_CHANNEL 17.28
@@ -14,7 +16,7 @@ set RECV_FENCE_MARGIN 10
 set TRUNK_CHANNEL 21.6
 set NOTCH_WIDTH_SHARE 0.35
 set NOTCH_HEIGHT_SHARE 0.40
-set RING_PIN_CHANNEL 19.44
+set RING_PIN_CHANNEL 17.28
 set RING_ROWS_NORTH_WEST 3
 set RING_PER_ROW 8
 set STREAM_PIN_PITCH 0.384

@@ -8,7 +8,9 @@ set MACRO_COLUMNS 2
 set MACRO_ROWS 3
 set LOGIC_COLUMN_MIN 26
 set NORTH_STRIP 4.32
-set BAND_DENSITY_MAX 0.6
+# The south band may be dense, because its units spread into the foot of the
+# logic column above it, which starts at about 30% density
+set BAND_DENSITY_MAX 0.8
 set BAND_UNITS {u_capture u_fifo u_chain u_srx_mux u_srx_rst_sync u_srx_flush_sync u_core_flush_sync}
 
 # Routing and supplies
