@@ -43,13 +43,15 @@ def main():
     check = Check(args.name)
     given = dict(pair.split("=", 1) for pair in args.facts)
     facts = {}
+    start = {}
     try:
         for level in (LANE, TOP):
             path = Path(given[level]) if level in given else layout.latest_database(level).with_suffix(".facts.json")
             facts[level] = without_fill(json.loads(path.read_text()))
-            check.progress(f"{level}: {path} ({facts[level]['stage']})")
-            if facts[level].get("level") != level:
-                check.stop("inputs", f"{path} holds {facts[level].get('level')}, not {level}")
+            start[level] = json.loads(path.with_name("5_scan.facts.json").read_text())
+            check.progress(f"{level}: {path} ({facts[level]['stage']}), start from {start[level]['stage']}")
+            if facts[level].get("level") != level or start[level].get("level") != level:
+                check.stop("inputs", f"{path} or the start beside it does not hold {level}")
         lanes = [i for i in facts[TOP]["instances"] if i[2] == "block" and i[1] == LANE]
         values = {level: settings.read(level) for level in facts}
     except (OSError, ValueError, KeyError, IndexError) as error:
@@ -66,12 +68,14 @@ def main():
     check("slvt.overall", len(lanes) == 8 and 100 * slvt / cells <= SLVT_SHARE,
           f"({slvt} of {cells} cells with {len(lanes)} lanes, {100 * slvt / cells:.1f}%, limit {SLVT_SHARE:.0f}%)")
 
-    # Utilization as the plan defines it: the target at least, and at most 6 points over it for routing
+    # Starting utilization as the plan defines it, the target at least and at
+    # most 6 points over it, with the figure of the latest stage beside it
     for level in facts:
-        reached = check_floorplan.plan_utilization(facts[level])
+        reached = check_floorplan.start_utilization(start[level])
         target = settings.number(values[level], "CORE_UTILIZATION")
         check(f"utilization.{level}", target <= reached <= target + 6,
-              f"({reached:.1f}% of the free core, target {target:.0f}% to {target + 6:.0f}%)")
+              f"({reached:.1f}% of the free core at the start, {check_floorplan.plan_utilization(facts[level]):.1f}% "
+              f"at {facts[level]['stage']}, target {target:.0f}% to {target + 6:.0f}%)")
 
     # Plain channels between neighbouring lanes
     boxes = [lane[3] for lane in sorted(lanes, key=lambda lane: lane[3][0])]

@@ -144,9 +144,10 @@ def plain_channels(facts, notch):
     return [b for b in facts["blockages"] if notch is None or not inside(b, notch)]
 
 
-def plan_utilization(facts):
+def plan_utilization(facts, taps=True):
     """Cells and macros over the core, less lanes, plain channels and notch; fill does not count."""
-    cells = sum(area(i[3]) for i in facts["instances"] if i[2] in ("cell", "tap") and not i[1].startswith("FILLER"))
+    kinds = ("cell", "tap") if taps else ("cell",)
+    cells = sum(area(i[3]) for i in facts["instances"] if i[2] in kinds and not i[1].startswith("FILLER"))
     rams = sum(area(i[3]) for i in facts["instances"] if i[2] == "macro")
     lanes = sum(area(i[3]) for i in facts["instances"] if i[2] == "block")
     notch = notch_box(facts)
@@ -155,17 +156,23 @@ def plan_utilization(facts):
     return 100 * (cells + rams) / free
 
 
-def utilization(check, values, facts):
-    reached = plan_utilization(facts)
+def start_utilization(start):
+    """The target's measure: synthesized cells with their scan flops and the macros, before
+    placement and any repair, without taps"""
+    return plan_utilization(start, taps=False)
+
+
+def utilization(check, values, facts, start):
+    reached = start_utilization(start)
     target = settings.number(values, "CORE_UTILIZATION")
-    floor = settings.number(values, "UTILIZATION_FLOOR")
-    check("utilization", floor <= reached <= target + 6,
-          f"({reached:.1f}% of the free core, plan {target:.0f}%, accepted {floor:.0f}% to {target + 6:.0f}%)")
+    check("utilization", target <= reached <= target + 6,
+          f"({reached:.1f}% of the free core at the start ({start['stage']}), {plan_utilization(facts):.1f}% placed, "
+          f"target {target:.0f}% to {target + 6:.0f}%)")
 
 
-def check_lane(check, facts, values, cells, macros):
+def check_lane(check, facts, values, cells, macros, start):
     core, die = facts["core"], facts["die"]
-    utilization(check, values, facts)
+    utilization(check, values, facts, start)
 
     # Two columns of three counter macros, pins facing the logic column
     rams = sorted((m for m in macros if m[1] == "fakeram_256x128"), key=lambda m: (m[3][0], m[3][1]))
@@ -198,7 +205,7 @@ def check_lane(check, facts, values, cells, macros):
     check("pin sides", not wrong, f"({len(wrong)} wrong, such as {wrong[:4]})" if wrong else "")
 
 
-def check_top(check, facts, values, cells, macros):
+def check_top(check, facts, values, cells, macros, start):
     core, die = facts["core"], facts["die"]
     lanes = sorted((m for m in macros if m[2] == "block"), key=lambda m: m[3][0])
     rams = [m for m in macros if m[2] == "macro"]
@@ -231,7 +238,7 @@ def check_top(check, facts, values, cells, macros):
     empty = not [c for c in cells for b in plain if overlap(c[3], b) > 1e-6]
     check("lane channels plain", len(plain) == len(channels) and empty, f"({len(plain)} blocked)")
 
-    utilization(check, values, facts)
+    utilization(check, values, facts, start)
 
     # Ring macros and row buffers in facing pairs: each MY macro has an R0 partner to its east at the same height
     unpaired = []
@@ -281,21 +288,23 @@ def check_timing(check, values, metrics):
 
 def main():
     level, path = sys.argv[1], sys.argv[2]
+    start_path = sys.argv[3] if len(sys.argv) > 3 else Path(path).with_name("5_scan.facts.json")
     try:
         facts = json.load(open(path))
+        start = json.load(open(start_path))
         metrics = json.load(open(Path(path).with_name(Path(path).name.replace(".facts.json", ".metrics.json"))))
         values = settings.read(level)
     except (OSError, ValueError) as error:
         print(f"check: cannot read the facts of {level}: {error}")
         sys.exit(2)
-    if facts.get("level") != level:
-        print(f"check: {path} holds {facts.get('level')}, not {level}")
+    if facts.get("level") != level or start.get("level") != level:
+        print(f"check: {path} or {start_path} does not hold {level}")
         sys.exit(2)
 
     check = Check()
     print(f"check: {level} from {path}")
     cells, macros = check_common(check, level, facts, values)
-    (check_lane if level == "swi_lane" else check_top)(check, facts, values, cells, macros)
+    (check_lane if level == "swi_lane" else check_top)(check, facts, values, cells, macros, start)
     check_timing(check, values, metrics)
     print(f"{level}: {check.passed} passed, {check.failed} failed")
     sys.exit(1 if check.failed else 0)

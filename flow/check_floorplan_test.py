@@ -40,8 +40,8 @@ def raise_layers(facts):
     facts["settings"]["MAX_ROUTING_LAYER"] = "M6"
 
 
-def crowd(facts):
-    for instance in facts["instances"]:
+def crowd(start):
+    for instance in start["instances"]:
         if instance[2] == "cell":
             box = instance[3]
             box[2] = box[0] + 3 * (box[2] - box[0])
@@ -58,23 +58,24 @@ BREAKS = [(turn_macro, "facts", "counter macro pins face the logic column"),
           (earlier_stage, "facts", "stage"),
           (drop_taps, "facts", "taps within 30 um along both wells"),
           (raise_layers, "facts", "signal layers"),
-          (crowd, "facts", "utilization"),
+          (crowd, "start", "utilization"),
           (miss_timing, "metrics", "setup slack at placement")]
 
 
-def run(level, path):
-    result = subprocess.run([sys.executable, str(Path(__file__).parent / "check_floorplan.py"), level, str(path)],
+def run(level, path, start):
+    result = subprocess.run([sys.executable, str(Path(__file__).parent / "check_floorplan.py"), level, str(path), str(start)],
                             capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
 def main():
     level, source = sys.argv[1], Path(sys.argv[2])
-    original = {"facts": json.load(open(source)),
+    start = source.with_name("5_scan.facts.json")
+    original = {"facts": json.load(open(source)), "start": json.load(open(start)),
                 "metrics": json.load(open(source.with_name(source.name.replace(".facts.json", ".metrics.json"))))}
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        code, output = run(level, source)
+        code, output = run(level, source, start)
         if code == 0:
             passed += 1
             print("test: unchanged layout passes")
@@ -87,7 +88,8 @@ def main():
             path = Path(folder) / f"{damage.__name__}.facts.json"
             path.write_text(json.dumps(broken["facts"]))
             path.with_name(f"{damage.__name__}.metrics.json").write_text(json.dumps(broken["metrics"]))
-            code, output = run(level, path)
+            path.with_name(f"{damage.__name__}.start.json").write_text(json.dumps(broken["start"]))
+            code, output = run(level, path, path.with_name(f"{damage.__name__}.start.json"))
             caught = [line for line in output.splitlines() if line.startswith(f"check: {name}: FAILED")]
             if code == 1 and caught:
                 passed += 1

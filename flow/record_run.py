@@ -9,10 +9,10 @@ import subprocess
 import sys
 from pathlib import Path
 
-from check_floorplan import plan_utilization
+from check_floorplan import plan_utilization, start_utilization
 
 COLUMNS = ["run", "date", "commit", "level", "stage", "wns_ps", "tns_ps", "worst_hold_ps",
-           "overflow", "drc", "cell_area_um2", "utilization_pct"]
+           "overflow", "drc", "cell_area_um2", "utilization_pct", "start_utilization_pct"]
 
 
 def cell_area(facts):
@@ -34,7 +34,12 @@ def routed(level, folder):
     facts = json.load(open(folder / "10_final.facts.json"))
     return {"stage": facts["stage"], "wns_ps": f"{ss['setup_wns_ps']:.1f}", "tns_ps": f"{ss['setup_tns_ps']:.1f}",
             "worst_hold_ps": f"{hold:.1f}", "overflow": overflow, "drc": str(drc),
-            "cell_area_um2": f"{cell_area(facts):.0f}", "utilization_pct": f"{plan_utilization(facts):.1f}"}
+            "cell_area_um2": f"{cell_area(facts):.0f}", "utilization_pct": f"{plan_utilization(facts):.1f}",
+            "start_utilization_pct": start(folder)}
+
+
+def start(folder):
+    return f"{start_utilization(json.load(open(folder / '5_scan.facts.json'))):.1f}"
 
 
 def placed(folder):
@@ -43,7 +48,8 @@ def placed(folder):
     facts = json.load(open(folder / "6_place.facts.json"))
     return {"stage": facts["stage"], "wns_ps": f"{metrics['wns_ps']:.1f}", "tns_ps": f"{metrics['tns_ps']:.1f}",
             "worst_hold_ps": f"{metrics['hold_ps']:.1f}", "overflow": "-", "drc": "-",
-            "cell_area_um2": f"{metrics['cell_area_um2']:.0f}", "utilization_pct": f"{plan_utilization(facts):.1f}"}
+            "cell_area_um2": f"{metrics['cell_area_um2']:.0f}", "utilization_pct": f"{plan_utilization(facts):.1f}",
+            "start_utilization_pct": start(folder)}
 
 
 def main():
@@ -59,7 +65,7 @@ def main():
     rows = list(csv.DictReader(table.open())) if table.exists() else []
     rows = [r for r in rows if r["run"] != run] + [row]
     with table.open("w", newline="") as out:
-        writer = csv.DictWriter(out, fieldnames=COLUMNS, lineterminator="\n")
+        writer = csv.DictWriter(out, fieldnames=COLUMNS, lineterminator="\n", restval="-")
         writer.writeheader()
         writer.writerows(rows)
     print("record: " + ", ".join(f"{k} {v}" for k, v in row.items()))

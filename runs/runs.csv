@@ -1,24 +1,24 @@
-run,date,commit,level,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,cell_area_um2,utilization_pct
-place-r1-lane,2026-12-25,18cfec1,swi_lane,6_place,-44.7,-65.1,-7.7,-,-,-,-
-place-r1-top,2026-12-25,1510dbf,rorqual_swi,6_place,-577.6,-92275.8,40.4,-,-,-,-
-place-r2-lane,2026-12-25,82fb321,swi_lane,6_place,47.8,0.0,-7.7,-,-,3104,65.6
-place-r2-top,2026-12-25,82fb321,rorqual_swi,6_place,12.0,0.0,48.3,-,-,9296,56.0
-route-r1-lane,2026-12-25,68fe466,swi_lane,10_final,30.2,0.0,3.6,1,0,-,61.8
-route-r2-top,2026-12-25,5e778b9,rorqual_swi,10_final,-14.2,-221.6,8.5,0,0,-,-
-route-r3-lane,2026-12-25,00e8459,swi_lane,10_final,6.5,0.0,13.7,0,0,3345,65.1
-route-r3-top,2026-12-25,00e8459,rorqual_swi,10_final,12.1,0.0,15.1,0,0,10254,59.3
-route-r4-lane,2026-12-25,1a075e6,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3
-route-r4-top,2026-12-25,1a075e6,rorqual_swi,10_final,12.7,0.0,8.9,0,0,10584,58.1
-route-r5-lane,2026-12-25,242e115,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3
-route-r5-top,2026-12-25,242e115,rorqual_swi,10_final,-3.1,-9.0,-90.3,0,0,10664,58.1
-signoff-lane-r1,2026-12-25,1a075e6,swi_lane,signoff,38.2,0.0,14.3,0,0,3383,-
-route-r6-lane,2026-12-25,1865d5b,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3
-route-r6-top,2026-12-25,1865d5b,rorqual_swi,10_final,13.1,0.0,4.7,0,0,10648,58.1
-route-r7-lane,2026-12-25,fbe6167,swi_lane,10_final,42.0,0.0,15.1,0,0,3413,65.5
-route-r7-top,2026-12-25,fbe6167,rorqual_swi,10_final,12.5,0.0,6.7,0,0,10844,58.2
-route-r8-lane,2026-12-25,fbe6167+,swi_lane,10_final,32.7,0.0,15.2,0,0,3413,65.5
-route-r8-top,2026-12-25,fbe6167+,rorqual_swi,10_final,-137.0,-50964.1,-17.4,0,0,11082,58.4
-route-r9-lane,2026-12-25,8888c4e,swi_lane,10_final,48.7,0.0,15.3,0,0,3431,65.6
-route-r9-top,2026-12-25,8888c4e,rorqual_swi,10_final,9.5,0.0,11.2,0,0,10867,58.2
-route-r10-lane,2026-12-25,7c572ae,swi_lane,10_final,48.7,0.0,15.3,0,0,3431,65.6
-route-r10-top,2026-12-25,7c572ae,rorqual_swi,10_final,30.9,0.0,15.0,0,0,10790,58.2
+run,date,commit,level,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,cell_area_um2,utilization_pct,start_utilization_pct
+place-r1-lane,2026-12-25,18cfec1,swi_lane,6_place,-44.7,-65.1,-7.7,-,-,-,-,-
+place-r1-top,2026-12-25,1510dbf,rorqual_swi,6_place,-577.6,-92275.8,40.4,-,-,-,-,-
+place-r2-lane,2026-12-25,82fb321,swi_lane,6_place,47.8,0.0,-7.7,-,-,3104,65.6,-
+place-r2-top,2026-12-25,82fb321,rorqual_swi,6_place,12.0,0.0,48.3,-,-,9296,56.0,-
+route-r1-lane,2026-12-25,68fe466,swi_lane,10_final,30.2,0.0,3.6,1,0,-,61.8,-
+route-r2-top,2026-12-25,5e778b9,rorqual_swi,10_final,-14.2,-221.6,8.5,0,0,-,-,-
+route-r3-lane,2026-12-25,00e8459,swi_lane,10_final,6.5,0.0,13.7,0,0,3345,65.1,-
+route-r3-top,2026-12-25,00e8459,rorqual_swi,10_final,12.1,0.0,15.1,0,0,10254,59.3,-
+route-r4-lane,2026-12-25,1a075e6,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3,-
+route-r4-top,2026-12-25,1a075e6,rorqual_swi,10_final,12.7,0.0,8.9,0,0,10584,58.1,-
+route-r5-lane,2026-12-25,242e115,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3,-
+route-r5-top,2026-12-25,242e115,rorqual_swi,10_final,-3.1,-9.0,-90.3,0,0,10664,58.1,-
+signoff-lane-r1,2026-12-25,1a075e6,swi_lane,signoff,38.2,0.0,14.3,0,0,3383,-,-
+route-r6-lane,2026-12-25,1865d5b,swi_lane,10_final,27.1,0.0,15.3,0,0,3383,65.3,-
+route-r6-top,2026-12-25,1865d5b,rorqual_swi,10_final,13.1,0.0,4.7,0,0,10648,58.1,-
+route-r7-lane,2026-12-25,fbe6167,swi_lane,10_final,42.0,0.0,15.1,0,0,3413,65.5,-
+route-r7-top,2026-12-25,fbe6167,rorqual_swi,10_final,12.5,0.0,6.7,0,0,10844,58.2,-
+route-r8-lane,2026-12-25,fbe6167+,swi_lane,10_final,32.7,0.0,15.2,0,0,3413,65.5,-
+route-r8-top,2026-12-25,fbe6167+,rorqual_swi,10_final,-137.0,-50964.1,-17.4,0,0,11082,58.4,-
+route-r9-lane,2026-12-25,8888c4e,swi_lane,10_final,48.7,0.0,15.3,0,0,3431,65.6,-
+route-r9-top,2026-12-25,8888c4e,rorqual_swi,10_final,9.5,0.0,11.2,0,0,10867,58.2,-
+route-r10-lane,2026-12-25,7c572ae,swi_lane,10_final,48.7,0.0,15.3,0,0,3431,65.6,61.8
+route-r10-top,2026-12-25,7c572ae,rorqual_swi,10_final,30.9,0.0,15.0,0,0,10790,58.2,54.4
