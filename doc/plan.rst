@@ -438,39 +438,58 @@ of the top (81,763 placed instances there, taps included).
 Outline
 ~~~~~~~
 
-The outline below is the one at RTL freeze. The flow derives it from the
-synthesized netlist (``flow/floorplan.py``), so the figures follow the cell
-area with scan flops, 2,811 um2 in a lane and 4,623 um2 in the top.
+The flow derives the outline from the synthesized netlist
+(``flow/floorplan.py``), so the figures follow the cell area with scan flops,
+2,811 um2 in a lane and 4,619 um2 in the top. Utilization at the start is
+that cell area and the macros over the core, before placement and any repair.
+The locked limits cap the die at 17,944 um2 for a lane and 381,900 um2 for
+the top.
 
 A lane holds six counter macros of 16.72 x 84 um (8,427 um2). At 64% the
 cells and macros need a core of 17,560 um2. The macros stand in two columns of
 three, 253.9 um tall with their gaps, and face a logic column of at least
 26 um so that its rows get taps and its pins reach the macros. That gives a
-width of 59.45 um. The south band under the macros holds the SRX capture, the
-FIFO and the output chain, and is sized to keep them at 60% density (47.67 um).
-With a 4.32 um strip at the north edge, the core is 59.45 x 305.91 um and the
-lane's footprint 60.53 x 306.99 um. The floorplan starts at 61.8%, because the
-band and the logic column are held to their minimum sizes, and the routed lane
-reaches 65.3%.
+width of 59.45 um and a height of 295.11 um, snapped down to whole rows. The
+south band under the macros holds the SRX capture, the FIFO and the output
+chain in 36.87 um, at 77% density. Its cells spread into the foot of the
+logic column, which is at about 30% density. With a 4.32 um strip at the
+north edge and 0.54 um of margin, the lane's footprint is 60.53 x 296.19 um
+(17,930 um2) and it starts at 64.0%.
 
-The top places the eight lanes along the south edge at a pitch that keeps
-their pins on the top's tracks, which leaves plain channels of 11.18 um. With
-a 17.28 um channel at the west edge for the clock root and the AXI4-Lite
-registers, the lane row sets the core width to 579.80 um. Under the notch
-the core must stack the port strip (4.32 um), a lane (306.99 um), the trunk
-channel (21.6 um) and one row of ring macros (84 um) with their halos, and
-that stack is 60% of the height. The core is therefore 579.80 x 704.16 um
-(die 584.12 x 708.48 um), and the notch is 205.04 x 283.77 um at the
-north-east corner, 35.1% of the width and 40.1% of the height.
+The top places the eight lanes along the south edge. The lane channels carry
+only the output chain's wires, which run straight across on M4 from one
+lane's pin to its neighbour's, and no cells. They are therefore as narrow as
+a lane pitch on the top's 0.432 um pin grid allows: a pitch of 62.64 um
+leaves channels of 2.11 um. With a 17.28 um channel at the west edge for the
+clock root, the AXI4-Lite registers and the chain's receive flops, the lane
+row sets the core width to 516.29 um. The rows of ring macros west of the
+notch hold four facing pairs with 17.28 um pin channels (335.12 um), which
+fits the 65% of the width beside the notch.
 
-At 62% the cells and macros alone would need a core height of 660.4 um, so
-the notch row costs 44 um of height. The top starts at 54.4% and reaches
-58.2% once routed (route-r10). The miss is listed in ``signoff/pending``. Two
-outlines have been laid out: a core 734.4 um tall with the first, taller lane
-outline (place-r1-top and place-r2, 56.0% placed), and the present one (from
-route-r3 on). A third would make the lanes shorter, for example with three
-columns of two counter macros, so that the stack under the notch no longer
-sets the height. It has not been tried.
+Under the notch the core stacks the port strip (4.32 um), a lane
+(296.19 um), the trunk channel (21.6 um) and one row of ring macros (84 um)
+with their halos, 410.43 um in all, and that stack must stay within 60% of
+the height, so the core is at least 684.05 um tall. At 62% the cells and
+macros need 156,624 um2 of the top's own area. With the lanes, channels and
+notch taken out, each micrometre of core height adds 444 um2 of own area, and
+each micrometre of lane channel adds about 2,050 um2. A lane channel of
+2.11 um and a core height of 684.72 um (snapped down to the 2.16 um grid)
+give 62.2%. The core is 516.29 x 684.72 um, the die 520.61 x 689.04 um
+(358,720 um2), and the notch is 182.84 x 275.94 um at the north-east corner,
+35.1% of the width and 40.0% of the height.
+
+The ring's west half stands in the two upper rows west of the notch and the
+east half in the lowest row there and in the row under the notch, which is
+over lanes 3 to 7. The row buffers and the output gather take the west end of
+the band under the notch, by the AXI4-Stream pins.
+
+Two earlier outlines were laid out. The first (place-r1-top and place-r2) had
+taller lanes and a core 734.4 um tall, and the second (route-r3 to
+route-r10) had 11.18 um lane channels, 19.44 um pin channels and lanes of
+60.53 x 306.99 um. It started at 54.4% in the top and 61.8% in the lanes,
+because the stack under the notch set the height and the lane's band was held
+to 60% density. The present one narrows the channels instead of moving the
+ring row out of the stack, so the data flow and the trunk keep their places.
 
 FIFO depth and tolerances
 ~~~~~~~~~~~~~~~~~~~~~~~~~

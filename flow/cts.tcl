@@ -20,6 +20,19 @@ foreach nets [list $early_tree_nets $tree_nets] step {early_clock_tree clock_tre
         -sink_clustering_size $CLOCK_CLUSTER_SIZE {*}[step_options $step]
 }
 
+# Move each lockup latch one buffer up its tree. A negative-level latch is
+# timed at the clock's fall, which runs about 40 ps behind the rise through
+# the tree, so at a leaf it would come out latest of every sink.
+foreach latch [all_registers -level_sensitive] {
+    set clock_pin [[$block findInst [get_full_name $latch]] findITerm CLK]
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set upper [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    puts "flow: [get_full_name $latch] clocked from [$upper getName], ahead of [$driver getName]"
+}
+
 # Port budgets now follow the built tree, in both modes
 set ::clock_tree_built 1
 read_modes
