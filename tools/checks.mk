@@ -11,3 +11,6 @@ export CHECK_STA := sta -no_init -no_splash -threads 1 -exit {script}
 
 # Netlist and estimated parasitics of a level's database, from checks/export.tcl
 export CHECK_EXPORT := laypnr -exit -no_splash -threads $(CHECK_THREADS) -log {log} {script}
+
+# Static drop of the top's supply nets, from checks/ir_drop.tcl
+export CHECK_IR := laypnr -exit -no_splash -threads $(CHECK_THREADS) -log {log} {script}
