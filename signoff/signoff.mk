@@ -19,7 +19,7 @@ timed = start=$$(date +%s); $(2); code=$$?; echo "time: $(1): $$(( $$(date +%s) 
 
 .PHONY: ci-signoff signoff signoff-lock signoff-bench signoff-mutants signoff-early signoff-whole \
 	check-export check-reset check-reset-netlist check-scan check-clock-tree check-flat-timing \
-	check-layout-figures check-equiv checks
+	check-layout-figures check-ir check-equiv checks
 .PHONY: $(foreach level,$(LEVELS),signoff-bench-$(level) signoff-mutants-$(level) signoff-early-$(level) signoff-whole-$(level))
 
 ci-signoff: signoff-lock signoff-bench signoff-mutants signoff-early check-reset check-equiv test-checks
@@ -78,10 +78,15 @@ check-clock-tree: check-export
 check-layout-figures: check-export
 	@$(call timed,$@,$(PYTHON) checks/layout_figures.py layout_figures)
 
+# Static drop of the top with each lane's current at its pins, at the
+# specification's SRAM powers and the cell power of both sign-off runs
+check-ir:
+	@$(call timed,$@,$(PYTHON) checks/ir_drop.py ir_drop)
+
 check-equiv: $(foreach level,$(LEVELS),equiv-$(level))
 
 checks: check-reset check-reset-netlist check-scan check-flat-timing check-clock-tree check-layout-figures \
-	check-equiv test-checks-layout
+	check-ir check-equiv test-checks-layout
 	@echo "checks: done"
 
 # Every level rebuilt and signed off whole, one level at a time, then the project's own checks

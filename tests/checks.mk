@@ -1,7 +1,7 @@
 # Tests of the project's own checks: each must fail on a bad input
 
 .PHONY: test-checks test-checks-layout test-reset-x test-scan-shift test-timing-checks test-flat-timing \
-	test-layout-figures test-equiv
+	test-layout-figures test-equiv test-ir-drop
 
 test-checks: test-reset-x test-scan-shift test-timing-checks test-flat-timing test-layout-figures test-equiv
 	@echo "test-checks: done"
@@ -56,7 +56,13 @@ test-equiv: equiv-$(LANE)
 	@( $(call equiv_prove,$(LANE),$(EQUIV_DIR)/broken) )
 	$(PYTHON) checks/proof.py test_equiv $(EQUIV_DIR)/broken/exit_code $(EQUIV_DIR)/broken/run.log 1
 
+# The drop with each lane pin's share at the pin's middle, where the sign-off's
+# own analysis feeds it, at the powers of the sign-off's reports
+test-ir-drop:
+	$(PYTHON) checks/expect.py test_ir_drop --says "VDD: FAILED" --says "VSS: FAILED" --says "at lane pin" -- \
+	    $(PYTHON) checks/ir_drop.py ir_drop_lumped --lumped --powers signoff --out $(BUILD)/checks/tests/ir_drop
+
 # The shift through the lane's own netlist with one scan connection cut
-test-checks-layout: check-export
+test-checks-layout: check-export test-ir-drop
 	$(PYTHON) checks/scan_shift_test.py scan_shift_cut_$(LANE) @$(LANE) \
 	    --chains $(BUILD)/$(LANE)/scan/chains.json --top $(LANE) --clock core_clk
