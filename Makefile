@@ -31,7 +31,7 @@ CI_TARGETS := ci-flow ci-signoff
 help:
 	@echo "Flow targets: synth-lane place-lane cts-lane grt-lane route-lane final-lane abstract-lane picture-lane"
 	@echo "              synth-top place-top cts-top grt-top route-top final-top abstract-top picture-top"
-	@echo "              views check-floorplan check-layout check-sdc ci-flow record"
+	@echo "              views handoff check-floorplan check-layout check-sdc ci-flow record"
 	@echo "CI runs:      $(CI_TARGETS)"
 
 # Inputs of a level
@@ -188,6 +188,9 @@ check-layout-test: views-lane
 	$(PYTHON) flow/check_layout_test.py $(LANE)
 
 views: views-lane views-top
+
+# Hand-off views of both levels with their manifests: make handoff RUN=name
+include handoff.mk
 
 ci-flow: check-floorplan check-floorplan-test check-layout check-layout-test views picture-lane picture-top
 	@echo "ci-flow: done"
