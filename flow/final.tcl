@@ -41,6 +41,11 @@ write_verilog -remove_cells $PHYSICAL_CELLS $final_dir/$level.v
 extract_parasitics -ext_model_file $kit_rc_rules
 foreach spef_corner {ss tt ff} { write_spef $final_dir/${level}_$spef_corner.spef }
 foreach spef_corner $corners { read_spef -corner $spef_corner $final_dir/${level}_$spef_corner.spef }
+
+# Read the constraints again, as a new first mode, so that their port budgets
+# count from the register nearest the mean arrival on the extracted wires
+read_sdc -mode func constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 slack_summary "extracted"
 write_path_reports 10_final
 write_clock_figures [clock_summary "extracted"] $final_dir/clocks.json

@@ -7,10 +7,9 @@ source flow/clock_tree.tcl
 set final_dir [file join [file dirname [file dirname $::env(FLOW_IN)]] final]
 set stem $final_dir/timing_$corner
 
-# Both modes, and the extracted wires of this corner for the scenes of both;
-# the lanes take theirs from their own view
-read_modes
-read_spef $final_dir/${level}_$corner.spef
+# Both modes on the extracted wires of this corner, which their port budgets
+# need as they are read; the lanes take theirs from their own view
+read_modes [list read_spef $final_dir/${level}_$corner.spef]
 
 # Gaps in the constraints, then slack and paths of each mode's scene
 proc mode_figures {mode scene} {

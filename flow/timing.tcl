@@ -26,12 +26,18 @@ proc write_path_reports {stage} {
 
 # Both modes at every corner of the session, so that repairs see the shift
 # paths too: func takes the place of the first mode, and shift gets scenes of
-# its own before its constraints are read, which measure its clock's arrival
-proc read_modes {} {
+# its own before its constraints are read, which measure its clock's arrival.
+# Each mode's port budgets count from the register nearest the mean arrival,
+# chosen as its constraints are read, so the wires are loaded ahead of both,
+# by the given command or else by placement estimates. Chosen on bare pins,
+# the reference was an SRAM clocked 28 ps ahead of the registers' mean.
+proc read_modes {{load_wires {estimate_parasitics -placement}}} {
+    uplevel #0 $load_wires
     read_sdc -mode func constraints/$::level.func.sdc
     set_propagated_clock [all_clocks]
     set_mode shift
     foreach corner $::corners { define_scene shift_$corner -mode shift -liberty [corner_libs $corner] }
+    uplevel #0 $load_wires
     read_sdc -mode shift constraints/$::level.shift.sdc
     set_propagated_clock [all_clocks]
     set_mode func
