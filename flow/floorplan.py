@@ -94,7 +94,7 @@ def top_outline(values, measure):
     west = settings.number(values, "WEST_CHANNEL")
     buffers = [m for m in rams if m["master"] != "fakeram7_256x256"]
     buffer_pair = sum(m["width"] for m in buffers) + settings.number(values, "RING_PIN_CHANNEL")
-    width = max(west + lane_row, buffer_pair + 2 * halo + pairs * pair, pairs * pair / (1 - notch_x))
+    width = max(west + lane_row, west + buffer_pair + 2 * halo + pairs * pair, pairs * pair / (1 - notch_x))
     width = snap_up(width, SITE_WIDTH)
 
     # Height: the target utilization over the core less lanes, channels and
@@ -103,9 +103,13 @@ def top_outline(values, measure):
     by_area = (required + lane_row * lane_height) / (width * (1 - notch_x * notch_y))
     under_notch = (strip + lane_height + trunk + ring_height + 2 * halo) / (1 - notch_y)
     north_west = (rows * ring_height + (rows - 1) * settings.number(values, "MACRO_STACK_GAP") + 2 * halo) / notch_y
+    # The column west of the notch stacks all of it, with a routing channel
+    # between the row under the notch and the lowest row beside the notch
+    column = (strip + lane_height + trunk + 2 * halo + (rows + 1) * ring_height
+              + (rows - 1) * settings.number(values, "MACRO_STACK_GAP") + settings.number(values, "RING_ROW_CHANNEL"))
     # The height snaps down to the 2.16 um grid from the target's, so that the
     # start is at the target or just over it, unless the macro rows need more
-    height = max(snap_down(by_area, 2.16), snap_up(max(under_notch, north_west), 2.16))
+    height = max(snap_down(by_area, 2.16), snap_up(max(under_notch, north_west, column), 2.16))
     notch = (width * (1 - notch_x), height * (1 - notch_y))
     free = width * height - lane_row * lane_height - (width - notch[0]) * (height - notch[1])
     reached = 100 * (cell_area + macro_area) / free
@@ -114,7 +118,8 @@ def top_outline(values, measure):
     notch_box = (f"{margin + snap_up(notch[0], SITE_WIDTH):.3f} {margin + snap_up(notch[1], ROW_HEIGHT):.3f} "
                  f"{width + 2 * margin:.3f} {height + 2 * margin:.3f}")
     bound = {by_area: "utilization", under_notch: "the ring row under the notch",
-             north_west: "the ring rows west of the notch"}[max(by_area, under_notch, north_west)]
+             north_west: "the ring rows west of the notch",
+             column: "the macro column west of the notch"}[max(by_area, under_notch, north_west, column)]
     notes = [f"core {width:.2f} x {height:.2f} um, height set by {bound}",
              f"utilization {reached:.1f}% of the core less lanes, channels and notch "
              f"({cell_area:.0f} um2 of cells with scan, {macro_area:.0f} um2 of macros)"]

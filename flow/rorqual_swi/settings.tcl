@@ -8,15 +8,20 @@ set BLOCK_VIEWS {swi_lane swi_lane/views}
 set LANE_COUNT 8
 # Lane channels carry only the chain wires, straight across on M4 from pin to
 # pin, and no cells
-set LANE_CHANNEL 2.0
+set LANE_CHANNEL 4.2
 set PORT_STRIP 4.32
 set LANE_PITCH_GRID 0.432
 set WEST_CHANNEL 17.28
 set RECV_FENCE_MARGIN 10
-set TRUNK_CHANNEL 21.6
+set TRUNK_CHANNEL 17.28
 set NOTCH_WIDTH_SHARE 0.35
-set NOTCH_HEIGHT_SHARE 0.40
-set RING_PIN_CHANNEL 17.28
+set NOTCH_HEIGHT_SHARE 0.41
+# Pin channels of 18.36 um filled their rows, and the tree's leaf buffers for
+# the SRAMs then landed 260 um away
+set RING_PIN_CHANNEL 19.44
+# Horizontal channel between the row under the notch and the lowest row west of
+# it: 18 um overflowed at global route, 29 um routed clean
+set RING_ROW_CHANNEL 29.0
 set RING_ROWS_NORTH_WEST 3
 set RING_PER_ROW 8
 set STREAM_PIN_PITCH 0.384
