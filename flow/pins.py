@@ -107,7 +107,9 @@ def top_plan(values, facts, ports):
     for port, y in spread(below, lane_top + 2, middle - 2, horizontal, gap):
         plan.append((port, horizontal, die[0], y))
     plan.append(("core_clk", horizontal, die[0], spread(["core_clk"], middle - 1, middle + 1, horizontal, 1)[0][1]))
-    stream = (bits(ports, "m_axis_tdata", 256) + bits(ports, "m_axis_tvalid") + bits(ports, "m_axis_tready")
+    # TREADY enables every output data register, so it enters in the middle of the data pins
+    data = bits(ports, "m_axis_tdata", 256)
+    stream = (data[:128] + bits(ports, "m_axis_tready") + data[128:] + bits(ports, "m_axis_tvalid")
               + bits(ports, "m_axis_tlast") + bits(ports, "m_axis_tuser", 16))
     stream_top = middle + 2 + len(stream) * settings.number(values, "STREAM_PIN_PITCH")
     for port, y in spread(stream, middle + 2, stream_top, horizontal, gap):
