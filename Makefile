@@ -24,13 +24,13 @@ include tools/sim.mk
 include signoff/signoff.mk
 CI_TARGETS := ci-flow ci-signoff
 
-.PHONY: help ci synth-lane place-lane cts-lane grt-lane route-lane final-lane abstract-lane picture-lane \
-	synth-top place-top cts-top grt-top route-top final-top picture-top views views-lane views-top \
+.PHONY: help ci synth-lane place-lane cts-lane grt-lane route-lane recover-lane final-lane abstract-lane picture-lane \
+	synth-top place-top cts-top grt-top route-top recover-top final-top picture-top views views-lane views-top \
 	check-floorplan check-floorplan-test check-layout check-layout-lane check-layout-top check-layout-test \
 	check-sdc ci-flow record
 help:
-	@echo "Flow targets: synth-lane place-lane cts-lane grt-lane route-lane final-lane abstract-lane picture-lane"
-	@echo "              synth-top place-top cts-top grt-top route-top final-top abstract-top picture-top"
+	@echo "Flow targets: synth-lane place-lane cts-lane grt-lane route-lane recover-lane final-lane abstract-lane picture-lane"
+	@echo "              synth-top place-top cts-top grt-top route-top recover-top final-top abstract-top picture-top"
 	@echo "              views handoff check-floorplan check-layout check-sdc ci-flow record"
 	@echo "CI runs:      $(CI_TARGETS)"
 
@@ -84,7 +84,8 @@ $(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,flo
 $(eval $(call stage,$(1),7_cts,$(BUILD)/$(1)/pnr/6_place.odb,flow/cts.tcl,flow/clock_tree.tcl flow/gates.tcl flow/$(1)/trunk.tcl $(3)))
 $(eval $(call stage,$(1),8_grt,$(BUILD)/$(1)/pnr/7_cts.odb,flow/groute.tcl,flow/clock_tree.tcl $(3)))
 $(eval $(call stage,$(1),9_route,$(BUILD)/$(1)/pnr/8_grt.odb,flow/droute.tcl,$(3)))
-$(eval $(call stage,$(1),10_final,$(BUILD)/$(1)/pnr/9_route.odb,flow/final.tcl,flow/clock_tree.tcl $(3)))
+$(eval $(call stage,$(1),recover,$(BUILD)/$(1)/pnr/9_route.odb,flow/recover.tcl,$(3)))
+$(eval $(call stage,$(1),10_final,$(BUILD)/$(1)/pnr/recover.odb,flow/final.tcl,flow/clock_tree.tcl $(3)))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/pnr/10_final.odb flow/gds.py $(4)
 	@echo "== $(1): GDS"
@@ -151,6 +152,7 @@ place-lane: $(BUILD)/$(LANE)/pnr/6_place.odb
 cts-lane: $(BUILD)/$(LANE)/pnr/7_cts.odb
 grt-lane: $(BUILD)/$(LANE)/pnr/8_grt.odb
 route-lane: $(BUILD)/$(LANE)/pnr/9_route.odb
+recover-lane: $(BUILD)/$(LANE)/pnr/recover.odb
 final-lane: $(BUILD)/$(LANE)/final/$(LANE).gds
 abstract-lane: $(LANE_VIEWS)/$(LANE).lef
 picture-lane: $(BUILD)/$(LANE)/layout.png
@@ -164,6 +166,7 @@ place-top: $(BUILD)/$(TOP)/pnr/6_place.odb
 cts-top: $(BUILD)/$(TOP)/pnr/7_cts.odb
 grt-top: $(BUILD)/$(TOP)/pnr/8_grt.odb
 route-top: $(BUILD)/$(TOP)/pnr/9_route.odb
+recover-top: $(BUILD)/$(TOP)/pnr/recover.odb
 final-top: $(BUILD)/$(TOP)/final/$(TOP).gds
 abstract-top: $(BUILD)/$(TOP)/views/$(TOP).lef
 picture-top: $(BUILD)/$(TOP)/layout.png

@@ -50,5 +50,12 @@ set SETUP_MARGIN_PS 10
 set ROUTED_SETUP_MARGIN_PS 40
 set HOLD_MARGIN_PS 15
 
+# Vt recovery after routing: SLVT cells with setup slack to spare move to
+# the first of these flavors that keeps the margin, in batches of the most
+# slack first, until SLVT is down to this share of the level's own cells
+set RECOVER_VTS {R L}
+set RECOVER_SLVT_SHARE 25
+set RECOVER_BATCH 500
+
 # Electrical repair on global routes with this slew margin, 0 to skip it
 set ROUTED_SLEW_MARGIN_PCT 0
