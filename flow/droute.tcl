@@ -11,7 +11,7 @@ detailed_route -output_drc $report_dir/9_route.drc.rpt {*}[step_options detailed
 # Both modes on the extracted wires, so that the port budgets count from the
 # register that the final report and sign-off take. Picked on placement
 # estimates, the reference read the AXI4-Stream outputs 31 ps better.
-read_modes [list extract_parasitics -ext_model_file $kit_rc_rules]
+read_modes [list extract_parasitics -for_timing -ext_model_file $kit_rc_rules]
 
 # Repair on the extracted wires where the router has the means, and route again
 step_hook routed_repair $report_dir/9_route.drc.rpt
