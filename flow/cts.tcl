@@ -20,17 +20,22 @@ foreach nets [list $early_tree_nets $tree_nets] step {early_clock_tree clock_tre
         -sink_clustering_size $CLOCK_CLUSTER_SIZE {*}[step_options $step]
 }
 
-# Move each lockup latch one buffer up its tree. A negative-level latch is
-# timed at the clock's fall, which runs about 40 ps behind the rise through
-# the tree, so at a leaf it would come out latest of every sink.
+# Move each lockup latch one buffer up its tree, beside the leaf buffer that
+# clocked it. A negative-level latch is timed at the clock's fall, which runs
+# about 40 ps behind the rise through the tree, so at a leaf it would come out
+# latest of every sink. Its scan path runs at the scan clock and has time for
+# the detour.
 foreach latch [all_registers -level_sensitive] {
-    set clock_pin [[$block findInst [get_full_name $latch]] findITerm CLK]
+    set inst [$block findInst [get_full_name $latch]]
+    set clock_pin [$inst findITerm CLK]
     set driver [[[$clock_pin getNet] getFirstOutput] getInst]
     if {![string match BUF* [[$driver getMaster] getName]]} continue
     set upper [[$driver findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $upper
-    puts "flow: [get_full_name $latch] clocked from [$upper getName], ahead of [$driver getName]"
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+    puts "flow: [get_full_name $latch] clocked from [$upper getName] beside [$driver getName]"
 }
 
 # Port budgets now follow the built tree, in both modes

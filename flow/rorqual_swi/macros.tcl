@@ -68,10 +68,11 @@ ring_row [lrange $east 0 7] $core_x0 [expr {$top_row - 2 * $row_pitch}]
 ring_row [lrange $east 8 15] [expr {$core_x1 - $span}] $under_notch
 puts "flow: 32 ring macros, rows at [format %.2f $top_row] and under the notch at [format %.2f $under_notch]"
 
-# Row buffers: a facing pair at the west edge above the trunk channel, by the AXI4-Stream pins
+# Row buffers: a facing pair above the trunk channel by the AXI4-Stream pins,
+# east of the west channel, which keeps its rows for the clock root
 set buffers [macro_names fakeram7_64x256]
 set buffer_y [expr {ceil(($core_y0 + $PORT_STRIP + $lane_height + $TRUNK_CHANNEL) / 2.16) * 2.16}]
-ring_row $buffers $core_x0 $buffer_y
+ring_row $buffers [expr {$core_x0 + $WEST_CHANNEL}] $buffer_y
 
 # Rows, taps and end caps around the macros; rows too short for a tap are dropped
 tapcell -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell -distance $TAP_DISTANCE \
