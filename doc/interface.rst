@@ -33,6 +33,15 @@ without it. Parity is even: the XOR of the 32 data bits and the parity bit
 is 0. A row whose parity fails is used as received and counted in
 ``PARITY_COUNT``. The lanes need not be in phase; each has its own clock.
 
+A lane's clock may stop low between rows, also while ``srx_rst_n`` is low,
+but it must give at least one rising edge while ``srx_rst_n`` is low (the
+20 ns minimum gives ten at the sensor's rate). That edge resets the lane's
+sensor side. Without it the sensor side keeps its old write pointer, and the
+core side can take stale rows once the reset ends. The rows on the rising
+edges in the reset and on the first two after the release are dropped, and a
+parity error in such a row is not counted. The lane then drops rows up to its
+next plane start.
+
 AXI4-Stream to the ISP
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -61,9 +70,11 @@ stepped since the windows restarted; a row whose step was in flight when a
 lane's FIFO was flushed leaves with all three flags cleared.
 
 Once ``m_axis_tvalid`` is high, it and TDATA, TLAST and TUSER hold until
-``m_axis_tready`` is high at a rising edge of ``core_clk``. ``m_axis_tvalid``
-is low while the core domain is in reset, and ``m_axis_tlast`` is 0 while
-``m_axis_tvalid`` is 0.
+``m_axis_tready`` is high at a rising edge of ``core_clk``. ``m_axis_tlast``
+is 0 while ``m_axis_tvalid`` is 0. ``m_axis_tvalid`` is low while the core
+domain is in reset, and it falls as ``core_rst_n`` is asserted, without
+waiting for a clock edge. A row that is on the port at that moment is cut
+short without TLAST, and you must discard it.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -104,7 +115,9 @@ CFG_CLK domain or the core domain is in reset, ``awready``, ``wready``,
 ``arready``, ``bvalid`` and ``rvalid`` are low. ``bresp`` and ``rresp`` are 00
 while their valid is low.
 A core reset alone does not reset the AXI4-Lite slave: a write response or
-read data that is waiting when it asserts is held and delivered after it.
+read data that is waiting when it asserts is held and delivered after it. A
+cfg reset drops a waiting write response or read data, which is never
+delivered. The write has taken effect by the time its response is raised.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,16 +156,21 @@ Name              Offset   Access Reset        Fields
 ``ERR``           0x010    W1C    0x00000000   [7:0] OVERFLOW per lane; [15:8] LENGTH per
                                                lane; [16] ALIGN; [17] SKEW
 ``PARITY_COUNT``  0x014    RO/WC  0x00000000   [15:0] rows with a parity error,
-                                               saturating; a write of any value clears it
+                                               saturating; a write clears it
 ``STEP_COUNT``    0x018    RO     0x00000000   [31:0] steps issued, wrapping
 ``ROW_COUNT``     0x01C    RO     0x00000000   [31:0] output rows sent (TLAST beats),
                                                wrapping
 ================= ======== ====== ============ =========================================
 
 Unused bits read 0 and ignore writes. A write applies only the bytes whose
-``wstrb`` bit is set. A read of any other address returns 0 with SLVERR; a
-write to any other address, or to ``ID``, ``STATUS``, ``STEP_COUNT`` or
-``ROW_COUNT``, changes nothing and returns SLVERR.
+``wstrb`` bit is set. A write to ``PARITY_COUNT`` clears it whatever the data,
+but only when ``wstrb[0]`` or ``wstrb[1]`` is set. With neither set it changes
+nothing and still returns OKAY. A read of any other address returns 0 with
+SLVERR; a write to any other address, or to ``ID``, ``STATUS``,
+``STEP_COUNT`` or ``ROW_COUNT``, changes nothing and returns SLVERR.
+
+A row is counted in ``ROW_COUNT`` once its TLAST beat has been transferred.
+A row whose TLAST beat is held by a low TREADY is not counted yet.
 
 ``CTRL``, ``ROI_LANES`` and the write side of ``ERR`` and ``PARITY_COUNT`` are
 reset by ``cfg_rst_n``. ``STATUS``, ``ERR``, ``PARITY_COUNT``, ``STEP_COUNT``
@@ -181,6 +199,15 @@ AW without W, or W without AW               Nothing is accepted until both are v
 ``RUN`` or ``ROI_LANES`` written mid-plane  The sequencer keeps the old value to the
                                             next plane start, then takes the new one
                                             and restarts the windows there.
+``ROI_LANES`` written close to a plane      With rows stepped as they arrive, a change
+start                                       accepted up to 3 ns after the plane start's
+                                            rising edge in the last active lane is
+                                            taken at that plane start, and one
+                                            accepted 9 ns or more after it at the next.
+                                            In between the order is free.
+``RUN`` or ``ROI_LANES`` written, then      Nothing is taken and the windows do not
+written back to the value in force before   restart. Only the value held when the
+it is taken                                 sequencer takes a change counts.
 ``RUN`` or ``ROI_LANES`` written while an   The new value is taken once the sequencer
 active lane is silent                       has waited 4096 cycles for a row; the lanes
                                             that are then active restart at their next
@@ -191,6 +218,19 @@ TREADY low with a row pending               TVALID stays high with the beat held
                                             collect in the two row buffers, then steps
                                             stop at the next output step, and the lane
                                             FIFOs take the backlog.
+TREADY low while the TLAST beat of a row    The beat holds, and ``ROW_COUNT`` does not
+is presented                                count the row until the beat is
+                                            transferred.
+A core reset while a row is on the stream   TVALID falls at once and the row ends
+                                            without TLAST.
+A cfg reset while a write response or read  The response is dropped. The write has
+data waits                                  taken effect.
+A sensor reset while the sensor clocks are  The rows on that edge and on the first two
+stopped, with one rising edge in it         edges after the release are dropped in
+                                            reset, and the windows restart at the next
+                                            plane start.
+A ``PARITY_COUNT`` write with neither       Nothing is cleared, and the response is
+``wstrb[0]`` nor ``wstrb[1]`` set           OKAY.
 A plane start in one active lane and not    ``ERR.ALIGN`` is set; lanes drop rows to
 in another at the same step                 their next plane start and the windows
                                             restart there.
@@ -256,7 +296,10 @@ Report timing. The reports are registered every cycle. ``rpt_rows`` minus the
 sequencer's count of rows popped is the number of rows that the sequencer may
 still pop. ``rpt_start`` and ``rpt_lost`` bit ``j`` belong to entry
 ``rpt_rd + j``, and are valid where ``j`` is less than ``rpt_rows -
-rpt_rd``.
+rpt_rd``. Outside the lane's core reset, bit ``j`` changes only at an edge
+after which it is valid, so a flag is never taken from an entry that the
+sensor side may still be writing. ``rpt_rows`` is 0 whenever ``rpt_flush``
+is 1.
 
 Output chain. For an output step every lane loads its chain at ``E+7`` with
 its updated word (valid when ``step_valid`` was 1), and shifts it west one
@@ -264,3 +307,25 @@ beat on each of the edges ``E+8`` to ``E+31``. A shift moves beat 1 to beat 0,
 beat 2 to beat 1 and the east neighbour's beat 0 into beat 2. ``chain_out`` is
 beat 0. Lane 0's ``chain_out`` thus presents the 24 chain positions in lane
 and beat order on the 24 cycles that follow ``E+7``.
+
+Clock gates
+-----------
+
+Each lane, each ring half and the output gather has its own clock gate, and
+each lane's output chain has a fine gate of its own. Every gate is open while
+the core domain is in reset, and passes no edge from the sixth ``core_clk``
+edge after ``core_rst_n`` is released until its block is next used.
+``scan_en`` opens every gate. Outside reset a gate is closed in the cases
+below, so a power-aware testbench can count the edges that each one passes.
+
+================= ==================================================================
+Gate              Closed while
+================= ==================================================================
+Lane step gate    the lane has no step with ``step_valid`` in flight, for example
+                  while ``ROI_LANES`` excludes the lane or ``RUN`` is 0
+Lane chain gate   no output step is in flight (load and shifts, ``E+7`` to ``E+31``)
+Ring half gate    no step has issued for 6 cycles, and from then on while none of
+                  its four lanes is active (lanes 0 to 3 west, lanes 4 to 7 east)
+Gather gate       no output step has issued for 40 cycles, both row buffers are
+                  empty and no beat is on the port
+================= ==================================================================

@@ -91,6 +91,13 @@ from = ["scan_in", "u_lane*.scan_out"]
 to = ["u_lane*.scan_in", "scan_out"]
 reason = "the chains carry data only in shift mode, where scan_clk clocks every register of the chain"
 
+# Clock gate edges, seen by probes bound to the gate cells
+[[extra_bench]]
+top = "rorqual_swi_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x256.sv", "tb/models/fakeram7_64x256.sv", "tb/rorqual_swi_tb.sv", "tb/swi_gate_probe.sv"]
+plusargs = ["+test=gates"]
+timescale = "1ns/1ps"
+
 # Power over whole planes at the sensor's peak with full windows, before the backlog
 [power]
 workload = "test=workload"

@@ -91,6 +91,13 @@ from = ["core_rst_n", "srx_rst_n"]
 to = ["u_srx_flush_sync.stage1", "u_srx_flush_sync.stage2", "u_core_flush_sync.stage1", "u_core_flush_sync.stage2", "u_srx_rst_sync.stage1", "u_srx_rst_sync.stage2"]
 reason = "asynchronous assertion, release through the two-flop reset synchronizers"
 
+# Clock gate edges and lane reports, seen by probes bound to the gate cells and the lanes
+[[extra_bench]]
+top = "rorqual_swi_tb"
+files = ["rtl/swi_sram_256x256.sv", "rtl/swi_sram_64x256.sv", "rtl/swi_clock_root.sv", "rtl/swi_step_seq.sv", "rtl/swi_ring_half.sv", "rtl/swi_lane_link.sv", "rtl/swi_out_gather.sv", "rtl/swi_cfg_regs.sv", "rtl/rorqual_swi.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x256.sv", "tb/models/fakeram7_64x256.sv", "tb/rorqual_swi_tb.sv", "tb/swi_gate_probe.sv", "tb/swi_lane_probe.sv"]
+plusargs = ["+test=gates +lane_probes=8"]
+timescale = "1ns/1ps"
+
 # Power over whole planes at the sensor's peak with full windows, before the backlog
 [power]
 workload = "test=workload"

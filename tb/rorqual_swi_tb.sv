@@ -249,6 +249,10 @@ module rorqual_swi_tb;
   bit  regrid [8];
   bit  sensors_set = 0;
   longint idle_count [8];
+  bit  srx_hold = 0;
+  bit  srx_paused [8];
+  bit  srx_single [8];
+  int  parity_in_reset [8];
   real start_time [8][64];
   int  start_id [8][64];
 
@@ -317,6 +321,12 @@ module rorqual_swi_tb;
         perr[1] = parity_every || ((r + 5 * k) % 13 == 4);
         if (perr != 0) parity_sent++;
       end
+
+      // Mark the rows that a sensor reset must drop, which are never counted
+      if (parity_in_reset[k] > 0 && perr == 0) begin
+        perr[0] = 1'b1;
+        parity_in_reset[k]--;
+      end
     end
 
     // Advance, taking a long plane's extra row from the gap
@@ -346,6 +356,14 @@ module rorqual_swi_tb;
       wait (sensors_set);
       #(srx_phase_ps[k] / 1000.0);
       forever begin
+        // Pause with the clock low while the bench holds the sensor, or run a single cycle
+        if (srx_hold && !srx_single[k]) begin
+          srx_paused[k] = 1;
+          wait (!srx_hold || srx_single[k]);
+          srx_paused[k] = 0;
+        end
+        srx_single[k] = 0;
+
         next_row(k, valid, start, bits, perr, plane);
         t = srx_period_ps[k];
 
@@ -474,6 +492,9 @@ module rorqual_swi_tb;
       parity_from[k] = 0;
       parity_to[k] = 0;
       lane_pos[k] = -1;
+      srx_paused[k] = 0;
+      srx_single[k] = 0;
+      parity_in_reset[k] = 0;
       regrid[k] = test_mode;
       for (int s = 0; s < 64; s++) start_id[k][s] = -1;
     end
@@ -526,6 +547,7 @@ module rorqual_swi_tb;
   int     r_count = 0;
   longint cfg_edge_no = 0;
   longint aw_edge = -1;
+  real    aw_time = 0.0;
   longint ar_edge = -1;
   logic [1:0]  b_resp_last;
   logic [1:0]  r_resp_last;
@@ -613,6 +635,7 @@ module rorqual_swi_tb;
         w_owed = 1;
         aw_count++;
         aw_edge = cfg_edge_no;
+        aw_time = now();
       end
       if (r_fire) begin
         r_owed = 0;
@@ -763,8 +786,8 @@ module rorqual_swi_tb;
     if (bench_live && m_axis_tvalid === 1'b0 && m_axis_tlast !== 1'b0)
       fail("m_axis_tlast not 0 while m_axis_tvalid is 0");
 
-    // Check TVALID is low in core reset from the first edge after assertion
-    if (bench_live && !core_rst_n && core_rst_edges >= 1 && m_axis_tvalid !== 1'b0)
+    // Check TVALID falls with the core reset, without a clock edge
+    if (bench_live && !core_rst_n && m_axis_tvalid !== 1'b0)
       fail("m_axis_tvalid not low in core reset");
 
     // Drive TREADY for the next edge
@@ -1061,7 +1084,10 @@ module rorqual_swi_tb;
     steps_known = 0;
   endfunction
 
+  int rows_cut = 0;
+
   task automatic model_core_reset();
+    if (row_nbeats > 0) rows_cut++;
     run_on = 0;
     run_candidates.delete();
     seq_from_zero = 1;
@@ -1573,6 +1599,13 @@ module rorqual_swi_tb;
     parity_errors(8'h18, 10, 11);
     wait_pos(11, 128);
     expect_parity("after errors in lanes 3 and 4");
+    reg_write(REG_PARITY, 32'hFFFF_FFFF, 4'b1100);
+    expect_parity("after a write of bytes 2 and 3");
+    reg_write(REG_PARITY, 32'hFFFF_FFFF, 4'b0000);
+    expect_parity("after a write with no byte enabled");
+    reg_write(REG_PARITY, 32'hFFFF_FFFF, 4'b0010);
+    parity_base = parity_sent;
+    expect_parity("after a write of byte 1");
     clear_parity(32'hFFFF_FFFF);
 
     finish_traffic(11, "regs");
@@ -1604,7 +1637,53 @@ module rorqual_swi_tb;
     expect_row_count(what);
   endtask
 
+  // Write ROI_LANES at a series of offsets from the arrival of a plane start
+  // in the last lane. A change written up to TAKE_NOW_NS after the start's
+  // rising edge is taken at that plane, one written TAKE_NEXT_NS or more after
+  // it at the next plane, and one in between at either.
+  localparam real TAKE_NOW_NS = 3.0;
+  localparam real TAKE_NEXT_NS = 9.0;
+
+  int  sweep_writes = 8;
+  real sweep_from = -8.0;
+  real sweep_step = 3.0;
+
+  task automatic roi_write_sweep(inout int p);
+    real arrival;
+    real offset;
+    string what;
+    roi_change(8'hFF, p, p + 1, p + 2, END_ANY, "every lane active for the write sweep");
+    p = p + 4;
+    for (int i = 0; i < sweep_writes; i++) begin
+      arrival = last_start(8'hFF, p);
+      open_restarts(8'h7F);
+      wait_until(arrival + sweep_from + sweep_step * i - 4.0);
+      reg_write(REG_ROI, 32'h7F);
+      offset = aw_time - arrival;
+      what = $sformatf("lane 7 dropped %0.2f ns after the last start of plane %0d", offset, p);
+      wait_pos(p + 1, 60);
+      close_restarts();
+      expect_restarts(what, offset >= TAKE_NEXT_NS ? p + 1 : p, offset <= TAKE_NOW_NS ? p : p + 1,
+                      1, 1, END_BOUNDARY);
+      open_restarts(8'hFF);
+      wait_pos(p + 1, 128);
+      reg_write(REG_ROI, 32'hFF);
+      wait_pos(p + 3, 200);
+      close_restarts();
+      expect_restarts("lane 7 added back", p + 2, p + 3);
+
+      // Lanes 0 to 6 may overflow while they wait a plane for lane 7
+      expect_err(32'h0, ~(ERR_OVERFLOW | ERR_LENGTH), "after lane 7 added back");
+      reg_write(REG_ERR, 32'hFFFF_FFFF);
+      p = p + 4;
+    end
+  endtask
+
   task automatic test_roi();
+    int x;
+    void'($value$plusargs("sweep_from=%f", sweep_from));
+    void'($value$plusargs("sweep_step=%f", sweep_step));
+    void'($value$plusargs("sweep_writes=%d", sweep_writes));
     bring_up();
     begin_traffic(0);
     gap_once[3] = 4;
@@ -1648,9 +1727,23 @@ module rorqual_swi_tb;
     expect_status(1, 0, 0, 8'h00, "with no lane");
 
     roi_change(8'h5A, 26, 27, 27, END_WHOLE, "ROI_LANES set from zero");
-    finish_traffic(28, "roi");
+
+    note("ROI_LANES and RUN written and written back within a plane");
+    wait_pos(28, 40);
+    open_restarts(8'h5A);
+    reg_write(REG_ROI, 32'h0F);
+    reg_write(REG_ROI, 32'h5A);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_pos(30, 60);
+    close_restarts();
+    expect_restarts("values written back", 0, 0, 0, 0);
+
+    x = 30;
+    roi_write_sweep(x);
+    finish_traffic(x - 1, "roi");
     expect_counts("after ROI changes");
-    expect_status(1, 0, 0, 8'h5A, "after ROI changes");
+    expect_status(1, 0, 0, 8'hFF, "after ROI changes");
     expect_err(32'h0, '1, "after ROI changes");
   endtask
 
@@ -1836,6 +1929,19 @@ module rorqual_swi_tb;
       steps_uncertain();
       x = x + 2;
     end
+
+    note("TREADY low with the TLAST beat of a row presented");
+    wait_pos(x, 200);
+    stop_traffic_at(x + 1);
+    arm_stall(15, 22, 400);
+    while (stall_armed) wait_core_edge();
+    repeat (4) wait_core_edge();
+    reg_read(REG_ROWS, err);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b1)
+      fail("TLAST beat not held through the stall");
+    if (int'(err) != rows_seen)
+      fail($sformatf("ROW_COUNT reads %0d with a TLAST beat held, expected %0d", err, rows_seen));
+    while (stall_left != 0) wait_core_edge();
     finish_traffic(x, "stall");
     expect_counts("after stalls");
   endtask
@@ -2078,14 +2184,14 @@ module rorqual_swi_tb;
   int held_b;
   int held_r;
 
-  task automatic hold_responses(real t);
+  task automatic hold_responses(real t, logic [11:0] addr = REG_ERR, logic [31:0] value = 32'h0);
     int aw0 = aw_count;
     int ar0 = ar_count;
     wait_until(t - 20.0);
     drive_point();
     s_axil_bready = 1'b0;
     s_axil_rready = 1'b0;
-    present_write(REG_ERR, 32'h0, 1, 1);
+    present_write(addr, value, 1, 1);
     s_axil_araddr = REG_CTRL;
     s_axil_arvalid = 1'b1;
     while (aw_count == aw0 || ar_count == ar0) wait_cfg_edge();
@@ -2162,6 +2268,51 @@ module rorqual_swi_tb;
     expect_row_count(what);
   endtask
 
+  function automatic bit sensor_paused();
+    for (int k = 0; k < 8; k++)
+      if (!srx_paused[k]) return 0;
+    return 1;
+  endfunction
+
+  int reset_edges = 1;
+  real resume_ns = 20.0;
+
+  // Stop every sensor clock mid-plane and hold the sensor reset with a single
+  // clock cycle in it. The clocks start again well after the release, so a
+  // lane whose sensor side missed that edge would report its old rows to the
+  // core side meanwhile. Every row in reset carries a parity error, which
+  // must never be counted.
+  task automatic reset_clock_stopped(int p, int row, logic [7:0] lanes);
+    string what = $sformatf("sensor reset with the sensor clocks stopped, row %0d of plane %0d", row, p);
+    note(what);
+    wait_pos(p, row);
+    srx_hold = 1;
+    while (!sensor_paused()) wait_core_edge();
+    open_restarts(lanes);
+    wait_until(clear_of_edges(now() + 1.0));
+    assert_resets(0, 0, 1);
+    flush_ok = 1;
+    wait_until(now() + 8.0);
+    for (int k = 0; k < 8; k++) parity_in_reset[k] = reset_edges + 2;
+    repeat (reset_edges) begin
+      for (int k = 0; k < 8; k++) srx_single[k] = 1;
+      while (!sensor_paused() || srx_single[0]) wait_core_edge();
+    end
+    wait_until(clear_of_edges(now() + 12.0));
+    release_resets();
+    wait_until(now() + resume_ns);
+    srx_hold = 0;
+    wait_pos(p + 2, 60);
+    close_restarts();
+    expect_restarts(what, p + 1, p + 1);
+    steps_uncertain();
+    expect_err(32'h0, '1, what);
+    expect_parity(what);
+    expect_row_count(what);
+    for (int k = 0; k < 8; k++)
+      if (parity_in_reset[k] != 0) fail($sformatf("%s: lane %0d sent no row after its clock started", what, k));
+  endtask
+
   task automatic test_reset(bit core, bit cfg, bit srx);
     bit cfg_only;
     bit srx_only;
@@ -2211,9 +2362,22 @@ module rorqual_swi_tb;
       end
       if (t0 < now()) fail("reset point already passed");
       if (core && !cfg) hold_responses(t0);
+
+      // Leave a PARITY_COUNT clear and a read waiting at the last cfg reset
+      if (cfg_only && i == positions - 1) begin
+        expect_parity("kept over cfg resets");
+        hold_responses(t0, REG_PARITY, 32'h0);
+        parity_base = parity_sent;
+      end
       if (!cfg_only) open_restarts(core && cfg ? 8'hFF : lanes);
-      pulse_resets(t0, core, cfg, srx, core && !cfg);
+      pulse_resets(t0, core, cfg, srx, (core && !cfg) || (cfg_only && i == positions - 1));
       if (core && !cfg) take_held_responses();
+      if (cfg_only && i == positions - 1) begin
+        repeat (20) wait_cfg_edge();
+        if (b_count != held_b || r_count != held_r)
+          fail("response waiting at a cfg reset delivered after it");
+        expect_parity("after a clear whose response a cfg reset dropped");
+      end
 
       // Make the first access after the reset ends
       if (core && cfg) begin
@@ -2265,13 +2429,20 @@ module rorqual_swi_tb;
         end
       end
     end
-    if (cfg_only) expect_parity("kept over cfg resets");
+    if (core && !cfg) begin
+      note($sformatf("%0d rows cut short by a core reset", rows_cut));
+      if (rows_cut == 0) fail("no core reset met a row on the stream");
+    end
     if (srx_only) begin
       note($sformatf("%0d rows in flight at a sensor reset left with their completion flags cleared", flushed_rows));
       if (flushed_rows == 0) fail("no row in flight at a sensor reset left with its completion flags cleared");
       release_before_start(x, 2, lanes);
       release_before_start(x + 3, 3, lanes);
       x = x + 5;
+      for (int i = 0; i < 4; i++) begin
+        reset_clock_stopped(x, 100 + 16 * i, lanes);
+        x = x + 2;
+      end
     end
     finish_traffic(x, "reset");
     expect_counts("after resets");
@@ -2295,6 +2466,121 @@ module rorqual_swi_tb;
     expect_parity("in test mode");
   endtask
 
+  // Clock gates
+  // The probes of the gate bench count the edges that each gate passes.
+  // Without them every count stays 0, and the test fails on the missing probes.
+
+  localparam int GATES = 19;
+  localparam logic [GATES-1:0] ALL_GATES = '1;
+  localparam logic [GATES-1:0] CHAIN_GATES = 19'h0FF00;
+  localparam logic [GATES-1:0] WEST_RING = 19'h10000;
+  localparam logic [GATES-1:0] EAST_RING = 19'h20000;
+  localparam logic [GATES-1:0] GATHER_GATE = 19'h40000;
+
+  int gate_edges [GATES];
+  int gate_probes [GATES];
+  int gate_mark [GATES];
+  int gate_mark_reset [GATES];
+  int gate_strays = 0;
+  int lane_probes = 0;
+
+  function automatic string gate_name(int g);
+    if (g < 8) return $sformatf("lane %0d step gate", g);
+    if (g < 16) return $sformatf("lane %0d chain gate", g - 8);
+    if (g == 16) return "west ring gate";
+    if (g == 17) return "east ring gate";
+    return "gather gate";
+  endfunction
+
+  // Take the counts after the fifth core edge that follows a core reset
+  always @(negedge clock)
+    if (core_rst_n && core_out_cycles == 5) gate_mark_reset = gate_edges;
+
+  task automatic mark_gates();
+    core_falling_edge();
+    gate_mark = gate_edges;
+  endtask
+
+  task automatic expect_gates_closed(logic [GATES-1:0] gates, string what, bit since_reset = 0);
+    int edges;
+    core_falling_edge();
+    for (int g = 0; g < GATES; g++) begin
+      edges = gate_edges[g] - (since_reset ? gate_mark_reset[g] : gate_mark[g]);
+      if (gates[g] && edges != 0) fail($sformatf("%s: %s passed %0d edges", what, gate_name(g), edges));
+    end
+  endtask
+
+  task automatic expect_gates_used(logic [GATES-1:0] gates, string what);
+    core_falling_edge();
+    for (int g = 0; g < GATES; g++)
+      if (gates[g] && gate_edges[g] == gate_mark[g]) fail($sformatf("%s: %s passed no edge", what, gate_name(g)));
+  endtask
+
+  function automatic logic [GATES-1:0] step_gates(logic [7:0] lanes);
+    return GATES'(lanes);
+  endfunction
+
+  task automatic test_gates();
+    int lane_probes_wanted = 0;
+    int p;
+    void'($value$plusargs("lane_probes=%d", lane_probes_wanted));
+    gap_every = 2;
+    bring_up();
+
+    note("a probe at every clock gate");
+    for (int g = 0; g < GATES; g++)
+      if (gate_probes[g] != 1) fail($sformatf("%s has %0d probes", gate_name(g), gate_probes[g]));
+    if (gate_strays != 0) fail($sformatf("%0d probes at unknown clock gates", gate_strays));
+    if (lane_probes != lane_probes_wanted)
+      fail($sformatf("%0d lane report probes, expected %0d", lane_probes, lane_probes_wanted));
+
+    note("every gate closed from the sixth core edge after the reset");
+    expect_gates_closed(ALL_GATES, "after the core reset", 1);
+
+    note("rows dropped with RUN clear");
+    mark_gates();
+    start_traffic(0);
+    wait_pos(1, 128);
+    expect_gates_closed(ALL_GATES, "with RUN clear");
+
+    note("lanes 0 to 3 active");
+    reg_write(REG_ROI, 32'h0F);
+    p = lane_plane[0] + 1;
+    open_restarts(8'h0F);
+    reg_write(REG_CTRL, 32'h1);
+    wait_pos(p, 60);
+    mark_gates();
+    wait_pos(p + 1, 60);
+    close_restarts();
+    expect_restarts("lanes 0 to 3", p, p);
+    expect_gates_closed(step_gates(8'hF0) | EAST_RING, "with lanes 4 to 7 inactive");
+    expect_gates_used(step_gates(8'h0F) | CHAIN_GATES | WEST_RING | GATHER_GATE, "with lanes 0 to 3 active");
+
+    note("lanes 4 to 7 active");
+    open_restarts(8'hF0);
+    reg_write(REG_ROI, 32'hF0);
+    wait_pos(p + 4, 60);
+    close_restarts();
+    expect_restarts("lanes 4 to 7", p + 2, p + 3);
+    mark_gates();
+    wait_pos(p + 5, 60);
+    expect_gates_closed(step_gates(8'h0F) | WEST_RING, "with lanes 0 to 3 inactive");
+    expect_gates_used(step_gates(8'hF0) | CHAIN_GATES | EAST_RING | GATHER_GATE, "with lanes 4 to 7 active");
+
+    note("sensor stopped");
+    finish_traffic(p + 5, "gates");
+    mark_gates();
+    repeat (300) wait_core_edge();
+    expect_gates_closed(ALL_GATES, "with the sensor stopped");
+
+    note("core reset with the sensor stopped");
+    pulse_resets(now(), 1, 0, 0);
+    repeat (100) wait_core_edge();
+    expect_gates_closed(ALL_GATES, "after a core reset", 1);
+    expect_status(1, 1, 0, 8'hF0, "after a core reset");
+    expect_counts("after a core reset");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2309,6 +2595,7 @@ module rorqual_swi_tb;
       "rst_srx":  test_reset(0, 0, 1);
       "rst_all":  test_reset(1, 1, 1);
       "test_mode": test_scan_clock();
+      "gates":    test_gates();
       default:    fail({"unknown test ", test_name});
     endcase
   endtask
@@ -2321,6 +2608,8 @@ module rorqual_swi_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_edges=%d", reset_edges));
+    void'($value$plusargs("resume_ns=%f", resume_ns));
     test_mode = test_name == "test_mode";
     core_half_ps = test_mode ? SCAN_PERIOD_PS / 2 : $rtoi(period_ns * 500.0 + 0.5);
     core_period_ps = 2 * core_half_ps;
