@@ -207,3 +207,96 @@ Found in the design
        their completion flags cleared.
      - ``test=rst_srx``
      - passes
+
+Outline review
+--------------
+
+The third top outline and the lane outline at 64% (``doc/plan.rst``, Outline)
+were reviewed against the requirements before they were laid out. The first
+draft of the outline had 2.11 um lane channels, 17.28 um pin channels and a
+21.6 um trunk channel. The rows below answer that draft, and the last two
+come from its first layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - O1
+     - With ``ROI_LANES`` = 0x80, the gates of lanes 0 to 6 close. If each
+       lane's output chain stage ran on its lane's gated clock, lane 7's
+       counts could not cross lanes 6 to 0 to the receive flops.
+     - high
+     - None needed: the chain stage runs on the ungated clock with a fine gate
+       of its own, which opens while a row is in the chain.
+     - ``test=roi``
+     - passes
+   * - O2
+     - The farthest sink (lane 7's band) is about 850 um of clock path from the
+       mid-west root, so the tree is at least 570 ps long, and an output
+       register 120 ps earlier leaves 449 + 50 + 330 + 22 = 851 ps for the
+       AXI4-Stream output against 740.7 ps.
+     - high
+     - None needed: the port budgets count from the register nearest the
+       clock's mean arrival, as the constraints state, not from the pin.
+     - sign-off slack and port checks
+     - see the runs
+   * - O3
+     - Insertion to lane 7 is 569 to 738 ps by the wire estimate, against
+       646 ps.
+     - medium
+     - The trunk runs on M6 and M7 with buffers placed by the flow, and the
+       clock tree check measures every sink at SS.
+     - ``checks/clock_tree.py``
+     - see the runs
+   * - O4
+     - The output chain crosses a 2.11 um channel between lanes, so its hold
+       at FF rests on the lanes' own port budgets, with no room for hold
+       buffers in the channel.
+     - medium
+     - The lanes' chain ports keep their half-period budgets, and the channel
+       is 4.27 um in the outline as laid out.
+     - flat timing at FF, sign-off hold
+     - see the runs
+   * - O5
+     - Four facing pairs of 2 x 33.25 + 17.28 um are 335.12 um only if back to
+       back pairs abut without a halo.
+     - medium
+     - Back to back pairs abut, since those edges carry no pins. The plan says
+       so.
+     - floorplan check
+     - passes
+   * - O6
+     - The lane starts at 64.05% and the top at 62.16%, slightly over the
+       targets.
+     - low
+     - None: a start at or just over the target is taken as met, and the die
+       stays within its limit.
+     - ``checks/layout_figures.py``
+     - passes (lane)
+   * - O7
+     - The row under the notch spans lanes 2 to 7, not 3 to 7, and the notch
+       keep-out is not stated.
+     - low
+     - The plan gives the span and the keep-out on every layer.
+     - floorplan check
+     - passes
+   * - O8
+     - The 18.24 um channel between the row under the notch and the lowest row
+       west of it overflowed 7,239 gcell edges at global route.
+     - high
+     - A 29 um row channel, with the notch at 41% of the height.
+     - global route of route-r12
+     - passes (0 overflow)
+   * - O9
+     - With 18.36 um pin channels the rows filled, and the SRAMs' leaf clock
+       buffers landed 260 um from their pins (335 ps clock slew).
+     - high
+     - Pin channels of 19.44 um, as in the second outline.
+     - clock pin slew in the flow's tree summary
+     - passes

@@ -458,38 +458,49 @@ north edge and 0.54 um of margin, the lane's footprint is 60.53 x 296.19 um
 
 The top places the eight lanes along the south edge. The lane channels carry
 only the output chain's wires, which run straight across on M4 from one
-lane's pin to its neighbour's, and no cells. They are therefore as narrow as
-a lane pitch on the top's 0.432 um pin grid allows: a pitch of 62.64 um
-leaves channels of 2.11 um. With a 17.28 um channel at the west edge for the
-clock root, the AXI4-Lite registers and the chain's receive flops, the lane
-row sets the core width to 516.29 um. The rows of ring macros west of the
-notch hold four facing pairs with 17.28 um pin channels (335.12 um), which
-fits the 65% of the width beside the notch.
+lane's pin to its neighbour's, and no cells, so they are kept narrow. The
+rows of ring macros west of the notch hold four facing pairs with 19.44 um pin
+channels (343.76 um), which must fit the 65% of the width beside the notch,
+so the core is at least 528.86 um wide. A lane pitch of 64.8 um, which holds
+every lane's pins on the top's 0.432 um pin grid, and a 17.28 um channel at
+the west edge for the clock root, the AXI4-Lite registers and the chain's
+receive flops give a core width of 531.41 um, with lane channels of 4.27 um.
 
-Under the notch the core stacks the port strip (4.32 um), a lane
-(296.19 um), the trunk channel (21.6 um) and one row of ring macros (84 um)
-with their halos, 410.43 um in all, and that stack must stay within 60% of
-the height, so the core is at least 684.05 um tall. At 62% the cells and
-macros need 156,624 um2 of the top's own area. With the lanes, channels and
-notch taken out, each micrometre of core height adds 444 um2 of own area, and
-each micrometre of lane channel adds about 2,050 um2. A lane channel of
-2.11 um and a core height of 684.72 um (snapped down to the 2.16 um grid)
-give 62.2%. The core is 516.29 x 684.72 um, the die 520.61 x 689.04 um
-(358,720 um2), and the notch is 182.84 x 275.94 um at the north-east corner,
-35.1% of the width and 40.0% of the height.
+The column west of the notch stacks the port strip (4.32 um), a lane
+(296.19 um), the trunk channel (17.28 um), the ring row under the notch
+(84 um), a routing channel of 29 um above it, and three ring rows
+(253.92 um), with halos of 2.16 um at both ends, 689.03 um in all. The core is
+therefore 531.41 x 689.04 um and the die 535.73 x 693.36 um (371,457 um2).
+The notch is 188.14 x 284.58 um at the north-east corner, 35.1% of the width
+and 41.0% of the height, so that its bottom edge stays over the row under the
+notch and the three rows beside it reach the core's top.
+
+At 62% the cells and macros need 156,624 um2 of the top's own area, and this
+outline gives about 161,300 um2, so the top starts at about 60.2%. With the
+lanes, channels and notch taken out, each micrometre of core height adds
+about 451 um2 of own area. Reaching 62% at this width would need a core about
+10 um lower, which the column west of the notch does not leave: its macro
+rows and the routing channel between them are fixed, and the trunk channel is
+already at its least.
 
 The ring's west half stands in the two upper rows west of the notch and the
 east half in the lowest row there and in the row under the notch, which is
-over lanes 3 to 7. The row buffers and the output gather take the west end of
-the band under the notch, by the AXI4-Stream pins.
+over lanes 3 to 7. Macro pairs stand back to back without a halo, since those
+edges carry no pins. The row buffers and the output gather take the west end
+of the band under the notch, by the AXI4-Stream pins, east of the west
+channel. The notch is blocked for cells and on every routing layer, and the
+top's abstract leaves it open for the chip.
 
-Two earlier outlines were laid out. The first (place-r1-top and place-r2) had
-taller lanes and a core 734.4 um tall, and the second (route-r3 to
-route-r10) had 11.18 um lane channels, 19.44 um pin channels and lanes of
-60.53 x 306.99 um. It started at 54.4% in the top and 61.8% in the lanes,
-because the stack under the notch set the height and the lane's band was held
-to 60% density. The present one narrows the channels instead of moving the
-ring row out of the stack, so the data flow and the trunk keep their places.
+Three outlines have been laid out. The first (place-r1-top and place-r2) had
+taller lanes and a core 734.4 um tall. The second (route-r3 to route-r10) had
+11.18 um lane channels and lanes of 60.53 x 306.99 um, and started at 54.4% in
+the top and 61.8% in the lanes, because the stack under the notch set the
+height and the lane's band was held to 60% density. The third, above, narrows
+the lane channels and packs the column west of the notch. On the way to it, a
+channel of 18.24 um above the row under the notch overflowed 7,239 gcell
+edges at global route, and pin channels of 18.36 um filled so that the SRAMs'
+leaf clock buffers landed 260 um from their pins (route-r11). The top's miss
+of 62% is listed in ``signoff/pending``.
 
 FIFO depth and tolerances
 ~~~~~~~~~~~~~~~~~~~~~~~~~
