@@ -8,6 +8,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 import flat
+import layout
+import simulate
 from verdict import Check
 
 # Targets of the plan, in ps
@@ -23,8 +25,10 @@ GATES = {"ring_west": "u_gate_ring_west.u_icg", "ring_east": "u_gate_ring_east.u
 TRUNK_REGIONS = [f"lane{k}" for k in range(LANES)] + list(GATES) + ["core"]
 TITLES = {"ring_west": "West ring half", "ring_east": "East ring half", "gather": "Output gather",
           "core": "Ungated core"} | {f"lane{k}": f"Lane {k}" for k in range(LANES)}
-# The trunk's early point, which clocks the CFG_CLK divider
-DIVIDER_TAP = "trunk_divider_tap"
+CFG_MUX = "u_clock_root.u_cfg_mux.u_mux"
+INSTANCE = re.compile(r"^\s*(\w+)\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+MODEL = re.compile(r"^module\s+(\w+)\b.*?;(.*?)^endmodule", re.M | re.S)
 SLEW = re.compile(r"^\s*set_max_transition\b(.*)$", re.M)
 
 
@@ -93,6 +97,57 @@ class Network:
         return first[deepest]
 
 
+def cell_outputs():
+    """Output pins of each kit cell in every Vt, from the kit's cell models."""
+    outputs = {}
+    for path in sorted(simulate.KIT_MODELS.glob("asap7sc7p5t_*_RVT_*.v")):
+        for name, body in MODEL.findall(path.read_text()):
+            lines = re.findall(r"^\s*output\s+([^;]+);", body, re.M)
+            pins = {pin.strip() for line in lines for pin in line.split(",")}
+            for vt in ("R", "L", "SL"):
+                outputs[re.sub(r"_R$", f"_{vt}", name)] = pins
+    if not outputs:
+        raise FileNotFoundError(f"no cell models in {simulate.KIT_MODELS}")
+    return outputs
+
+
+def find_divider(netlist, network):
+    """(mux input, clock pin) of the CFG_CLK divider: the register that one input of the
+    CFG_CLK mux reaches back through cells of one input, whose clock pin is a sink."""
+    outputs = cell_outputs()
+    cells = {}
+    drivers = {}
+    for cell, name, body in INSTANCE.findall(Path(netlist).read_text()):
+        pins = dict(CONNECTION.findall(body))
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in outputs.get(cell, ()):
+                drivers[net] = name
+    if CFG_MUX not in cells:
+        raise ValueError(f"no {CFG_MUX} in {netlist}")
+
+    # Walk back from each mux input while the driver has one input
+    found = []
+    cell, pins = cells[CFG_MUX]
+    for pin, net in sorted(pins.items()):
+        if pin in outputs.get(cell, ()):
+            continue
+        name = drivers.get(net)
+        seen = set()
+        while name and name not in seen:
+            seen.add(name)
+            kind, connections = cells[name]
+            inputs = [wire for port, wire in connections.items() if port not in outputs.get(kind, ())]
+            if len(inputs) != 1:
+                break
+            name = drivers.get(inputs[0])
+        if name:
+            found += [(pin, f"{name}/{port}") for port in cells[name][1] if f"{name}/{port}" in network.sinks]
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} inputs of {CFG_MUX} lead back to a register's clock pin, not one: {found}")
+    return found[0]
+
+
 def spread(values):
     return max(values) - min(values) if values else 0.0
 
@@ -111,7 +166,7 @@ def slew_limit(mode, folder):
     return min(limits) if limits else None
 
 
-def judge_corner(check, corner, network):
+def judge_corner(check, corner, network, divider):
     """Insertion, skew and taps of one corner in functional mode; returns the corner's table columns."""
     # Sinks by clock, and by region and clock for the skew; a divider's clock
     # pin takes an early trunk point on purpose and stays out of the skew
@@ -126,7 +181,7 @@ def judge_corner(check, corner, network):
         else:
             raise ValueError(f"sink {name} on clock '{clock}' in functional mode")
         insertion.setdefault(clock, []).append(network.latency(name))
-        if network.pins[name]["generator"] != "1" and not network.pins[name]["parent"].startswith(DIVIDER_TAP):
+        if network.pins[name]["generator"] != "1" and name != divider:
             for key in keys:
                 groups.setdefault(key, []).append(name)
     latencies = {key: [network.latency(name) for name in names] for key, names in groups.items()}
@@ -246,6 +301,8 @@ def main():
     parser.add_argument("--reuse", help="judge the sessions in REUSE/CORNER_MODE without running the timer")
     parser.add_argument("--table", default="build/checks/trunk_table.rst", help="trunk table, as reStructuredText")
     parser.add_argument("--constraints", default="constraints", help="folder of the constraints")
+    parser.add_argument("--netlist", help="top netlist in which to find the CFG_CLK divider; by default the "
+                        "latest layout's, and none with --reuse")
     args = parser.parse_args()
 
     check = Check(args.name)
@@ -253,11 +310,21 @@ def main():
         folders = flat.folders(check, args.reuse)
         networks = {key: Network(folder) for key, folder in folders.items()}
         limits = {mode: slew_limit(mode, args.constraints) for mode in flat.MODES}
+
+        # Find the CFG_CLK divider in the netlist the sessions read
+        netlist = args.netlist or (None if args.reuse else layout.sources(flat.TOP, "SS")[0])
+        divider = None
+        if netlist:
+            pin, divider = find_divider(netlist, networks[("SS", "func")])
+            check.progress(f"the CFG_CLK divider is {divider.rsplit('/', 1)[0]}, which reaches {CFG_MUX}/{pin}")
+        else:
+            check.progress("no netlist with --reuse, so the CFG_CLK divider, unless a generator, counts in the skew")
+
         columns = {}
         enables = {"func": {}, "shift": {}}
         for corner in flat.CORNERS:
             functional = networks[(corner, "func")]
-            columns[corner] = judge_corner(check, corner, functional)
+            columns[corner] = judge_corner(check, corner, functional, divider)
             for mode in flat.MODES:
                 worst = judge_session(check, corner, mode, networks[(corner, mode)], limits[mode],
                                       set(functional.sinks))

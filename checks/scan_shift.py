@@ -66,8 +66,9 @@ def top_ports(netlists, top):
     raise ValueError(f"no module {top} in {netlists}")
 
 
-def bench(top, clock, ports, chains):
-    """A shift bench for the chains, as SystemVerilog text."""
+def bench(top, clock, ports, chains, drop_scan_en=None):
+    """A shift bench for the chains, as SystemVerilog text; DROP_SCAN_EN lowers scan_en
+    for one cycle from that cycle of the shift on."""
     lines = ["// Scan shift bench, written by checks/scan_shift.py", "", "`timescale 1ns/1ps", "",
              "module scan_shift_tb;", ""]
     held = {"test_mode": 1, "scan_en": 1}
@@ -80,6 +81,10 @@ def bench(top, clock, ports, chains):
             lines.append(f"  wire  {vector}{name};")
     count = len(chains)
     cycles = max(c["latency"] for c in chains) + BITS + 2
+    drop = []
+    if drop_scan_en is not None:
+        drop = [f"      if (cycle == {drop_scan_en}) scan_en = 0;",
+                f"      if (cycle == {drop_scan_en + 1}) scan_en = 1;"]
     lines += ["", f"  {top} dut (.*);", "",
               f"  localparam int CHAINS = {count};",
               f"  localparam int BITS = {BITS};",
@@ -92,15 +97,32 @@ def bench(top, clock, ports, chains):
               "  int wrong [CHAINS];",
               "  int unknown [CHAINS];",
               "  logic [31:0] lfsr [CHAINS];",
+              "  bit shifting;",
+              "  int edges;",
+              "  int scan_en_low;",
               "",
               f"  always #{PERIOD_NS / 2} {clock} = ~{clock};",
+              "",
+              "  // Hold scan_en high at both edges of every shift cycle",
+              f"  always @(posedge {clock} or negedge {clock}) begin",
+              "    if (shifting) begin",
+              "      edges++;",
+              "      assert (scan_en === 1'b1)",
+              "        else begin",
+              "          scan_en_low++;",
+              "          $error(\"scan_shift: scan_en is %b at a clock edge of the shift\", scan_en);",
+              "        end",
+              "    end",
+              "  end",
               "",
               "  initial begin",
               "    $display(\"scan_shift: %0d chains, %0d cycles\", CHAINS, CYCLES);",
               "    foreach (lfsr[c]) lfsr[c] = 32'h1d872b41 ^ (port[c] * 32'h9e3779b9);",
+              "    shifting = 1;",
               "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
               f"      @(posedge {clock});",
               f"      #{PERIOD_NS / 4};",
+              *drop,
               "      foreach (port[c]) begin",
               "        lfsr[c] = {lfsr[c][30:0], 1'b0} ^ (lfsr[c][31] ? 32'h04c11db7 : 32'h0);",
               "        driven[c][cycle] = lfsr[c][0];",
@@ -117,6 +139,8 @@ def bench(top, clock, ports, chains):
               "        end",
               "      end",
               "    end",
+              "    shifting = 0;",
+              "    $display(\"scan_shift: scan_en low at %0d of %0d clock edges\", scan_en_low, edges);",
               "    foreach (port[c])",
               "      $display(\"scan_shift: chain %0d: latency %0d, %0d bits compared, %0d wrong, %0d unknown\",",
               "               port[c], latency[c], compared[c], wrong[c], unknown[c]);",
@@ -136,6 +160,8 @@ def arguments():
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", required=True)
     parser.add_argument("--out", default="build/checks/scan_shift")
+    parser.add_argument("--drop-scan-en", type=int, metavar="CYCLE",
+                        help="lower scan_en for one cycle from CYCLE of the shift on, which the bench must refuse")
     return parser.parse_args()
 
 
@@ -175,7 +201,7 @@ def main():
         if missing:
             check.stop("ports", f"{args.top} lacks {sorted(missing)}")
         out.mkdir(parents=True, exist_ok=True)
-        (out / "scan_shift_tb.sv").write_text(bench(args.top, args.clock, ports, chains))
+        (out / "scan_shift_tb.sv").write_text(bench(args.top, args.clock, ports, chains, args.drop_scan_en))
         cells = simulate.kit_cell_models(out / "cells")
         file_list = simulate.write_list(out / "files.f", args.netlists + simulate.MEMORY_MODELS + cells
                                         + [out / "scan_shift_tb.sv"])
@@ -186,6 +212,11 @@ def main():
 
     check("bench ran to its end", "SCAN_SHIFT DONE" in log and code == 0,
           f"(simulator exit {code}, log {out / 'sim.log'})")
+
+    # Require scan_en high at every shift edge, which the lane's hold exception on its sensor capture flops needs
+    held = re.search(r"^scan_shift: scan_en low at (\d+) of (\d+) clock edges", log, re.M)
+    check("scan_en high through the shift", held is not None and held[1] == "0" and int(held[2]) > 0,
+          f"(low at {held[1]} of {held[2]} clock edges)" if held else "(no count in the log)")
     results = {int(m[0]): tuple(map(int, m[1:])) for m in
                re.findall(r"^scan_shift: chain (\d+): latency (\d+), (\d+) bits compared, (\d+) wrong, (\d+) unknown",
                           log, re.M)}

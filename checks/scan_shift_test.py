@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Test of the scan shift check on a cut chain"""
+"""Test of the scan shift check on a cut chain and a dropped scan enable"""
 
 import json
 import re
@@ -47,8 +47,8 @@ def main():
     broken = out / f"cut_{Path(args.netlists[0]).name}"
     broken.write_text(cut_scan_input(Path(args.netlists[0]).read_text(), victim))
 
-    command = [sys.executable, "checks/scan_shift.py", args.name, str(broken), *args.netlists[1:],
-               "--chains", args.chains, "--top", args.top, "--clock", args.clock, "--out", args.out]
+    options = ["--chains", args.chains, "--top", args.top, "--clock", args.clock, "--out", args.out]
+    command = [sys.executable, "checks/scan_shift.py", args.name, str(broken), *args.netlists[1:], *options]
     run = subprocess.run(command, capture_output=True, text=True)
     print(run.stdout, end="")
     failed = set(re.findall(r": (chain\d+\.shift): FAILED", run.stdout))
@@ -58,6 +58,16 @@ def main():
     check = Check(f"{args.name}_test")
     check("the cut chain fails and no other", run.returncode == 1 and failed == expected and passed == others,
           f"(failed {sorted(failed)})")
+
+    # Drop scan_en for one cycle in the middle of the shift of the whole netlist
+    cycle = scan_shift.BITS // 2
+    print(f"{args.name}: dropping scan_en at cycle {cycle} of the shift")
+    name = f"{args.name}_scan_en"
+    command = [sys.executable, "checks/scan_shift.py", name, *args.netlists, *options, "--drop-scan-en", str(cycle)]
+    run = subprocess.run(command, capture_output=True, text=True)
+    print(run.stdout, end="")
+    refused = re.search(rf"^{name}: scan_en high through the shift: FAILED \(low at [1-9]", run.stdout, re.M)
+    check("the dropped scan_en fails the bench's assertion", run.returncode == 1 and refused is not None)
     check.finish()
 
 

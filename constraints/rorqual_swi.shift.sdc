@@ -12,6 +12,10 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Sensor clocks held low by the tester through every shift. The lanes' SRX
+# muxes select core_clk in test mode, so srx_clk reaches no register here.
+set_case_analysis 0 [get_ports srx*_clk]
+
 # cfg_clk: scan_clk through the CFG_CLK mux, forwarded on cfg_clk_out
 # The forwarded clock takes the mux output's clock as its master, as in the
 # functional mode. Sourced straight from the mux output with scan_clk as the
@@ -26,7 +30,7 @@ create_generated_clock -name cfg_clk_out -source [get_pins u_clock_root.u_cfg_mu
 source constraints/swi_common.sdc
 
 # Every port but the forwarded clock: 3 ns on scan_clk
-set shift_inputs [delete_from_list [all_inputs] [get_ports {scan_clk test_mode scan_en}]]
+set shift_inputs [delete_from_list [all_inputs] [get_ports {scan_clk test_mode scan_en srx*_clk}]]
 set shift_outputs [delete_from_list [all_outputs] [get_ports cfg_clk_out]]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 $shift_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_inputs

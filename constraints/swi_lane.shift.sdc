@@ -22,6 +22,15 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 [all_outputs]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [all_outputs]
 
+# Sensor capture flops: no hold check on D of the rising-edge ones
+# scan_en holds SE of these scan flops high through every shift, which the
+# scan shift bench asserts, so they load SI and their D pins sample nothing.
+# The timer checks D whatever SE holds, so the hold check from the sensor
+# inputs is cut. The falling-edge capture flops keep theirs, which they meet
+# by half a period, so that every sensor input stays timed for hold.
+set_false_path -hold -from [get_ports {srx_data* srx_ctl*}] \
+    -to [get_pins {u_capture.rise_data[*]*/D u_capture.rise_valid*/D u_capture.rise_start*/D}]
+
 # Resets assert asynchronously at their synchronizers and are released
 # through them, in this mode as in the functional one, so only their wire is
 # bounded, to one scan period, and removal is dropped

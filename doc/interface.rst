@@ -138,8 +138,11 @@ Port                    Dir   Description
 ``scan_out[39:0]``      out   chain outputs, in the same order
 ======================= ===== ==========================================================
 
-In functional mode ``test_mode`` and ``scan_en`` are 0. What each reset does
-alone is given in the specification's reset table.
+In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode the test
+program holds ``test_mode`` and ``scan_en`` at 1 from before the first shift edge
+to after the last, holds ``srx0_clk`` to ``srx7_clk`` at 0, and keeps the sensor
+data and control pins constant. What each reset does alone is given in the
+specification's reset table.
 
 Registers
 ---------

@@ -86,7 +86,8 @@ def main():
             count = int(timing[corner]["modes"][mode]["unconstrained"])
             # Endpoints behind a clock pin that takes no clock count under that item
             listed = count > 0 and (is_pending(keys, args.level, "constrained", f"{mode}/{corner.upper()}")
-                                    or is_pending(keys, args.level, "constrained", f"clock/{mode}"))
+                                    or is_pending(keys, args.level, "constrained", f"clock/{mode}")
+                                    or f"check_layout.{args.level}.{mode}.unconstrained" in keys)
             check(f"{mode} {corner} endpoints constrained", count == 0 or listed,
                   f"({count} unconstrained" + (", listed as open)" if listed else ")"))
 

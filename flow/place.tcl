@@ -17,12 +17,24 @@ read_constraints
 # A buffer at every port, then electrical repair and legalization
 buffer_ports
 
+# Clock ports of either mode, which stay free for the trunk: those that the
+# constraints list in clock_ports for their drivers, and those that a clock
+# is defined on. Only the functional constraints are read at this stage.
+set clock_port_names [lmap port [get_ports $clock_ports] { get_full_name $port }]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} { lappend clock_port_names [get_full_name $source] }
+    }
+}
+set clock_port_names [lsort -unique $clock_port_names]
+puts "flow: clock ports left free: [join $clock_port_names]"
+
 # Freeze each data port's net to its one buffer. Hold and setup repairs
 # otherwise hang logic or delay cells straight on the port, which leaves it
-# unbuffered. Clock ports of either mode stay free for the trunk.
+# unbuffered.
 set frozen_ports 0
 foreach port [concat [all_inputs] [all_outputs]] {
-    if {[string match *clk* [get_full_name $port]]} continue
+    if {[get_full_name $port] in $clock_port_names} continue
     set net [$block findNet [get_full_name $port]]
     if {$net eq "NULL"} continue
     set loads [lmap term [$net getITerms] { set _ [[$term getInst] getMaster] }]
