@@ -21,7 +21,7 @@ endif
 # blocks, $(3) files beyond the views
 define handoff_level
 handoff_views_$(1) := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
 
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
 	$$(call handoff_copy,$$<)
@@ -42,7 +42,7 @@ $(HANDOFF_CHECKS)/readback/$(1)/%/setup.rpt: $$(handoff_views_$(1)) $(foreach bl
 	@mkdir -p $$(@D)
 	@echo "== $(1): readback of $$*"
 	FLOW_LEVEL=$(1) FLOW_CORNER=$$(lastword $$(subst _, ,$$*)) HANDOFF_STEP=readback HANDOFF_VIEWS=$(HANDOFF) \
-	HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$$(firstword $$(subst _, ,$$*)).sdc HANDOFF_BLOCKS="$(2)" HANDOFF_OUT=$$(@D) \
+	HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$$*.sdc HANDOFF_BLOCKS="$(2)" HANDOFF_OUT=$$(@D) \
 	$$(call pnr_run,flow/handoff.tcl,$$(@D)/session.log)
 	@grep -h "^handoff:" $$(@D)/session.log
 
@@ -81,12 +81,12 @@ handoff: $(HANDOFF)/$(LANE)/manifest.json $(HANDOFF)/$(TOP)/manifest.json
 HANDOFF_TEST := $(HANDOFF_CHECKS)/test
 handoff-test: $(handoff_views_$(LANE)) $(HANDOFF_CHECKS)/readback/$(LANE)/func_ss/setup.rpt flow/handoff.py
 	@mkdir -p $(HANDOFF_TEST)/readback/$(LANE)/func_ss
-	$(PYTHON) flow/handoff.py drop-clock srx_clk $(HANDOFF)/$(LANE)/$(LANE)_func.sdc $(HANDOFF_TEST)/$(LANE)_func.sdc
-	FLOW_LEVEL=$(LANE) FLOW_CORNER=ss HANDOFF_STEP=readback HANDOFF_VIEWS=$(HANDOFF) HANDOFF_SDC=$(HANDOFF_TEST)/$(LANE)_func.sdc \
+	$(PYTHON) flow/handoff.py drop-clock srx_clk $(HANDOFF)/$(LANE)/$(LANE)_func_ss.sdc $(HANDOFF_TEST)/$(LANE)_func_ss.sdc
+	FLOW_LEVEL=$(LANE) FLOW_CORNER=ss HANDOFF_STEP=readback HANDOFF_VIEWS=$(HANDOFF) HANDOFF_SDC=$(HANDOFF_TEST)/$(LANE)_func_ss.sdc \
 	HANDOFF_BLOCKS= HANDOFF_OUT=$(HANDOFF_TEST)/readback/$(LANE)/func_ss \
 	$(call pnr_run,flow/handoff.tcl,$(HANDOFF_TEST)/readback/$(LANE)/func_ss/session.log)
 	@if $(PYTHON) flow/handoff.py readback $(LANE) --build $(BUILD) --handoff $(HANDOFF) \
-	    --readback $(HANDOFF_TEST)/readback --sdc $(HANDOFF_TEST)/$(LANE)_func.sdc --sessions func_ss; then \
+	    --readback $(HANDOFF_TEST)/readback --sdc $(HANDOFF_TEST)/$(LANE)_func_ss.sdc --sessions func_ss; then \
 	    echo "handoff-test: the readback passed constraints without srx_clk"; exit 1; \
 	fi
 	@echo "handoff-test: the readback fails without srx_clk, as it must"

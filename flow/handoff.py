@@ -17,7 +17,7 @@ SIDES = ("setup", "hold")
 # this. The constraints are written at SS, so their port budgets count from
 # the reference register chosen there. The flow and sign-off choose it again
 # at each corner, which moved port paths by up to 8.6 ps at TT and FF.
-TOLERANCE_PS = {"ss": 1.0, "tt": 10.0, "ff": 10.0}
+TOLERANCE_PS = {"ss": 1.0, "tt": 1.0, "ff": 1.0}
 
 # Groups that hold exceptions and not one clock's paths; the timers sort
 # recovery paths under a max_delay into either
@@ -88,8 +88,8 @@ def readback(args):
     failures = []
 
     # The constraints must stand alone
-    for mode in sorted({name.split("_")[0] for name in wanted}):
-        sdc = Path(args.sdc) if args.sdc else handoff / level / f"{level}_{mode}.sdc"
+    for name in wanted:
+        sdc = Path(args.sdc) if args.sdc else handoff / level / f"{level}_{name}.sdc"
         outside = standalone(sdc)
         if outside:
             failures.append(f"{sdc} reaches outside itself: {', '.join(outside)}")
@@ -330,7 +330,7 @@ def bus(name):
 def liberty(args):
     level = args.level
     handoff = Path(args.handoff)
-    facts = constraint_facts(handoff / level / f"{level}_func.sdc")
+    facts = constraint_facts(handoff / level / f"{level}_func_ss.sdc")
     lines = [f"Timing views of {level} against its own port timing at each corner, in ps. Allowed arrivals at inputs",
              "and reached arrivals at outputs count from the launching clock edge at the clock port; the views' delays",
              f"take the constraints' derates ({facts['early']} early, {facts['late']} late), as the top applies them.",

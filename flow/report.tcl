@@ -34,7 +34,7 @@ proc mode_figures {mode scene} {
         }
         incr unconstrained
     }
-    if {$::corner eq "ss"} { write_sdc $::final_dir/${::level}_$mode.sdc }
+    write_sdc $::final_dir/${::level}_${mode}_$::corner.sdc
     report_checks -scene $scene -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > ${stem}_$mode.setup.rpt
     report_checks -scene $scene -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > ${stem}_$mode.hold.rpt
     set figures [dict create setup_wns_ps [worst_slack -max -scene $scene] setup_tns_ps [total_negative_slack -max -scene $scene] \
