@@ -63,10 +63,12 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# Scan outputs take the last flop of each chain, whatever its clock
+# Scan outputs take the last flop of each chain, whatever its clock. The
+# layout stitches the chains by location, so the names follow the layout
+# (build/swi_lane/scan/chains.json): the SRX-side chains 0 and 1 end here.
 [[crossing]]
 scheme = "other"
-from = ["u_capture.overflow_toggle", "u_fifo.storage"]
+from = ["u_capture.rise_data[0]", "u_fifo.storage"]
 to = ["scan_out"]
 reason = "scan_out carries data only in shift mode, where every chain is clocked by scan_clk"
 
