@@ -485,11 +485,11 @@ already at its least.
 
 The ring's west half stands in the two upper rows west of the notch and the
 east half in the lowest row there and in the row under the notch, which is
-over lanes 3 to 7. Macro pairs stand back to back without a halo, since those
-edges carry no pins. The row buffers and the output gather take the west end
-of the band under the notch, by the AXI4-Stream pins, east of the west
-channel. The notch is blocked for cells and on every routing layer, and the
-top's abstract leaves it open for the chip.
+over lanes 2 to 7 and ends at the east edge. Macro pairs stand back to back
+without a halo, since those edges carry no pins. The row buffers and the
+output gather take the west end of the band under the notch, by the
+AXI4-Stream pins, east of the west channel. The notch is blocked for cells and
+on every routing layer, and the top's abstract leaves it open for the chip.
 
 Three outlines have been laid out. The first (place-r1-top and place-r2) had
 taller lanes and a core 734.4 um tall. The second (route-r3 to route-r10) had
