@@ -94,8 +94,11 @@ signoff-whole: $(foreach level,$(LEVELS),signoff-whole-$(level))
 
 signoff-whole-$(LANE): $(BUILD)/$(LANE)/final/$(LANE).gds
 signoff-whole-$(TOP): $(BUILD)/$(TOP)/final/$(TOP).gds signoff-whole-$(LANE)
+# After a change that moves the main figures, give SIGNOFF_RECORD=--record so
+# that the runs write them to runs/signoff.csv, which is then committed
+SIGNOFF_RECORD :=
 $(foreach level,$(LEVELS),signoff-whole-$(level)): signoff-whole-%:
-	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*)
+	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$*)
 
 signoff: signoff-lock signoff-whole checks
 	@echo "signoff: done"
