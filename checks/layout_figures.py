@@ -38,17 +38,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
     parser.add_argument("--facts", action="append", default=[], help="LEVEL=FILE in place of the latest stage's")
+    parser.add_argument("--start", action="append", default=[], help="LEVEL=FILE in place of the scan stage's")
     args = parser.parse_args()
 
     check = Check(args.name)
     given = dict(pair.split("=", 1) for pair in args.facts)
+    given_start = dict(pair.split("=", 1) for pair in args.start)
     facts = {}
     start = {}
     try:
         for level in (LANE, TOP):
             path = Path(given[level]) if level in given else layout.latest_database(level).with_suffix(".facts.json")
             facts[level] = without_fill(json.loads(path.read_text()))
-            start[level] = json.loads(path.with_name("5_scan.facts.json").read_text())
+            start_path = Path(given_start[level]) if level in given_start else path.with_name("5_scan.facts.json")
+            start[level] = json.loads(start_path.read_text())
             check.progress(f"{level}: {path} ({facts[level]['stage']}), start from {start[level]['stage']}")
             if facts[level].get("level") != level or start[level].get("level") != level:
                 check.stop("inputs", f"{path} or the start beside it does not hold {level}")

@@ -15,19 +15,20 @@ LANE, TOP = "swi_lane", "rorqual_swi"
 
 
 def slvt_lane(facts):
-    cells = [i for i in facts[LANE]["instances"] if i[2] == "cell"]
+    cells = [i for i in facts["latest"][LANE]["instances"] if i[2] == "cell"]
     for instance in cells[: len(cells) // 3]:
         instance[1] = instance[1].rsplit("_", 1)[0] + "_SL"
 
 
 def wide_channel(facts):
-    lanes = sorted((i for i in facts[TOP]["instances"] if i[2] == "block"), key=lambda i: i[3][0])
+    lanes = sorted((i for i in facts["latest"][TOP]["instances"] if i[2] == "block"), key=lambda i: i[3][0])
+    shift = 13.0 - (lanes[5][3][0] - lanes[4][3][2])
     for lane in lanes[5:]:
-        lane[3] = [lane[3][0] + 3.0, lane[3][1], lane[3][2] + 3.0, lane[3][3]]
+        lane[3] = [lane[3][0] + shift, lane[3][1], lane[3][2] + shift, lane[3][3]]
 
 
 def crowd_lane(facts):
-    for instance in facts[LANE]["instances"]:
+    for instance in facts["start"][LANE]["instances"]:
         if instance[2] == "cell":
             box = instance[3]
             box[2] = box[0] + 1.5 * (box[2] - box[0])
@@ -38,20 +39,21 @@ BREAKS = [(slvt_lane, "slvt.swi_lane"), (wide_channel, "lane_channels"), (crowd_
 
 
 def run(folder, facts):
-    paths = {}
-    for level, content in facts.items():
-        paths[level] = folder / f"{level}.facts.json"
-        paths[level].write_text(json.dumps(content))
     command = [sys.executable, "checks/layout_figures.py", "layout_figures_test"]
-    command += [f"--facts={level}={path}" for level, path in paths.items()]
+    for level in (LANE, TOP):
+        for part, option in (("latest", "facts"), ("start", "start")):
+            path = folder / f"{level}.{part}.json"
+            path.write_text(json.dumps(facts[part][level]))
+            command.append(f"--{option}={level}={path}")
     return subprocess.run(command, capture_output=True, text=True)
 
 
 def main():
     folder = Path(sys.argv[1] if len(sys.argv) > 1 else "build/checks/tests/layout_figures")
     folder.mkdir(parents=True, exist_ok=True)
-    good = {level: json.loads(layout.latest_database(level).with_suffix(".facts.json").read_text())
-            for level in (LANE, TOP)}
+    latest = {level: layout.latest_database(level) for level in (LANE, TOP)}
+    good = {"latest": {level: json.loads(path.with_suffix(".facts.json").read_text()) for level, path in latest.items()},
+            "start": {level: json.loads(path.with_name("5_scan.facts.json").read_text()) for level, path in latest.items()}}
     result = run(folder, good)
     items = {line.split(": ")[1] for line in result.stdout.splitlines() if ": ok" in line}
     check = Check("layout_figures_test")
