@@ -10,13 +10,11 @@ the north edge. The block is built in ASAP7 at 1.35 GHz and has one supply
 pair, VDD and VSS.
 
 Unless a table says otherwise, the figures in these notes come from layout
-run route-r12 (commit 3360729). The sign-off's slack check on route-r12
-passes at both levels, with +22.1 ps of setup and +13.9 ps of hold in the top
-and +61.9 ps and +12.3 ps in the lane, over SS, TT and FF in both modes. The
-whole sign-off runs of route-r12 are still in progress, and neither level is
-signed off on this layout yet. The power figures therefore still come from
-the sign-off runs on the earlier layout route-r10 (signoff-lane-r4 and
-signoff-top-r3). The behaviour of every port and register is specified in
+run route-r12 (commit 3360729) and from the whole sign-off runs on it,
+signoff-lane-r5 and signoff-top-r4. The lane is signed off (``SIGNOFF PASS``).
+The top passes 27 checks, DRC and LVS among them, with +22.1 ps of setup and
++13.9 ps of hold over SS, TT and FF in both modes, and is open on the static
+IR drop (see `Open items`_). The behaviour of every port and register is specified in
 *Rorqual-SWI interface*, and the function, floorplan and clocking in
 *Rorqual-SWI specification*.
 
@@ -220,32 +218,34 @@ at TT and 0.7 V.
 =============== ====== ========== ============================= ==============================
 Level           Share  At 0.7 V   Measured, VDD / VSS           Run
 =============== ====== ========== ============================= ==============================
-Lane            1%     7 mV       0.40% / 0.44% (estimate)      sign-off power and IR, lane of
-                                                                the route-r12 outline
-Top             2%     14 mV      see the README, section       the project's own check,
-                                  Status                        route-r12
+Lane            1%     7 mV       0.40% / 0.45% (estimate)      signoff-lane-r5
+Top             2%     14 mV      2.74% / 2.69% at cells of one the project's own check,
+                                  ring pin channel (open), lane route-r12
+                                  pins 0.38% (estimates)
 Total           3%     21 mV
 =============== ====== ========== ============================= ==============================
 
 The lane's figure loads its counter SRAMs with the sign-off's SRAM power
-given below, which is above the specified power. It was read on a lane
-layout of the route-r12 outline that came before the final route of
-route-r12. The top's figure comes from the project's own drop check
+given below, which is above the specified power. The top's figure comes from the project's own drop check
 (``make check-ir``). That check feeds each lane's current in where the top's
 straps cross the lane's M5 supply pins, counts every SRAM active at the
 specified powers and adds the workload's cell power. The sign-off's own
 analysis of the top lumps each lane's current at the middles of its pins,
-which is listed under `Open items`_.
+and reads 7.08% (VDD) and 5.39% (VSS) at the lanes (signoff-top-r4), which
+is listed under `Open items`_. The own check's worst cells lie in one ring pin
+channel whose rows reach the M5 straps through one via column per net, and
+that miss is open too.
 
 The requirements give the SRAMs 3.0 mW per active 256x256, 1.8 mW per 256x128
 and 1.2 mW per 64x256 for the drop analysis. The sign-off's power analysis
 counts every SRAM as active, with the power that its typical timing view gives
 at the activity of the workload, about 3.8 mW for each of the three sizes.
 Those figures and the workload's cell power at TT (test ``workload``, whole
-planes at the sensor's peak rate with full windows) are the loads below, from
-the sign-off runs on route-r10. The whole block then draws 504.5 mW, about
-0.72 A per rail at 0.7 V. With the specified SRAM figures it would draw
-377.8 mW. The sign-off's power analysis of route-r12 has not finished yet.
+planes at the sensor's peak rate with full windows) are the loads in the
+table below, from the sign-off runs on route-r10. On route-r12 the whole
+block draws 502.5 mW (signoff-top-r4) and a lane 39.6 mW (signoff-lane-r5),
+about 0.72 A per rail at 0.7 V. With the specified SRAM figures the block
+draws 375.6 mW, as the own drop check counts it.
 
 ================================= ====== ============= =============== ============= ================
 Load                              Count  Specified,    Analysis,       Analysis,     Run
@@ -425,25 +425,26 @@ of each bus). Two differences remain:
 Open items
 ----------
 
-The top's last whole sign-off (signoff-top-r3, on route-r10) passed 27
-checks, DRC and LVS among them, and failed only the static IR drop. The whole
-sign-off runs of route-r12 at both levels are in progress, so DRC, LVS, power
-and drop have not yet been checked on this layout. On route-r12 the outline
-meets both area limits and the top's own cells are 25.0% SLVT against 28%.
-The first three items below are listed
-with their figures in the sign-off's list of open items.
+The top's whole sign-off on route-r12 (signoff-top-r4) passes 27 checks, DRC
+and LVS among them, and ends ``SIGNOFF OPEN`` on the static IR drop. The
+outline meets both area limits and the top's own cells are 25.0% SLVT against
+28%. The first three items below are listed with their figures in the
+sign-off's list of open items.
 
 ================================ ======================== ============ ================ ================================================
 Item                             Figure                   Limit        Run              Cause and state
 ================================ ======================== ============ ================ ================================================
-Static IR drop of the top        12.1% VDD, 12.2% VSS in  2%           signoff-top-r3   The sign-off's analysis lumps each lane's
-                                 the sign-off's analysis               (route-r10),     current at the middles of its supply pins, so
-                                 of route-r10, and the                 route-r12        the stretch of each pin up to the nearest strap
-                                 own check's figure in                                  carries that pin's whole share. This is listed
-                                 the README                                             as a limit of the sign-off command. The
+Static IR drop of the top        7.08% VDD, 5.39% VSS in  2%           signoff-top-r4,  The sign-off's analysis lumps each lane's
+                                 the sign-off's analysis;              route-r12        current at the middles of its supply pins, so
+                                 2.74% VDD, 2.69% VSS in                                the stretch of each pin up to the nearest strap
+                                 the own check                                          carries that pin's whole share. This is listed
+                                                                                        as a limit of the sign-off command. The
                                                                                         project's own check, which spreads the current
                                                                                         over the crossings with the top's straps, stands
-                                                                                        in for it.
+                                                                                        in for it and reads the lane pins at 0.38%, but
+                                                                                        fails on one ring pin channel's cells, whose
+                                                                                        rows reach the M5 straps through one via column
+                                                                                        per net. Mending it needs a new layout.
 Utilization of the top           60.2% at the start       62%          route-r12        The column west of the notch (port strip, a
                                                                                         lane, trunk channel, ring row under the notch,
                                                                                         routing channel and three ring rows) sets the

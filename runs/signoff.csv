@@ -3,33 +3,33 @@ rorqual_swi,bench_peak_rows_lost,0
 rorqual_swi,bench_row_step_cycles_x100,200
 rorqual_swi,bench_steady_from_ns,8555.15
 rorqual_swi,bench_steady_to_ns,11553.4
-rorqual_swi,cell_area_um2,10789.9
-rorqual_swi,core_area_um2,408271
-rorqual_swi,die_area_um2,413836
+rorqual_swi,cell_area_um2,10543.7
+rorqual_swi,core_area_um2,366166
+rorqual_swi,die_area_um2,371457
 rorqual_swi,excepted_endpoints,266
-rorqual_swi,exceptions,19
-rorqual_swi,hold_slack_ns,0.009975
+rorqual_swi,exceptions,20
+rorqual_swi,hold_slack_ns,0.013923
 rorqual_swi,max_delays_ns,13.813
 rorqual_swi,period_ns,0.7407
-rorqual_swi,power_mw,504.495
-rorqual_swi,setup_slack_ns,0.002051
-rorqual_swi,synth_cells,26258
+rorqual_swi,power_mw,502.507
+rorqual_swi,setup_slack_ns,0.022056
+rorqual_swi,synth_cells,25800
 rorqual_swi,timed_endpoints,57042
-rorqual_swi,wire_length_um,1.85487e+06
+rorqual_swi,wire_length_um,1.81198e+06
 swi_lane,bench_peak_rows_lost,0
 swi_lane,bench_row_step_cycles_x100,200
 swi_lane,bench_steady_from_ns,8555.15
 swi_lane,bench_steady_to_ns,11553.4
-swi_lane,cell_area_um2,3431.02
-swi_lane,core_area_um2,18187.6
-swi_lane,die_area_um2,18583.3
-swi_lane,excepted_endpoints,216
-swi_lane,exceptions,24
-swi_lane,hold_slack_ns,0.012593
+swi_lane,cell_area_um2,3390.23
+swi_lane,core_area_um2,17545.5
+swi_lane,die_area_um2,17929.6
+swi_lane,excepted_endpoints,250
+swi_lane,exceptions,25
+swi_lane,hold_slack_ns,0.012257
 swi_lane,max_delays_ns,10.74
 swi_lane,period_ns,0.7407
-swi_lane,power_mw,39.8242
-swi_lane,setup_slack_ns,0.056718
+swi_lane,power_mw,39.6131
+swi_lane,setup_slack_ns,0.061918
 swi_lane,synth_cells,15047
 swi_lane,timed_endpoints,22602
-swi_lane,wire_length_um,294808
+swi_lane,wire_length_um,292217
