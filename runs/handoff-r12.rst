@@ -35,5 +35,7 @@ under the 740.7 ps period at SS, but it is 18 to 22 ps above what the lane's
 own registers need, and its source was not found. The top's own
 ``core_clk`` minimum period matches its view (701.6 ps at SS).
 
-The manifests name commit 58d00ee with the hand-off scripts uncommitted; the
-views were collected again on the release commit.
+The first manifests named commit 58d00ee with the hand-off scripts
+uncommitted. The views were collected again on the release commit 683ecb2,
+whose manifests list no uncommitted change, and every readback group of both
+levels was again within 1 ps of the flow's report.
