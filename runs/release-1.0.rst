@@ -46,3 +46,8 @@ Top static drop, own check     none                2.74% / 2.69%
 
 The release bars (``signoff run --release``) are run on this commit at each
 level, and their verdicts are recorded below as they come out.
+
+``signoff run signoff/swi_lane.toml --release`` on 683ecb2, 18 minutes::
+
+    SIGNOFF PASS swi_lane: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults
