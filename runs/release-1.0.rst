@@ -51,3 +51,14 @@ level, and their verdicts are recorded below as they come out.
 
     SIGNOFF PASS swi_lane: 28 passed; not applicable: lock, frozen, antenna,
     rebuilt, levels, faults
+
+``signoff run signoff/rorqual_swi.toml --release`` on 683ecb2, 60 minutes::
+
+    SIGNOFF FAIL rorqual_swi (not signed off): 28 passed; failed: ir;
+    not applicable: lock, frozen, antenna, rebuilt, faults
+
+Under the release bars an open item fails, so the top's static drop, which is
+open on a limit of the sign-off command (7.08% and 5.39% with each lane
+lumped), fails the release run. Every other check passes, ``record`` among
+them against the figures of signoff-top-r4. Release 1.0 therefore hands off
+a signed-off lane and a top that is not signed off.
