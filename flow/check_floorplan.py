@@ -169,15 +169,16 @@ def utilization(check, values, facts, start):
               f"target {target:.0f}% to {target + 6:.0f}%")
     met = target <= reached <= target + 6
     # A miss that the open items list, with its figure, passes as open
-    listed = not met and f"layout_figures.utilization.{facts['level']}" in open_items()
+    listed = not met and f"layout_figures.utilization.{facts['level']}" in pending_keys()
     check("utilization", met or listed, detail + (", listed as open)" if listed else ")"))
 
 
-def open_items(path=Path("signoff/pending")):
-    """Keys of the rows in the list of open items."""
+def pending_keys(path=Path("signoff/pending")):
+    """Keys of the open items, NAME:CHECK or NAME:CHECK:ITEM or a check's own, one a row."""
     if not path.exists():
         return []
-    return [line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    return [line.split()[0] for line in path.read_text().splitlines()
+            if line.strip() and not line.lstrip().startswith("#")]
 
 
 def check_lane(check, facts, values, cells, macros, start):

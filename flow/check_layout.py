@@ -8,24 +8,13 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import Check, inside, overlap
+from check_floorplan import Check, inside, overlap, pending_keys
 
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 
 # Messages of the timer that tell of a constraint that found nothing
 UNMATCHED = re.compile(r"^\[WARNING STA-(0349|0351|0363|0366|0471)\].*$", re.M)
-
-
-def pending_keys(path):
-    """Keys of the open items, NAME:CHECK or NAME:CHECK:ITEM, one a row."""
-    if not path.exists():
-        return []
-    keys = []
-    for line in path.read_text().splitlines():
-        if line.strip() and not line.lstrip().startswith("#"):
-            keys.append(line.split()[0])
-    return keys
 
 
 def is_pending(keys, level, check, item):

@@ -14,10 +14,8 @@ MODES = ("func", "shift")
 SIDES = ("setup", "hold")
 
 # The readback must give the flow's final slack of every group to within
-# this. The constraints are written at SS, so their port budgets count from
-# the reference register chosen there. The flow and sign-off choose it again
-# at each corner, which moved port paths by up to 8.6 ps at TT and FF.
-TOLERANCE_PS = {"ss": 1.0, "tt": 1.0, "ff": 1.0}
+# this, at every corner, from the constraints written at that corner
+TOLERANCE_PS = 1.0
 
 # Groups that hold exceptions and not one clock's paths; the timers sort
 # recovery paths under a max_delay into either
@@ -109,9 +107,9 @@ def readback(args):
                 verdict = "ok"
                 if ours is None or final is None:
                     verdict = "FAIL: group missing"
-                elif abs(ours - final) > TOLERANCE_PS[corner]:
+                elif abs(ours - final) > TOLERANCE_PS:
                     verdict = f"FAIL: {ours - final:+.1f} ps from the flow"
-                elif theirs is not None and abs(ours - theirs) > abs(final - theirs) + TOLERANCE_PS[corner]:
+                elif theirs is not None and abs(ours - theirs) > abs(final - theirs) + TOLERANCE_PS:
                     verdict = f"FAIL: {ours - theirs:+.1f} ps from sign-off"
                 if verdict != "ok":
                     failures.append(f"{mode} {corner} {side} {group}: {verdict[6:]}")
@@ -123,7 +121,7 @@ def readback(args):
                             f"such as {sorted(gaps)[0]}")
         print(f"readback: {level} {mode} {corner} compared", flush=True)
 
-    tolerances = ", ".join(f"{value:.0f} ps at {corner.upper()}" for corner, value in TOLERANCE_PS.items())
+    tolerances = f"{TOLERANCE_PS:.0f} ps at every corner"
     lines.append(f"Readback of the hand-off constraints of {level}, slack in ps. Tolerance against the flow {tolerances};")
     lines.append("against sign-off, the flow's own distance from it plus the same.")
     lines.append("")
