@@ -53,3 +53,9 @@ output registers::
 TREADY enables all 256 output data registers, and its pin stood at the top of
 the 105 um run of stream pins. It now enters in the middle of the data pins
 (route-r12).
+
+In ``runs/runs.csv`` the attempts are rows grt-r11a to grt-r11d. Attempts b
+and c ran with settings that were not committed on their own, between 68c32be
+and 5fe579a, which holds those of attempt d. Their start utilization is the
+floorplan's estimate, since their databases were not kept, and their hold
+figure is the worst after repair on global routes.

@@ -22,5 +22,9 @@ route-r9-lane,2026-12-25,8888c4e,swi_lane,10_final,48.7,0.0,15.3,0,0,3431,65.6,-
 route-r9-top,2026-12-25,8888c4e,rorqual_swi,10_final,9.5,0.0,11.2,0,0,10867,58.2,-
 route-r10-lane,2026-12-25,7c572ae,swi_lane,10_final,48.7,0.0,15.3,0,0,3431,65.6,61.8
 route-r10-top,2026-12-25,7c572ae,rorqual_swi,10_final,30.9,0.0,15.0,0,0,10790,58.2,54.4
+grt-r11a-top,2026-12-25,2714037,rorqual_swi,6_place,-,-,-,-,-,-,-,62.2
+grt-r11b-top,2026-12-25,68c32be,rorqual_swi,8_grt,-524.9,-,-25.6,7239,-,-,-,62.2
+grt-r11c-top,2026-12-25,68c32be,rorqual_swi,8_grt,-687.9,-,-20.7,6967,-,-,-,61.2
+grt-r11d-top,2026-12-25,5fe579a,rorqual_swi,8_grt,-14.1,-,14.0,0,-,-,-,60.2
 route-r12-lane,2026-12-26,3360729,swi_lane,10_final,36.8,0.0,15.4,0,0,3390,67.7,64.0
 route-r12-top,2026-12-26,3360729,rorqual_swi,10_final,31.4,0.0,14.0,0,0,10544,64.1,60.2
