@@ -13,6 +13,10 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_HOOKS := tools/laypnr.tcl
 pnr_run = FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null
 
+# The functional ECO's stage, with the router's netlist update and routed repair
+PNR_ECO_HOOKS := tools/laypnr_eco.tcl
+pnr_eco_run = FLOW_HOOKS=$(PNR_ECO_HOOKS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null
+
 # A picture of a layout from its DEF: $(call picture_run,SCRIPT,LOG)
 picture_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
 
