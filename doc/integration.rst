@@ -114,17 +114,45 @@ Clock        Enters at            Period      Uncertainty   Insertion  Insertion
              ``cfg_clk_out``
 ``srxk_clk`` south, middle of     1953.125 ps 59 / 10 ps    380 ps     290 to 310 ps     timed at the pins
              lane ``k``
-``scan_clk`` ``scan_clk``, north  10 ns       50 / 10 ps    none                         790 ps at SS, 538 ps at
-             (shift mode only)                                                           FF (shift mode)
+``scan_clk`` ``scan_clk``, north  10 ns       50 / 10 ps    none       635 to 888 ps     795 / 634 / 549 ps
+             (shift mode only)                                         (ungated sinks)   (shift mode, ungated
+                                                                                         registers)
 ============ ==================== =========== ============= ========== ================= ========================
 
 The ``core_clk`` and ``cfg_clk`` figures come from the final report of
 route-r17. Those of ``srxk_clk`` and ``scan_clk`` come from flat timing of
-route-r12 with every lane's netlist and parasitics, and the arrival of
-``scan_clk`` was not measured at TT. Every CORE_CLK sink of route-r17 is
-within the 646 ps limit (434 to 629 ps in flat timing at SS). That includes
-the lockup latch in chain 39, which is clocked two buffers up its tree
-because it sees the falling edge.
+route-r17 with every lane's netlist and parasitics, and are given at every
+corner in the table below. Every CORE_CLK sink of route-r17 is within the
+646 ps limit (434 to 629 ps in flat timing at SS). That includes the lockup
+latch in chain 39, which is clocked two buffers up its tree because it sees
+the falling edge.
+
+=============================== =========== ================ ================ ================
+Clock and sinks (route-r17)     Sinks       SS               TT               FF
+=============================== =========== ================ ================ ================
+``srxk_clk``, all eight lanes   17,792      290 to 310 ps    222 to 240 ps    186 to 203 ps
+``scan_clk``, shift mode        21,634 of   635 to 888 ps    502 to 721 ps    430 to 632 ps
+                                48,297
+``scan_clk``, the top's         2,930 of    635 to 823 ps,   502 to 646 ps,   430 to 561 ps,
+registers                       7,689       mean 795 ps      mean 634 ps      mean 549 ps
+=============================== =========== ================ ================ ================
+
+Each figure is the late arrival of the active edge at the clock pins of
+registers and SRAMs, counted from the edge at the port. The SS and FF figures
+come from ``make check-flat-timing``, which writes the arrival at every pin of
+the clock network. The check runs no TT session, so the TT figures come from
+a session built in the same way at TT.
+
+The arrival of ``scan_clk`` at the 26,663 sinks behind clock gates was not
+measured. In shift mode the case analysis on ``test_mode`` and ``scan_en``
+holds the ``SE`` pin of every clock gate (``ICGx1_ASAP7_75t_R``) at 1, and
+the timer then reports the rising arc from ``CLK`` to ``GCLK`` as disabled by
+a constant, so those sinks get no arrival of the active edge. They are the
+registers and SRAMs under each lane's step and chain gates (``u_gate.u_icg``,
+``u_chain.u_gate.u_icg``) and under the top's ring and gather gates. The
+``scan_clk`` figures above therefore cover only the ungated sinks, and the
+flat shift-mode timing leaves the paths into the gated registers
+unconstrained.
 
 The constraints give no clock a source latency, and the timer starts each
 clock at its port. The AXI4-Stream and AXI4-Lite budgets below count from the
