@@ -76,3 +76,42 @@ endef
 
 $(eval $(call equivalence,$(LANE),,))
 $(eval $(call equivalence,$(TOP),$(LANE),$(BUILD)/$(LANE)/views/$(LANE)_ss.lib))
+
+# A level of another build tree, proved from its final netlist: $(1) level,
+# $(2) hardened blocks, $(3) their Liberty, $(4) build tree, $(5) RTL files,
+# $(6) target, $(7) targets that write the RTL, $(8) targets that write the
+# final netlist. The final netlist is current once its GDS is, so the proof
+# takes it instead of an export of the latest database.
+define equivalence_final
+.PHONY: $(6)
+$(4)/checks/equiv/$(1)/inputs.sha: FORCE $(3) $(7)
+	@mkdir -p $$(@D)
+	@$$(stamp) $$@ $(5) constraints/$(1).func.sdc tools/synth.tcl tools/equiv_synth.tcl flow/kit.tcl $(3)
+
+$(4)/checks/equiv/$(1)/st/hints.lec: $(4)/checks/equiv/$(1)/inputs.sha
+	@echo "== $(4)/$(1): synthesis with stages for the proof"
+	@rm -rf $(4)/checks/equiv/$(1)/st $(4)/checks/equiv/$(1)/synth && mkdir -p $(4)/checks/equiv/$(1)/st $(4)/checks/equiv/$(1)/synth
+	SYNTH_TOP=$(1) SYNTH_RTL="$(5)" SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_BLACKBOX="$(2)" SYNTH_BLOCK_LIBS="$(3)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_REPORTS=$(4)/checks/equiv/$(1)/synth SYNTH_NETLIST=$(4)/checks/equiv/$(1)/synth/$(1).v \
+	EQUIV_STAGES=$(4)/checks/equiv/$(1)/st $(SYNTH) tools/equiv_synth.tcl > $(4)/checks/equiv/$(1)/synth.log 2>&1
+	@cmp -s $(4)/checks/equiv/$(1)/synth/$(1).v $(4)/$(1)/synth/$(1).v \
+	    || echo "equiv: note: the netlist of this synthesis differs from $(4)/$(1)/synth/$(1).v"
+
+$(6): $(4)/checks/equiv/$(1)/st/hints.lec $(8)
+	@echo "== $(4)/$(1): equivalence of the final netlist with the RTL"
+	@rm -rf $(4)/checks/equiv/$(1)/ref $(4)/checks/equiv/$(1)/net && mkdir $(4)/checks/equiv/$(1)/ref $(4)/checks/equiv/$(1)/net
+	@start=$$$$(date +%s); \
+	if [ -f $(4)/$(1)/scan/chains.json ]; then \
+	    scan="--remove-port scan_out"; \
+	    $(PYTHON) checks/remove_ports.py $(4)/$(1)/final/$(1).v $(4)/checks/equiv/$(1)/net/$(1).v $(1) scan_out; \
+	else \
+	    scan=""; cp $(4)/$(1)/final/$(1).v $(4)/checks/equiv/$(1)/net/$(1).v; \
+	fi; \
+	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(equiv_libs) $(3)) $(addprefix --blackbox ,$(2)) --all-boxes $$$$scan \
+	    -o $(4)/checks/equiv/$(1)/ref/ref.v --findings $(4)/checks/equiv/$(1)/ref/findings.txt $(5) \
+	    > $(4)/checks/equiv/$(1)/ref.log 2>&1 || { tail $(4)/checks/equiv/$(1)/ref.log; exit 1; }; \
+	( $$(call equiv_prove,$(1),$(4)/checks/equiv/$(1),$(3)) ); \
+	echo "time: $(6): $$$$(( $$$$(date +%s) - start )) s"
+	@$(PYTHON) checks/proof.py equiv_$(1) $(4)/checks/equiv/$(1)/exit_code $(4)/checks/equiv/$(1)/run.log
+endef
