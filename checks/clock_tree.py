@@ -299,7 +299,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
     parser.add_argument("--reuse", help="judge the sessions in REUSE/CORNER_MODE without running the timer")
-    parser.add_argument("--table", default="build/checks/trunk_table.rst", help="trunk table, as reStructuredText")
+    parser.add_argument("--table", default=str(layout.BUILD / "checks/trunk_table.rst"),
+                        help="trunk table, as reStructuredText")
     parser.add_argument("--constraints", default="constraints", help="folder of the constraints")
     parser.add_argument("--netlist", help="top netlist in which to find the CFG_CLK divider; by default the "
                         "latest layout's, and none with --reuse")

@@ -14,7 +14,7 @@ TOP = "rorqual_swi"
 LANE = "swi_lane"
 CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
-OUT = Path("build/flat/timing")
+OUT = layout.BUILD / "flat/timing"
 SCRIPT = "checks/timing.tcl"
 INPUTS = [SCRIPT, "checks/flat.py", "flow/kit.tcl"]
 

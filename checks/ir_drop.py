@@ -16,7 +16,6 @@ import layout
 from verdict import Check
 
 TOP, LANE = "rorqual_swi", "swi_lane"
-CONFIG = Path("signoff") / f"{TOP}.toml"
 
 # Power of each SRAM, counted active, in mW
 SRAM_MW = {"fakeram7_256x256": 3.0, "fakeram_256x128": 1.8, "fakeram7_64x256": 1.2}
@@ -92,8 +91,11 @@ def drop_pct(volts, kind):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
-    parser.add_argument("--build", default=os.environ.get("FLOW_BUILD", "build"))
+    parser.add_argument("--build", default=str(layout.BUILD))
     parser.add_argument("--out", help="results folder, by default BUILD/checks/NAME")
+    parser.add_argument("--config", default=f"signoff/{TOP}.toml",
+                        help="the top's sign-off configuration, whose run of the same name holds the top's power")
+    parser.add_argument("--signoff", help="folder of the sign-off runs, by default BUILD/signoff")
     parser.add_argument("--powers", choices=["spec", "signoff"], default="spec",
                         help="SRAM and lane powers from the specification, or from the sign-off's power reports")
     parser.add_argument("--lane-factor", type=float, default=1.0,
@@ -107,25 +109,27 @@ def main():
     check = Check(args.name)
     build = Path(args.build)
     out = Path(args.out) if args.out else build / "checks" / args.name
+    config_path = Path(args.config)
+    runs = Path(args.signoff) if args.signoff else build / "signoff"
+    top_report = runs / config_path.stem / "power" / "instances.tsv"
+    lane_report = runs / LANE / "power" / "instances.tsv"
     layout.BUILD = build
+    check.progress(f"limit from {config_path}, powers from {top_report} and {lane_report}")
 
     # Read the limit, the layout and both power reports
     try:
-        config = read_config(CONFIG)
+        config = read_config(config_path)
         limit = float(config["limits"]["ir_drop_pct"])
         unsupported = sorted(set(config.get("power", {})) & {"sources", "volts", "corner"})
         if unsupported:
             keys = ", ".join(f"power.{key}" for key in unsupported)
-            check.stop("inputs", f"{CONFIG} sets {keys}, which this check does not follow")
+            check.stop("inputs", f"{config_path} sets {keys}, which this check does not follow")
         database = layout.latest_database(TOP)
-        top_report = build / "signoff" / TOP / "power" / "instances.tsv"
-        lane_report = build / "signoff" / LANE / "power" / "instances.tsv"
         top_rows = read_power(top_report)
         lane_rows = read_power(lane_report)
     except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         check.stop("inputs", f"{type(error).__name__}: {error}")
     check.progress(f"layout {database}")
-    check.progress(f"powers from {top_report} and {lane_report}")
 
     # Sum the cells of both levels
     top_cells = [(name, watts) for name, cell, watts in top_rows if cell not in SRAM_MW and cell != LANE and watts > 0]

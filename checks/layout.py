@@ -9,7 +9,8 @@ import sys
 from pathlib import Path
 
 USAGE = "layout.py database LEVEL | netlist LEVEL | export LEVEL..."
-BUILD = Path("build")
+# Build tree, as make exports it
+BUILD = Path(os.environ.get("FLOW_BUILD") or "build")
 EXPORT = BUILD / "checks/layout"
 
 

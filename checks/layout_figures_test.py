@@ -49,7 +49,7 @@ def run(folder, facts):
 
 
 def main():
-    folder = Path(sys.argv[1] if len(sys.argv) > 1 else "build/checks/tests/layout_figures")
+    folder = Path(sys.argv[1] if len(sys.argv) > 1 else layout.BUILD / "checks/tests/layout_figures")
     folder.mkdir(parents=True, exist_ok=True)
     latest = {level: layout.latest_database(level) for level in (LANE, TOP)}
     good = {"latest": {level: json.loads(path.with_suffix(".facts.json").read_text()) for level, path in latest.items()},

@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
+import layout
 import simulate
 from verdict import Check
 
@@ -18,7 +19,8 @@ def main():
     parser.add_argument("view", choices=["rtl", "netlist"])
     parser.add_argument("netlists", nargs="*", help="the top's and the lane's netlists, or @LEVEL for the latest layout's")
     parser.add_argument("--swap", action="append", default=[], help="FILE=OTHER: simulate OTHER in place of FILE")
-    parser.add_argument("--out", default="build/checks/reset_x")
+    parser.add_argument("--design", default="rorqual_swi", help="RTL file list of designs/DESIGN.json")
+    parser.add_argument("--out", default=str(layout.BUILD / "checks/reset_x"))
     args = parser.parse_args()
 
     check = Check(args.name)
@@ -26,7 +28,7 @@ def main():
     try:
         cells = simulate.kit_cell_models(out / "cells")
         if args.view == "rtl":
-            design = simulate.rtl_files("rorqual_swi")
+            design = simulate.rtl_files(args.design)
         elif len(args.netlists) == 2:
             design = simulate.netlists(args.netlists)
         else:

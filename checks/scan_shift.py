@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
+import layout
 import simulate
 from verdict import Check
 
@@ -159,7 +160,7 @@ def arguments():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", required=True)
-    parser.add_argument("--out", default="build/checks/scan_shift")
+    parser.add_argument("--out", default=str(layout.BUILD / "checks/scan_shift"))
     parser.add_argument("--drop-scan-en", type=int, metavar="CYCLE",
                         help="lower scan_en for one cycle from CYCLE of the shift on, which the bench must refuse")
     return parser.parse_args()

@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 import flat
+import layout
 from verdict import Check
 
 COLUMNS = ["pin", "parent", "clocks", "sink_edge", "generator", "cell", "max_rise", "max_fall", "min_rise",
@@ -145,7 +146,7 @@ def run(script, folder, constraints):
 
 
 def main():
-    folder = Path(sys.argv[1] if len(sys.argv) > 1 else "build/checks/tests/timing")
+    folder = Path(sys.argv[1] if len(sys.argv) > 1 else layout.BUILD / "checks/tests/timing")
     shutil.rmtree(folder, ignore_errors=True)
 
     # Constraints that limit the clock-path slew to 60 ps
