@@ -390,3 +390,121 @@ requirements, the grid script and the lane's abstract after its first layout
        60 um of its length.
      - integration notes
      - stated
+
+Stall counter ECO review
+------------------------
+
+The change's plan (``doc/plan.rst``, Stall counter ECO) and the register's
+specification (``doc/interface.rst``, Registers) were reviewed against the
+requirements before the patch was written, by working cases through them.
+The rows below are the faults that the review could show, with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - Copying the new netlist's cones of the 32 ``rdata_q`` bits would drop
+       release 1.1's hold padding and sizing on the read paths of every
+       core-domain register, and the budget counts neither the padding again
+       nor the cells removed.
+     - high
+     - The router's netlist update keeps every start cell that still serves,
+       the padding at the ``rdata_q`` inputs among them, and removes only the
+       select and decode cells that the new netlist no longer uses (129). Hold
+       is repaired to 10 ps in the flow at every end that misses it, and the
+       stage lists every cell added and removed.
+     - ECO stage (``eco.changes.rpt``); sign-off ``slack`` at FF
+     - see runs
+   * - S2
+     - The new gate load on ``m_axis_tready`` may land on the root of its
+       buffer tree, which the release's worst path (+13.1 ps) shares, and
+       ``m_axis_tready`` to ``stall_q`` is a new hold end.
+     - medium
+     - Synthesis merged the stall gate into an existing gate on the port, so
+       the port net takes no new load. The budget holds the path at +10 ps at
+       sign-off. The new end is repaired to 10 ps of hold in the flow.
+     - ECO stage timing; sign-off ``slack``
+     - see runs
+   * - S3
+     - A four-bit word index maps 16 words where 9 exist. Depending on the
+       decode, 0x024 to 0x03C return OKAY, 0x020 returns SLVERR, or 0x420
+       clears the count.
+     - medium
+     - The specification states the decode: 0x000 to 0x020 with address
+       bits [11:6] at 0, every other address SLVERR.
+     - bench ``stall_regs``
+     - see runs
+   * - S4
+     - The bench cannot reach saturation (3.2 s of stall), so the
+       saturation branch stays uncovered and a wrapping mutant survives.
+     - medium
+     - A formal proof on ``swi_stall_count`` shows that the count never
+       wraps and stays at 0xFFFFFFFF until a clear. A deposit into the
+       register is not used, because the bench also runs on the netlists,
+       which have no such name. The uncovered branch is listed.
+     - ``make eco-proof``
+     - see runs
+   * - S5
+     - Off the chains, the new flops' faults are reached only by register
+       reads, which cannot see the upper count bits, and the release's scan
+       patterns must be simulated again anyway.
+     - medium
+     - The new flops are scan flops in chains 32 and 39, each run inserted
+       after the chain's register nearest to it. This also takes their data
+       paths out of shift-mode hold.
+     - ``make checks-eco`` (scan shift)
+     - see runs
+   * - S6
+     - The clock tree changes where new sinks join leaf nets, and the budget
+       held only the region skew, not the insertion limit, the skew over all
+       CORE_CLK sinks, the clock slew, the trunk table or the gate enable
+       slack.
+     - medium
+     - The plan says the leaves change, at most eight new sinks a leaf. The
+       ECO's clock figures and trunk table are measured again.
+     - ``make checks-eco`` (clock tree); final report
+     - see runs
+   * - S7
+     - The rule that gives each end release 1.1's gap between the flow's and
+       the sign-off's slack does not hold for ends whose paths are new, and
+       no hold margin was given.
+     - medium
+     - New and changed paths are repaired to 15 ps of setup, over the
+       largest gap of 8.8 ps, and to 10 ps of hold. The ECO's sign-off run
+       decides on its own extraction.
+     - ECO stage; sign-off ``slack``
+     - see runs
+   * - S8
+     - The plan named no sign-off configuration with a [frozen] table and
+       goals, no equivalence of the edited layout with the patched RTL, and
+       no CI for the ECO.
+     - medium
+     - ``signoff/rorqual_swi_eco.toml``, ``make checks-eco`` (equivalence)
+       and ``make ci`` cover them.
+     - sign-off ``frozen``, ``equiv``, ``rtl``; CI
+     - see runs
+   * - S9
+     - No reset test was planned. A core reset in the CFG_CLK cycle of a
+       clearing write leaves the clear pending while CFG_CLK is stopped.
+     - medium
+     - The specification states the case. The bench resets each domain
+       alone in mid-traffic with stalls and accesses the register in the
+       first cycle after.
+     - bench ``rst_core``, ``rst_cfg``, ``rst_srx``
+     - see runs
+   * - S10
+     - The text promised counts while the gather's gate is closed, which
+       cannot happen, gave the TLAST case twice, and the release twice. A
+       write with only ``wstrb[2]`` or ``wstrb[3]`` clears nothing.
+     - low
+     - Text mended. The write rule stays that of ``PARITY_COUNT``, with the
+       reason given.
+     - specification
+     - done

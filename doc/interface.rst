@@ -163,21 +163,52 @@ Name              Offset   Access Reset        Fields
 ``STEP_COUNT``    0x018    RO     0x00000000   [31:0] steps issued, wrapping
 ``ROW_COUNT``     0x01C    RO     0x00000000   [31:0] output rows sent (TLAST beats),
                                                wrapping
+``STALL_COUNT``   0x020    RO/WC  0x00000000   [31:0] CORE_CLK cycles with ``m_axis_tvalid``
+                                               high and ``m_axis_tready`` low,
+                                               saturating; a write clears it
 ================= ======== ====== ============ =========================================
 
 Unused bits read 0 and ignore writes. A write applies only the bytes whose
-``wstrb`` bit is set. A write to ``PARITY_COUNT`` clears it whatever the data,
-but only when ``wstrb[0]`` or ``wstrb[1]`` is set. With neither set it changes
-nothing and still returns OKAY. A read of any other address returns 0 with
-SLVERR; a write to any other address, or to ``ID``, ``STATUS``,
-``STEP_COUNT`` or ``ROW_COUNT``, changes nothing and returns SLVERR.
+``wstrb`` bit is set. A write to ``PARITY_COUNT`` or ``STALL_COUNT`` clears
+it whatever the data, but only when ``wstrb[0]`` or ``wstrb[1]`` is set. With
+neither set it changes nothing and still returns OKAY. A read of any other
+address returns 0 with SLVERR; a write to any other address, or to ``ID``,
+``STATUS``, ``STEP_COUNT`` or ``ROW_COUNT``, changes nothing and returns
+SLVERR.
+
+``STALL_COUNT`` exists in the ECO build of ``rorqual_swi``, from release 1.2
+on. Release 1.1 and the frozen RTL have no register at 0x020: a read there
+returns 0 with SLVERR and a write returns SLVERR. In the ECO build the
+offsets 0x000 to 0x020 are mapped when address bits [11:6] are 0, and every
+other address returns SLVERR on read and write (0x024 to 0x03C, and 0x420,
+which shares the low bits of 0x020, among them). The clear follows the rule of
+``PARITY_COUNT``, so that software clears both counters with the same write,
+and a write that sets only ``wstrb[2]`` or ``wstrb[3]`` clears nothing.
+
+A CORE_CLK rising edge at which ``m_axis_tvalid`` is 1 and ``m_axis_tready``
+is 0 is a stall edge, and each stall edge counts once in ``STALL_COUNT``, also
+while the TLAST beat of a row is held. The counter stops at 0xFFFFFFFF (3.2 s
+of stall at 1.35 GHz) until it is cleared. It counts on the ungated CORE_CLK,
+so a clear takes effect whether or not the output gather's clock gate is
+open. A read returns the stall edges up to and including the CFG_CLK rising
+edge before the one that transfers the read address (``arvalid`` and
+``arready`` both high). Whether it also holds the stall edge one CORE_CLK
+cycle later is not defined: a zero-delay simulation counts it, and the timed
+layout does not. A clearing write discards the stall edges up to and including
+the CFG_CLK edge after the one that transfers the write (``awready`` and
+``wready`` high), and counting starts again at the next CORE_CLK edge. A read
+whose address is transferred at that CFG_CLK edge returns either the count
+from before the clear or 0.
 
 A row is counted in ``ROW_COUNT`` once its TLAST beat has been transferred.
 A row whose TLAST beat is held by a low TREADY is not counted yet.
 
-``CTRL``, ``ROI_LANES`` and the write side of ``ERR`` and ``PARITY_COUNT`` are
-reset by ``cfg_rst_n``. ``STATUS``, ``ERR``, ``PARITY_COUNT``, ``STEP_COUNT``
-and ``ROW_COUNT`` hold core-domain state and are reset by ``core_rst_n``.
+``CTRL``, ``ROI_LANES`` and the write side of ``ERR``, ``PARITY_COUNT`` and
+``STALL_COUNT`` are reset by ``cfg_rst_n``. ``STATUS``, ``ERR``,
+``PARITY_COUNT``, ``STEP_COUNT``, ``ROW_COUNT`` and ``STALL_COUNT`` hold
+core-domain state and are reset by ``core_rst_n``. A ``cfg_rst_n`` alone
+leaves ``STALL_COUNT`` counting and keeps its value; ``srx_rst_n`` alone does
+not touch it.
 ``RUN`` and ``ROI_LANES`` act through the sequencer's control change rules
 (specification, `Control changes`): a new value is taken at the next plane
 start, or at once while the sequencer is idle or aligning or has waited 4096
@@ -223,7 +254,8 @@ TREADY low with a row pending               TVALID stays high with the beat held
                                             FIFOs take the backlog.
 TREADY low while the TLAST beat of a row    The beat holds, and ``ROW_COUNT`` does not
 is presented                                count the row until the beat is
-                                            transferred.
+                                            transferred. Each such edge counts in
+                                            ``STALL_COUNT``.
 A core reset while a row is on the stream   TVALID falls at once and the row ends
                                             without TLAST.
 A cfg reset while a write response or read  The response is dropped. The write has
@@ -234,6 +266,21 @@ stopped, with one rising edge in it         edges after the release are dropped 
                                             plane start.
 A ``PARITY_COUNT`` write with neither       Nothing is cleared, and the response is
 ``wstrb[0]`` nor ``wstrb[1]`` set           OKAY.
+A stall edge in the cycle in which a write  The counter ends at 0 (the clear wins).
+clears ``STALL_COUNT``                      The stall edges up to the CFG_CLK edge
+                                            after the write's transfer edge are not
+                                            counted.
+A ``STALL_COUNT`` write with neither        Nothing is cleared, and the response is
+``wstrb[0]`` nor ``wstrb[1]`` set           OKAY.
+``STALL_COUNT`` cleared while the output    The clear takes effect.
+gather's clock gate is closed
+A core reset in the CFG_CLK cycle of a      ``STALL_COUNT`` returns to 0 and stays 0;
+clearing write                              the clear may stay pending while CFG_CLK
+                                            is stopped, and ends at its first edge.
+A core reset while ``m_axis_tvalid`` is     ``STALL_COUNT`` returns to 0 and TVALID
+high and TREADY low                         falls, so nothing is counted in the reset.
+``STALL_COUNT`` at 0xFFFFFFFF with TREADY   It stays at 0xFFFFFFFF until a write
+low                                         clears it or a core reset.
 A plane start in one active lane and not    ``ERR.ALIGN`` is set; lanes drop rows to
 in another at the same step                 their next plane start and the windows
                                             restart there.

@@ -662,3 +662,112 @@ The whole bench covers 100% of the RTL's lines and branches at both levels,
 as the sign-off command's coverage check counts them (signoff-top-r1 for the
 top, signoff-lane-r3 for the lane). No exclusion is needed. CI runs the check
 at both levels with the bench (``make ci``).
+
+Stall counter ECO (release 1.2)
+-------------------------------
+
+``STALL_COUNT`` (interface, Registers) is added to the routed top of release
+1.1 as a functional ECO. The frozen RTL, bench, constraints and layout scripts
+stay as they are, so that ``make`` still rebuilds and signs off release 1.1.
+The change lives in ``eco/``: a patch to the RTL, the reference model and the
+bench, which ``make`` applies to a copy under ``build/eco/src``, and a layout
+stage that edits release 1.1's routed top database. The lane is not touched.
+
+Logic
+~~~~~
+
+========================= ============================================= ========= ======================
+Part                      Function                                      Clock     Registers
+========================= ============================================= ========= ======================
+``swi_stall_count``       stall flag, clear flop, 32-bit saturating     CORE      ``u_stall.stall_q``,
+(new, ``u_stall``)        count                                         (ungated) ``u_stall.clear_q``,
+                                                                                  ``u_stall.count_q``
+``swi_cfg_regs``          word index widened to four bits, offset       CFG_CLK   ``u_regs.stall_clear``
+                          0x020 read and cleared
+========================= ============================================= ========= ======================
+
+The stall flag registers ``m_axis_tvalid & ~m_axis_tready`` once before it is
+counted, so the TREADY input gets one more gate load and no path from it
+reaches the 32-bit incrementer. The release's worst setup path starts at
+``m_axis_tready`` (+13.1 ps at sign-off, signoff-top-r6).
+
+The clear is a one-CFG_CLK pulse from ``stall_clear``, which ``clear_q``
+takes into the core domain before it reaches the count, as ``parity_clear``
+is taken for ``PARITY_COUNT``. In shift mode the CFG_CLK registers see
+``scan_clk`` about 80 ps after the core leaves, so a clear that fed the 32
+count bits directly needed about 70 ps of hold padding at FF on every bit,
+which the same paths could not afford at SS in functional mode. Through one
+flop, one path is padded. The read data path from ``count_q`` to ``rdata_q``
+is a CORE_CLK to CFG_CLK path of the synchronous divide-by-2, timed like
+``ROW_COUNT``'s, and it reuses the hold padding at the ``rdata_q`` inputs.
+
+The counter is clocked from the ungated core tree, not from the gather's
+gated clock, so that a clear is taken whether or not the gather's gate is
+open.
+
+Physical change
+~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the frozen synthesis script, and the
+registers keep their names. ``flow/eco_netlist.py`` gives the new netlist the
+routed database's scan: each register takes its cell and scan input from the
+database, and the lockup latch and scan outputs are kept. The ECO stage
+(``flow/eco_route.tcl``) then has the routed database take on that netlist
+with the router's netlist update, which keeps every cell and wire that still
+serves, places the new cells in free sites next to the pins they connect to,
+and reroutes only the nets whose pins changed. Every start cell is locked,
+and held from sizing during repair. Fill and the GDS follow in the frozen
+flow's final stage. The floorplan, power grid and clock tree are kept.
+
+The 34 new core flops join leaf nets of the ungated core tree, and
+``stall_clear`` a leaf of the CFG_CLK tree, nearest to each flop, with at most
+eight new sinks on a leaf and 35 in all. No clock buffer is added. That region
+clocks the sequencer and link flops every cycle, which the counter needs, and
+the update alone had put all of them on one leaf.
+
+The new flops are scan flops. They are placed in two runs: 34 in chain 32
+after the chain's register nearest to them (``u_seq.err_clear_q[16]``), and
+``stall_clear`` in chain 39 after ``u_regs.rdata_q[17]``. Each chain's next
+register takes its scan input from the last new flop, so every new scan wire
+is short and no scan output or lockup latch changes. The chains file of the
+ECO gives the new order and inversions, and the scan shift check runs through
+every chain. On the chains, the shift-mode case on ``scan_en`` also keeps
+the new registers' data paths out of shift-mode hold, as for every other
+register.
+
+Budget
+~~~~~~
+
+The budget was set before the ECO run that the release takes, from the
+synthesized netlist and the trial runs of the stage.
+
+========================================= ================= =====================================
+Item                                      Budget            Reason
+========================================= ================= =====================================
+Cells added                               at most 450       about 190 of new logic and 35 flops
+                                                            from synthesis, hold padding
+Start cells removed                       at most 150       the read select and decode of
+                                                            ``swi_cfg_regs`` that the new netlist
+                                                            no longer uses
+Start cells moved                         0                 every start cell is locked
+Nets rerouted                             at most 900       new nets and nets with new pins
+Setup slack of new paths in the flow      at least +15 ps   the largest gap between the flow's
+                                                            and the sign-off's slack, 8.8 ps,
+                                                            with 6 ps in hand
+Setup slack at sign-off                   at least 0        every path
+Setup slack at ``m_axis_tready``'s path   at least +10 ps   release 1.1 gave +13.1 ps
+at sign-off
+Hold slack in the flow                    at least +10 ps   new paths; release 1.1 lost 4.1 ps
+                                                            from the flow to sign-off
+Hold slack at sign-off (SS and FF)        at least 0        every path
+Skew of the ungated core region           at most 60 ps     specification
+========================================= ================= =====================================
+
+The flow's extraction reads long wires about 4.5% faster than the sign-off's
+(route-r17): ``m_axis_tready``'s path gave +21.9 ps in the flow and +13.1 ps
+at sign-off, an 8.8 ps gap. The ECO's flow margins therefore stand on the
+sign-off's parasitics of release 1.1: a new path is repaired to 15 ps of
+setup, which covers that gap, and to 10 ps of hold. The repair stops at the
+start's own slack where that is lower, so no start path is repaired. The
+ECO's own sign-off run then times the whole layout on its own extraction and
+decides.
