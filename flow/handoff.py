@@ -100,7 +100,7 @@ def readback(args):
         for side in SIDES:
             flow = group_slacks(build / level / "final" / f"timing_{corner}_{mode}.{side}.rpt")
             back = group_slacks(folder / f"{side}.rpt")
-            signoff_report = Path(args.signoff or "") / level / "timing" / mode / corner.upper() / f"{side}.rpt"
+            signoff_report = Path(args.signoff or "") / (args.signoff_config or level) / "timing" / mode / corner.upper() / f"{side}.rpt"
             signoff = group_slacks(signoff_report, 1000.0) if args.signoff and signoff_report.exists() else {}
             for group in sorted(set(flow) | set(back) | set(signoff)):
                 ours, theirs, final = back.get(group), signoff.get(group), flow.get(group)
@@ -473,6 +473,7 @@ def main():
     command.add_argument("--build", required=True)
     command.add_argument("--handoff", required=True)
     command.add_argument("--signoff")
+    command.add_argument("--signoff-config", help="name of the level's sign-off configuration, if not the level's")
     command.add_argument("--readback", help="folder of the sessions, if not the hand-off's own")
     command.add_argument("--sdc", help="constraints read back, if not the hand-off's own")
     command.add_argument("--sessions", help="MODE_CORNER,... to compare")

@@ -17,6 +17,8 @@ SIGNOFF_GB_PER_THREAD := 3
 SIGNOFF_THREADS := $(shell awk -v cores=$$(nproc) '/^MemAvailable:/ { n = int($$2 / ($(SIGNOFF_GB_PER_THREAD) * 1048576)); print (n < 1 ? 1 : n < cores ? n : cores) }' /proc/meminfo)
 SIGNOFF_OUT := $(BUILD)/signoff
 LEVELS := $(LANE) $(TOP)
+ECO_CONFIG := $(TOP)_eco
+CONFIGS := $(LEVELS) $(ECO_CONFIG)
 
 # Run a step and print its time: $(call timed,NAME,COMMAND)
 timed = start=$$(date +%s); $(2); code=$$?; echo "time: $(1): $$(( $$(date +%s) - start )) s"; exit $$code
@@ -24,7 +26,7 @@ timed = start=$$(date +%s); $(2); code=$$?; echo "time: $(1): $$(( $$(date +%s) 
 .PHONY: ci-signoff ci-rtl ci-layout ci-checks signoff signoff-lock signoff-bench signoff-mutants signoff-early signoff-whole \
 	check-export check-reset check-reset-netlist check-scan check-clock-tree check-flat-timing \
 	check-layout-figures check-ir check-equiv checks
-.PHONY: $(foreach level,$(LEVELS),signoff-bench-$(level) signoff-mutants-$(level) signoff-early-$(level) signoff-whole-$(level))
+.PHONY: $(foreach config,$(CONFIGS),signoff-bench-$(config) signoff-mutants-$(config) signoff-early-$(config) signoff-whole-$(config))
 
 ci-signoff: ci-rtl ci-layout
 	@echo "ci-signoff: done"
@@ -41,14 +43,16 @@ ci-checks: check-reset check-equiv test-checks
 signoff-lock:
 	@$(call timed,signoff-lock,$(SIGNOFF) lock)
 
-# Design, bench and coverage of each level, then the error injection once the bench passes
-signoff-bench: $(foreach level,$(LEVELS),signoff-bench-$(level))
-signoff-mutants: $(foreach level,$(LEVELS),signoff-mutants-$(level))
+# Design, bench and coverage of each level and of the ECO, on its patched
+# copy, then the error injection once the bench passes
+signoff-bench: $(foreach config,$(CONFIGS),signoff-bench-$(config))
+signoff-mutants: $(foreach config,$(CONFIGS),signoff-mutants-$(config))
+signoff-bench-$(ECO_CONFIG): $(ECO_SRC)/patched
 
-$(foreach level,$(LEVELS),signoff-bench-$(level)): signoff-bench-%:
+$(foreach config,$(CONFIGS),signoff-bench-$(config)): signoff-bench-%:
 	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci/$*.bench)
 
-$(foreach level,$(LEVELS),signoff-mutants-$(level)): signoff-mutants-%: signoff-bench-%
+$(foreach config,$(CONFIGS),signoff-mutants-$(config)): signoff-mutants-%: signoff-bench-%
 	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci/$*.mutants)
 
 # Constraints and taps of each placed level
@@ -104,16 +108,18 @@ checks: check-reset check-reset-netlist check-scan check-flat-timing check-clock
 	check-ir check-equiv test-checks-layout
 	@echo "checks: done"
 
-# Every level rebuilt and signed off whole, one level at a time, then the project's own checks
-signoff-whole: $(foreach level,$(LEVELS),signoff-whole-$(level))
+# Every level and the ECO rebuilt and signed off whole, one at a time, then the project's own checks
+signoff-whole: $(foreach config,$(CONFIGS),signoff-whole-$(config))
 
 signoff-whole-$(LANE): $(BUILD)/$(LANE)/final/$(LANE).gds
 signoff-whole-$(TOP): $(BUILD)/$(TOP)/final/$(TOP).gds signoff-whole-$(LANE)
+signoff-whole-$(ECO_CONFIG): $(ECO_TOP)/final/$(TOP).gds $(ECO_TOP)/final/timing_ss.json $(ECO_SRC)/patched \
+	signoff-whole-$(LANE)
 # After a change that moves the main figures, give SIGNOFF_RECORD=--record so
 # that the runs write them to runs/signoff.csv, which is then committed
 SIGNOFF_RECORD :=
-$(foreach level,$(LEVELS),signoff-whole-$(level)): signoff-whole-%:
+$(foreach config,$(CONFIGS),signoff-whole-$(config)): signoff-whole-%:
 	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$*)
 
-signoff: signoff-lock signoff-whole checks
+signoff: signoff-lock signoff-whole checks checks-eco
 	@echo "signoff: done"
