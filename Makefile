@@ -205,7 +205,8 @@ include handoff.mk
 include eco/eco.mk
 include eco/checks.mk
 
-ci-flow: check-floorplan check-floorplan-test check-layout check-layout-test views picture-lane picture-top
+ci-flow: check-floorplan check-floorplan-test check-layout check-layout-test views picture-lane picture-top \
+	eco check-layout-eco
 	@echo "ci-flow: done"
 
 # Record the routed levels in runs/runs.csv: make record RUN=name

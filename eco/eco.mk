@@ -8,7 +8,7 @@ ECO_RTL = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(s
 ECO_FROZEN := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/tests/*.py))
 ECO_START := $(BUILD)/$(TOP)/pnr/10_final.odb
 
-.PHONY: eco-src eco-synth eco-route eco eco-views eco-frozen
+.PHONY: eco-src eco-synth eco-route eco eco-views eco-frozen check-layout-eco
 
 # Patch a copy of the frozen RTL, bench and model
 $(ECO_SRC)/inputs.sha: FORCE
@@ -118,3 +118,7 @@ eco-frozen: $(ECO_TOP)/pnr/9_eco.odb
 	@cmp -s $(ECO_TOP)/frozen.toml $(ECO_FROZEN_TOML) \
 	    || { echo "eco-frozen: $(ECO_FROZEN_TOML) differs from the layout's changes; copy $(ECO_TOP)/frozen.toml over it"; exit 1; }
 	@echo "eco-frozen: $(ECO_FROZEN_TOML) matches the layout's changes"
+
+# The routed ECO against what CI holds a layout to
+check-layout-eco: $(ECO_TOP)/final/$(TOP).gds $(ECO_TOP)/final/timing_ss.json
+	$(PYTHON) flow/check_layout.py $(TOP) --build $(ECO_BUILD) --markers pnr/eco.drc.rpt

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--build", default="build", help="folder that holds the level's build")
     parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    parser.add_argument("--markers", default="pnr/9_route.drc.rpt", help="router's report, in the level's folder")
     args = parser.parse_args()
     root = Path(args.build) / args.level
     check = Check()
@@ -44,7 +45,7 @@ def main():
     try:
         layout = json.loads((root / "final" / "layout.json").read_text())
         facts = json.loads((root / "pnr" / "10_final.facts.json").read_text())
-        markers = count_markers(root / "pnr" / "9_route.drc.rpt")
+        markers = count_markers(root / args.markers)
         timing = {corner: json.loads((root / "final" / f"timing_{corner}.json").read_text()) for corner in CORNERS}
         logs = {corner: (root / "final" / f"report_{corner}.log").read_text() for corner in CORNERS}
     except (OSError, ValueError) as error:

@@ -35,9 +35,10 @@ ci-signoff: ci-rtl ci-layout
 ci-rtl: signoff-lock signoff-bench signoff-mutants
 
 # The early sign-off of each placed level and the project's checks in CI, some
-# of which read the latest layout of each level
+# of which read the latest layout of each level, and the ECO's frozen
+# exceptions, scan chains and proof
 ci-layout: signoff-early ci-checks
-ci-checks: check-reset check-equiv test-checks
+ci-checks: check-reset check-equiv test-checks eco-frozen check-eco-scan check-eco-equiv
 
 # The lock of the specification's files
 signoff-lock:
