@@ -100,7 +100,9 @@ foreach inst $new_registers {
 }
 
 # Route the changed nets globally, then in detail
-step_hook eco_edits
+set edits [step_hook eco_edits]
+if {![dict exists $edits overflow]} { error "the global route of the changes gave no overflow figure" }
+puts "flow: global route of the changes: [dict get $edits overflow] overflow"
 detailed_route -output_drc $report_dir/eco.drc.rpt {*}[step_options detailed_route]
 
 # Timing of the routed change on extracted wires, kept for diagnosis

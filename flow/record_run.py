@@ -29,8 +29,13 @@ def routed(level, folder):
     timing = [json.loads(path.read_text()) for path in paths]
     ss = next(t for t in timing if t["corner"] == "ss")["modes"]["func"]
     hold = min(m["hold_wns_ps"] for t in timing for m in t["modes"].values())
-    overflow = re.search(r"flow: global route: (\d+) gcell edges", (folder / "8_grt.log").read_text()).group(1)
-    drc = sum(1 for line in (folder / "9_route.drc.rpt").read_text().splitlines() if line.startswith("violation type:"))
+    if (folder / "9_eco.log").exists():
+        overflow = re.search(r"flow: global route of the changes: (\d+) overflow", (folder / "9_eco.log").read_text()).group(1)
+        markers = folder / "eco.drc.rpt"
+    else:
+        overflow = re.search(r"flow: global route: (\d+) gcell edges", (folder / "8_grt.log").read_text()).group(1)
+        markers = folder / "9_route.drc.rpt"
+    drc = sum(1 for line in markers.read_text().splitlines() if line.startswith("violation type:"))
     facts = json.load(open(folder / "10_final.facts.json"))
     return {"stage": facts["stage"], "wns_ps": f"{ss['setup_wns_ps']:.1f}", "tns_ps": f"{ss['setup_tns_ps']:.1f}",
             "worst_hold_ps": f"{hold:.1f}", "overflow": overflow, "drc": str(drc),
@@ -39,7 +44,11 @@ def routed(level, folder):
 
 
 def start(folder):
-    return f"{start_utilization(json.load(open(folder / '5_scan.facts.json'))):.1f}"
+    """The level's starting utilization; an ECO keeps the release's floorplan and takes its figure."""
+    facts = folder / "5_scan.facts.json"
+    if not facts.exists() and (folder / "9_eco.log").exists():
+        facts = folder.parents[2] / folder.parent.name / "pnr" / "5_scan.facts.json"
+    return f"{start_utilization(json.load(open(facts))):.1f}"
 
 
 def placed(folder):
