@@ -69,5 +69,5 @@ check-eco-test-ir-drop: $(ECO_FINAL) | $(ECO_BUILD)/$(LANE)
 	    --out $(ECO_BUILD)/checks/tests/ir_drop
 
 checks-eco: check-eco-reset check-eco-reset-netlist check-eco-scan check-eco-flat-timing check-eco-clock-tree \
-	check-eco-layout-figures check-eco-ir check-eco-equiv check-eco-test-layout
+	check-eco-layout-figures check-eco-ir check-eco-equiv check-eco-test-layout eco-proof test-eco-proof
 	@echo "checks-eco: done"

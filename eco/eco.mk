@@ -8,7 +8,7 @@ ECO_RTL = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(s
 ECO_FROZEN := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/tests/*.py))
 ECO_START := $(BUILD)/$(TOP)/pnr/10_final.odb
 
-.PHONY: eco-src eco-synth eco-route eco eco-views eco-frozen check-layout-eco
+.PHONY: eco-src eco-synth eco-route eco eco-views eco-frozen check-layout-eco eco-proof test-eco-proof
 
 # Patch a copy of the frozen RTL, bench and model
 $(ECO_SRC)/inputs.sha: FORCE
@@ -122,3 +122,25 @@ eco-frozen: $(ECO_TOP)/pnr/9_eco.odb
 # The routed ECO against what CI holds a layout to
 check-layout-eco: $(ECO_TOP)/final/$(TOP).gds $(ECO_TOP)/final/timing_ss.json
 	$(PYTHON) flow/check_layout.py $(TOP) --build $(ECO_BUILD) --markers pnr/eco.drc.rpt
+
+# The counter's saturation and clear, proved on its RTL (the bench cannot
+# reach 2^32 stall edges), and the proof seen to fail on a copy that wraps
+ECO_PROOF = $(ECO_BUILD)/proof
+PROOF := sby
+
+eco-proof: $(ECO_SRC)/patched
+	@rm -rf $(ECO_PROOF)/run* && mkdir -p $(ECO_PROOF)
+	@cd $(ECO_SRC) && { $(PROOF) -f --prefix $(abspath $(ECO_PROOF))/run tb/swi_stall_count.sby \
+	    > $(abspath $(ECO_PROOF))/proof.log 2>&1; echo $$? > $(abspath $(ECO_PROOF))/exit_code; }
+	@grep -h "DONE" $(ECO_PROOF)/proof.log || true
+	@$(PYTHON) checks/proof.py eco_proof $(ECO_PROOF)/exit_code $(ECO_PROOF)/proof.log
+
+test-eco-proof: $(ECO_SRC)/patched
+	@rm -rf $(ECO_PROOF)/wrap && mkdir -p $(ECO_PROOF)/wrap/rtl $(ECO_PROOF)/wrap/tb
+	@cp $(ECO_SRC)/tb/swi_stall_count.sby $(ECO_SRC)/tb/swi_stall_count_proof.sv $(ECO_PROOF)/wrap/tb/
+	sed "s/ && count_q != '1)/)/" $(ECO_SRC)/rtl/swi_stall_count.sv > $(ECO_PROOF)/wrap/rtl/swi_stall_count.sv
+	@! cmp -s $(ECO_SRC)/rtl/swi_stall_count.sv $(ECO_PROOF)/wrap/rtl/swi_stall_count.sv \
+	    || { echo "test-eco-proof: the saturation was not taken out"; exit 1; }
+	@cd $(ECO_PROOF)/wrap && { $(PROOF) -f --prefix run tb/swi_stall_count.sby > proof.log 2>&1; echo $$? > exit_code; }
+	@grep -h "DONE" $(ECO_PROOF)/wrap/proof.log || true
+	@$(PYTHON) checks/proof.py test_eco_proof $(ECO_PROOF)/wrap/exit_code $(ECO_PROOF)/wrap/proof.log 2

@@ -133,6 +133,17 @@ set setup_margin [expr {min($ECO_SETUP_MARGIN_PS, $start_setup)}]
 set hold_margin [expr {min($ECO_HOLD_MARGIN_PS, $start_hold)}]
 puts [format "flow: repair margins: setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin]
 
+# Read the hold of the CORE_CLK to CFG_CLK read paths as sign-off does. Its
+# extraction puts the divider's trunk, and with it every CFG_CLK register,
+# about 13 ps later at FF than the flow's: the read path into
+# u_regs.rdata_q[28] had +12.6 ps here and -2.0 ps at sign-off (eco-r1). For
+# the repair those paths take 15 ps of hold uncertainty on top of the
+# constraints' 10 ps, in functional mode. The session's time unit is the ps.
+set ECO_READ_HOLD_UNCERTAINTY_PS 25
+set_mode func
+set_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk] $ECO_READ_HOLD_UNCERTAINTY_PS
+puts "flow: hold uncertainty from core_clk to cfg_clk for the repair: $ECO_READ_HOLD_UNCERTAINTY_PS ps"
+
 # Hold every start cell for the repair, so that only new cells are sized and
 # new buffers are added
 set held {}

@@ -38,7 +38,7 @@ ci-rtl: signoff-lock signoff-bench signoff-mutants
 # of which read the latest layout of each level, and the ECO's frozen
 # exceptions, scan chains and proof
 ci-layout: signoff-early ci-checks
-ci-checks: check-reset check-equiv test-checks eco-frozen check-eco-scan check-eco-equiv
+ci-checks: check-reset check-equiv test-checks eco-frozen check-eco-scan check-eco-equiv eco-proof test-eco-proof
 
 # The lock of the specification's files
 signoff-lock:
