@@ -122,5 +122,8 @@ SIGNOFF_RECORD :=
 $(foreach config,$(CONFIGS),signoff-whole-$(config)): signoff-whole-%:
 	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$*)
 
-signoff: signoff-lock signoff-whole checks checks-eco
+# The checks read the sign-off runs' power, so they follow the whole runs,
+# one at a time, also when the runs themselves go side by side (make -j)
+signoff: signoff-lock signoff-whole
+	@$(MAKE) --no-print-directory -j 1 checks checks-eco
 	@echo "signoff: done"
