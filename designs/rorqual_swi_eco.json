@@ -118,13 +118,7 @@
       "+test=rst_cfg",
       "+test=rst_srx",
       "+test=rst_all",
-      "+test=test_mode",
-      "+test=stall_count",
-      "+test=stall_clear",
-      "+test=stall_regs",
-      "+test=stall_rst_core",
-      "+test=stall_rst_cfg",
-      "+test=stall_rst_srx"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

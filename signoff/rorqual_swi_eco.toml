@@ -104,8 +104,63 @@ files = ["build/eco/src/tb/models/fakeram_256x128.sv", "build/eco/src/tb/models/
 plusargs = ["+test=gates"]
 timescale = "1ns/1ps"
 
+# STALL_COUNT runs of the patched bench, beside the release's 12 runs of the
+# design description, which is all that a description may list
+[[extra_bench]]
+top = "rorqual_swi_tb"
+files = ["build/eco/src/tb/models/fakeram_256x128.sv", "build/eco/src/tb/models/fakeram7_256x256.sv", "build/eco/src/tb/models/fakeram7_64x256.sv", "build/eco/src/tb/rorqual_swi_tb.sv"]
+plusargs = ["+test=stall_count"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "rorqual_swi_tb"
+files = ["build/eco/src/tb/models/fakeram_256x128.sv", "build/eco/src/tb/models/fakeram7_256x256.sv", "build/eco/src/tb/models/fakeram7_64x256.sv", "build/eco/src/tb/rorqual_swi_tb.sv"]
+plusargs = ["+test=stall_clear"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "rorqual_swi_tb"
+files = ["build/eco/src/tb/models/fakeram_256x128.sv", "build/eco/src/tb/models/fakeram7_256x256.sv", "build/eco/src/tb/models/fakeram7_64x256.sv", "build/eco/src/tb/rorqual_swi_tb.sv"]
+plusargs = ["+test=stall_regs"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "rorqual_swi_tb"
+files = ["build/eco/src/tb/models/fakeram_256x128.sv", "build/eco/src/tb/models/fakeram7_256x256.sv", "build/eco/src/tb/models/fakeram7_64x256.sv", "build/eco/src/tb/rorqual_swi_tb.sv"]
+plusargs = ["+test=stall_rst_core"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "rorqual_swi_tb"
+files = ["build/eco/src/tb/models/fakeram_256x128.sv", "build/eco/src/tb/models/fakeram7_256x256.sv", "build/eco/src/tb/models/fakeram7_64x256.sv", "build/eco/src/tb/rorqual_swi_tb.sv"]
+plusargs = ["+test=stall_rst_cfg"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "rorqual_swi_tb"
+files = ["build/eco/src/tb/models/fakeram_256x128.sv", "build/eco/src/tb/models/fakeram7_256x256.sv", "build/eco/src/tb/models/fakeram7_64x256.sv", "build/eco/src/tb/rorqual_swi_tb.sv"]
+plusargs = ["+test=stall_rst_srx"]
+timescale = "1ns/1ps"
+
 # Power over whole planes at the sensor's peak with full windows, before the backlog
 [power]
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# The ECO's budget (doc/plan.rst, Stall counter ECO)
+[[goal]]
+figure = "cells_added"
+max = 450
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
