@@ -124,9 +124,11 @@ check-layout-eco: $(ECO_TOP)/final/$(TOP).gds $(ECO_TOP)/final/timing_ss.json
 	$(PYTHON) flow/check_layout.py $(TOP) --build $(ECO_BUILD) --markers pnr/eco.drc.rpt
 
 # The counter's saturation and clear, proved on its RTL (the bench cannot
-# reach 2^32 stall edges), and the proof seen to fail on a copy that wraps
+# reach 2^32 stall edges), and the proof seen to fail on a copy that wraps.
+# The proof's tools are given a short TMPDIR and a terminal type, without
+# which the model checker was seen to hang, and a time-out fails the run.
 ECO_PROOF = $(ECO_BUILD)/proof
-PROOF := sby
+PROOF := timeout 900 env TMPDIR=/tmp TERM=xterm sby
 
 eco-proof: $(ECO_SRC)/patched
 	@rm -rf $(ECO_PROOF)/run* && mkdir -p $(ECO_PROOF)
@@ -141,6 +143,6 @@ test-eco-proof: $(ECO_SRC)/patched
 	sed "s/ && count_q != '1)/)/" $(ECO_SRC)/rtl/swi_stall_count.sv > $(ECO_PROOF)/wrap/rtl/swi_stall_count.sv
 	@! cmp -s $(ECO_SRC)/rtl/swi_stall_count.sv $(ECO_PROOF)/wrap/rtl/swi_stall_count.sv \
 	    || { echo "test-eco-proof: the saturation was not taken out"; exit 1; }
-	@cd $(ECO_PROOF)/wrap && { $(PROOF) -f --prefix run tb/swi_stall_count.sby > proof.log 2>&1; echo $$? > exit_code; }
+	@cd $(ECO_PROOF)/wrap && { $(PROOF) -f --prefix run tb/swi_stall_count.sby prove_z3 > proof.log 2>&1; echo $$? > exit_code; }
 	@grep -h "DONE" $(ECO_PROOF)/wrap/proof.log || true
 	@$(PYTHON) checks/proof.py test_eco_proof $(ECO_PROOF)/wrap/exit_code $(ECO_PROOF)/wrap/proof.log 2
