@@ -137,12 +137,22 @@ eco-proof: $(ECO_SRC)/patched
 	@grep -h "DONE" $(ECO_PROOF)/proof.log || true
 	@$(PYTHON) checks/proof.py eco_proof $(ECO_PROOF)/exit_code $(ECO_PROOF)/proof.log
 
+ECO_WRAP_EDIT := s/ \&\& count_q != '1)/)/
+ECO_BIT10_EDIT := s/count_q != '1/count_q != 32'hFFFFFBFF/
+
 test-eco-proof: $(ECO_SRC)/patched
-	@rm -rf $(ECO_PROOF)/wrap && mkdir -p $(ECO_PROOF)/wrap/rtl $(ECO_PROOF)/wrap/tb
-	@cp $(ECO_SRC)/tb/swi_stall_count.sby $(ECO_SRC)/tb/swi_stall_count_proof.sv $(ECO_PROOF)/wrap/tb/
-	sed "s/ && count_q != '1)/)/" $(ECO_SRC)/rtl/swi_stall_count.sv > $(ECO_PROOF)/wrap/rtl/swi_stall_count.sv
-	@! cmp -s $(ECO_SRC)/rtl/swi_stall_count.sv $(ECO_PROOF)/wrap/rtl/swi_stall_count.sv \
-	    || { echo "test-eco-proof: the saturation was not taken out"; exit 1; }
-	@cd $(ECO_PROOF)/wrap && { $(PROOF) -f --prefix run tb/swi_stall_count.sby prove_z3 > proof.log 2>&1; echo $$? > exit_code; }
-	@grep -h "DONE" $(ECO_PROOF)/wrap/proof.log || true
-	@$(PYTHON) checks/proof.py test_eco_proof $(ECO_PROOF)/wrap/exit_code $(ECO_PROOF)/wrap/proof.log 2
+	@$(call eco_broken_proof,wrap,$(ECO_WRAP_EDIT))
+	@$(call eco_broken_proof,bit10,$(ECO_BIT10_EDIT))
+
+# Prove a copy of the counter changed by a sed expression, which must fail:
+# $(call eco_broken_proof,NAME,EXPRESSION). The second copy is the one mutant
+# of the counter that sign-off's mutants left alive, since the bench cannot
+# reach the count's top.
+eco_broken_proof = rm -rf $(ECO_PROOF)/$(1) && mkdir -p $(ECO_PROOF)/$(1)/rtl $(ECO_PROOF)/$(1)/tb && \
+	cp $(ECO_SRC)/tb/swi_stall_count.sby $(ECO_SRC)/tb/swi_stall_count_proof.sv $(ECO_PROOF)/$(1)/tb/ && \
+	sed "$(2)" $(ECO_SRC)/rtl/swi_stall_count.sv > $(ECO_PROOF)/$(1)/rtl/swi_stall_count.sv && \
+	{ ! cmp -s $(ECO_SRC)/rtl/swi_stall_count.sv $(ECO_PROOF)/$(1)/rtl/swi_stall_count.sv \
+	    || { echo "test-eco-proof: $(1): the copy is unchanged"; exit 1; }; } && \
+	( cd $(ECO_PROOF)/$(1) && { $(PROOF) -f --prefix run tb/swi_stall_count.sby prove_z3 > proof.log 2>&1; echo $$? > exit_code; } ) && \
+	{ grep -h "DONE" $(ECO_PROOF)/$(1)/proof.log || true; } && \
+	$(PYTHON) checks/proof.py test_eco_proof_$(1) $(ECO_PROOF)/$(1)/exit_code $(ECO_PROOF)/$(1)/proof.log 2

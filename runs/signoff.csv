@@ -16,6 +16,23 @@ rorqual_swi,setup_slack_ns,0.013143
 rorqual_swi,synth_cells,25800
 rorqual_swi,timed_endpoints,57042
 rorqual_swi,wire_length_um,1.8181e+06
+rorqual_swi_eco,bench_peak_rows_lost,0
+rorqual_swi_eco,bench_row_step_cycles_x100,200
+rorqual_swi_eco,bench_steady_from_ns,8555.15
+rorqual_swi_eco,bench_steady_to_ns,11553.4
+rorqual_swi_eco,cell_area_um2,10862.2
+rorqual_swi_eco,core_area_um2,366166
+rorqual_swi_eco,die_area_um2,371457
+rorqual_swi_eco,excepted_endpoints,266
+rorqual_swi_eco,exceptions,20
+rorqual_swi_eco,hold_slack_ns,0.00871
+rorqual_swi_eco,max_delays_ns,13.813
+rorqual_swi_eco,period_ns,0.7407
+rorqual_swi_eco,power_mw,503.315
+rorqual_swi_eco,setup_slack_ns,0.01353
+rorqual_swi_eco,synth_cells,25920
+rorqual_swi_eco,timed_endpoints,57182
+rorqual_swi_eco,wire_length_um,1.82107e+06
 swi_lane,bench_peak_rows_lost,0
 swi_lane,bench_row_step_cycles_x100,200
 swi_lane,bench_steady_from_ns,8555.15
