@@ -30,7 +30,8 @@ def routed(level, folder):
     ss = next(t for t in timing if t["corner"] == "ss")["modes"]["func"]
     hold = min(m["hold_wns_ps"] for t in timing for m in t["modes"].values())
     if (folder / "9_eco.log").exists():
-        overflow = re.search(r"flow: global route of the changes: (\d+) overflow", (folder / "9_eco.log").read_text()).group(1)
+        overflow = re.search(r"flow: global route of the changes: ([\d.]+) overflow", (folder / "9_eco.log").read_text()).group(1)
+        overflow = f"{float(overflow):.0f}"
         markers = folder / "eco.drc.rpt"
     else:
         overflow = re.search(r"flow: global route: (\d+) gcell edges", (folder / "8_grt.log").read_text()).group(1)

@@ -2,10 +2,10 @@ eco-r1
 ======
 
 The first layout of the stall counter ECO on release 1.1's routed top
-(route-r17), made by ``make eco`` at commit 56dba39. It was reached in seven
-trial runs of the ECO stage on the same start, each judged on the routed and
-extracted change before repair. The trials ran from scratch copies of the
-stage script and are not in ``runs.csv``.
+(route-r17), made by ``make eco`` with the stage of commit 682789c. It was
+reached in seven trial runs of the ECO stage on the same start, each judged on
+the routed and extracted change before repair. The trials ran from scratch
+copies of the stage script and are not in ``runs.csv``.
 
 Trials
 ------

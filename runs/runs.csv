@@ -36,3 +36,5 @@ route-r15-top,2026-12-26,cf4faf4,rorqual_swi,10_final,20.8,0.0,15.1,0,0,10836,64
 route-r16-top,2026-12-26,-,rorqual_swi,10_final,20.7,0.0,14.4,0,0,10846,64.3,60.2
 route-r17-lane,2026-12-26,710c28f,swi_lane,10_final,36.8,0.0,15.4,0,0,3390,67.7,64.0
 route-r17-top,2026-12-26,710c28f,rorqual_swi,10_final,21.9,0.0,15.1,0,0,10836,64.3,60.2
+eco-r1-top,2026-12-26,682789c,rorqual_swi,10_final,15.9,0.0,12.4,-,0,-,64.3,60.2
+eco-r2-top,2026-12-26,27a83b9,rorqual_swi,10_final,15.8,0.0,12.3,0,0,10862,64.3,60.2
