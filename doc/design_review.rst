@@ -421,7 +421,7 @@ The rows below are the faults that the review could show, with what was done.
        is repaired to 10 ps in the flow at every end that misses it, and the
        stage lists every cell added and removed.
      - ECO stage (``eco.changes.rpt``); sign-off ``slack`` at FF
-     - see runs
+     - passes (hold +8.7 ps, signoff-eco-r3)
    * - S2
      - The new gate load on ``m_axis_tready`` may land on the root of its
        buffer tree, which the release's worst path (+13.1 ps) shares, and
@@ -431,7 +431,7 @@ The rows below are the faults that the review could show, with what was done.
        the port net takes no new load. The budget holds the path at +10 ps at
        sign-off. The new end is repaired to 10 ps of hold in the flow.
      - ECO stage timing; sign-off ``slack``
-     - see runs
+     - passes (+13.5 ps, signoff-eco-r3)
    * - S3
      - A four-bit word index maps 16 words where 9 exist. Depending on the
        decode, 0x024 to 0x03C return OKAY, 0x020 returns SLVERR, or 0x420
@@ -440,7 +440,7 @@ The rows below are the faults that the review could show, with what was done.
      - The specification states the decode: 0x000 to 0x020 with address
        bits [11:6] at 0, every other address SLVERR.
      - bench ``stall_regs``
-     - see runs
+     - passes (signoff-eco-r3)
    * - S4
      - The bench cannot reach saturation (3.2 s of stall), so the
        saturation branch stays uncovered and a wrapping mutant survives.
@@ -450,7 +450,7 @@ The rows below are the faults that the review could show, with what was done.
        register is not used, because the bench also runs on the netlists,
        which have no such name. The uncovered branch is listed.
      - ``make eco-proof``
-     - see runs
+     - proved; branch listed
    * - S5
      - Off the chains, the new flops' faults are reached only by register
        reads, which cannot see the upper count bits, and the release's scan
@@ -460,7 +460,7 @@ The rows below are the faults that the review could show, with what was done.
        after the chain's register nearest to it. This also takes their data
        paths out of shift-mode hold.
      - ``make checks-eco`` (scan shift)
-     - see runs
+     - passes (eco-r2)
    * - S6
      - The clock tree changes where new sinks join leaf nets, and the budget
        held only the region skew, not the insertion limit, the skew over all
@@ -470,7 +470,7 @@ The rows below are the faults that the review could show, with what was done.
      - The plan says the leaves change, at most eight new sinks a leaf. The
        ECO's clock figures and trunk table are measured again.
      - ``make checks-eco`` (clock tree); final report
-     - see runs
+     - passes (eco-r2)
    * - S7
      - The rule that gives each end release 1.1's gap between the flow's and
        the sign-off's slack does not hold for ends whose paths are new, and
@@ -480,7 +480,7 @@ The rows below are the faults that the review could show, with what was done.
        largest gap of 8.8 ps, and to 10 ps of hold. The ECO's sign-off run
        decides on its own extraction.
      - ECO stage; sign-off ``slack``
-     - see runs
+     - passes (signoff-eco-r3)
    * - S8
      - The plan named no sign-off configuration with a [frozen] table and
        goals, no equivalence of the edited layout with the patched RTL, and
@@ -489,7 +489,7 @@ The rows below are the faults that the review could show, with what was done.
      - ``signoff/rorqual_swi_eco.toml``, ``make checks-eco`` (equivalence)
        and ``make ci`` cover them.
      - sign-off ``frozen``, ``equiv``, ``rtl``; CI
-     - see runs
+     - passes (signoff-eco-r3, CI)
    * - S9
      - No reset test was planned. A core reset in the CFG_CLK cycle of a
        clearing write leaves the clear pending while CFG_CLK is stopped.
@@ -497,8 +497,8 @@ The rows below are the faults that the review could show, with what was done.
      - The specification states the case. The bench resets each domain
        alone in mid-traffic with stalls and accesses the register in the
        first cycle after.
-     - bench ``rst_core``, ``rst_cfg``, ``rst_srx``
-     - see runs
+     - bench ``stall_rst_core``, ``stall_rst_cfg``, ``stall_rst_srx``
+     - passes (signoff-eco-r3)
    * - S10
      - The text promised counts while the gather's gate is closed, which
        cannot happen, gave the TLAST case twice, and the release twice. A
