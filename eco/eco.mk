@@ -131,11 +131,8 @@ ECO_PROOF = $(ECO_BUILD)/proof
 PROOF := timeout 900 env TMPDIR=/tmp TERM=xterm sby
 
 eco-proof: $(ECO_SRC)/patched
-	@rm -rf $(ECO_PROOF)/run* && mkdir -p $(ECO_PROOF)
-	@cd $(ECO_SRC) && { $(PROOF) -f --prefix $(abspath $(ECO_PROOF))/run tb/swi_stall_count.sby \
-	    > $(abspath $(ECO_PROOF))/proof.log 2>&1; echo $$? > $(abspath $(ECO_PROOF))/exit_code; }
-	@grep -h "DONE" $(ECO_PROOF)/proof.log || true
-	@$(PYTHON) checks/proof.py eco_proof $(ECO_PROOF)/exit_code $(ECO_PROOF)/proof.log
+	@rm -rf $(ECO_PROOF)/rtl && mkdir -p $(ECO_PROOF)/rtl
+	@$(call eco_prove,rtl,$(ECO_SRC),,eco_proof,0)
 
 ECO_WRAP_EDIT := s/ \&\& count_q != '1)/)/
 ECO_BIT10_EDIT := s/count_q != '1/count_q != 32'hFFFFFBFF/
@@ -143,6 +140,14 @@ ECO_BIT10_EDIT := s/count_q != '1/count_q != 32'hFFFFFBFF/
 test-eco-proof: $(ECO_SRC)/patched
 	@$(call eco_broken_proof,wrap,$(ECO_WRAP_EDIT))
 	@$(call eco_broken_proof,bit10,$(ECO_BIT10_EDIT))
+
+# Run the proof from FOLDER, which holds rtl/ and tb/, with its results in
+# $(ECO_PROOF)/NAME, and judge its exit code:
+# $(call eco_prove,NAME,FOLDER,TASKS,CHECK,EXIT)
+eco_prove = ( cd $(2) && { $(PROOF) -f --prefix $(abspath $(ECO_PROOF))/$(1)/run tb/swi_stall_count.sby $(3) \
+	    > $(abspath $(ECO_PROOF))/$(1)/proof.log 2>&1; echo $$? > $(abspath $(ECO_PROOF))/$(1)/exit_code; } ) && \
+	{ grep -h "DONE" $(ECO_PROOF)/$(1)/proof.log || true; } && \
+	$(PYTHON) checks/proof.py $(4) $(ECO_PROOF)/$(1)/exit_code $(ECO_PROOF)/$(1)/proof.log $(5)
 
 # Prove a copy of the counter changed by a sed expression, which must fail:
 # $(call eco_broken_proof,NAME,EXPRESSION). The second copy is the one mutant
@@ -153,6 +158,4 @@ eco_broken_proof = rm -rf $(ECO_PROOF)/$(1) && mkdir -p $(ECO_PROOF)/$(1)/rtl $(
 	sed "$(2)" $(ECO_SRC)/rtl/swi_stall_count.sv > $(ECO_PROOF)/$(1)/rtl/swi_stall_count.sv && \
 	{ ! cmp -s $(ECO_SRC)/rtl/swi_stall_count.sv $(ECO_PROOF)/$(1)/rtl/swi_stall_count.sv \
 	    || { echo "test-eco-proof: $(1): the copy is unchanged"; exit 1; }; } && \
-	( cd $(ECO_PROOF)/$(1) && { $(PROOF) -f --prefix run tb/swi_stall_count.sby prove_z3 > proof.log 2>&1; echo $$? > exit_code; } ) && \
-	{ grep -h "DONE" $(ECO_PROOF)/$(1)/proof.log || true; } && \
-	$(PYTHON) checks/proof.py test_eco_proof_$(1) $(ECO_PROOF)/$(1)/exit_code $(ECO_PROOF)/$(1)/proof.log 2
+	$(call eco_prove,$(1),$(ECO_PROOF)/$(1),prove_z3,test_eco_proof_$(1),2)
