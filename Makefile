@@ -15,11 +15,6 @@ export FLOW_BUILD = $(BUILD)
 LANE := swi_lane
 TOP := rorqual_swi
 
-# The ECO's patched sources and layout, under a build folder of its own
-ECO_BUILD = $(BUILD)/eco
-ECO_SRC = $(ECO_BUILD)/src
-ECO_TOP = $(ECO_BUILD)/$(TOP)
-
 include tools/flow.mk
 
 # Targets that live with their own parts. The protocol models (make model)
@@ -27,6 +22,7 @@ include tools/flow.mk
 include model/model.mk
 include tools/sim.mk
 include signoff/signoff.mk
+include tb/proof.mk
 CI_TARGETS := ci-flow ci-signoff
 
 .PHONY: help ci synth-lane place-lane cts-lane grt-lane route-lane recover-lane final-lane abstract-lane picture-lane \
@@ -200,13 +196,7 @@ views: views-lane views-top
 # Hand-off views of both levels with their manifests: make handoff RUN=name
 include handoff.mk
 
-# The stall counter ECO on the routed top of release 1.1, and the project's
-# checks on its layout
-include eco/eco.mk
-include eco/checks.mk
-
-ci-flow: check-floorplan check-floorplan-test check-layout check-layout-test views picture-lane picture-top \
-	eco check-layout-eco
+ci-flow: check-floorplan check-floorplan-test check-layout check-layout-test views picture-lane picture-top
 	@echo "ci-flow: done"
 
 # Record the routed levels in runs/runs.csv: make record RUN=name

@@ -7,11 +7,11 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 handoff_copy = @mkdir -p $(@D) && cp $(1) $@
 
-.PHONY: handoff handoff-eco handoff-test
+.PHONY: handoff handoff-test
 
 # The clock tree check reads build/ whatever BUILD names, so from any other
 # folder the trunk table would describe another layout
-ifneq ($(filter handoff handoff-eco,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifneq ($(realpath $(BUILD)),$(realpath build))
 $(error handoff: checks/clock_tree.py reads build/, not $(BUILD); run it from a checkout whose build/ is $(BUILD))
 endif
@@ -80,17 +80,6 @@ $(eval $(call handoff_level,$(TOP),$(LANE),$(HANDOFF)/$(TOP)/trunk_table.rst,$(B
 handoff: $(HANDOFF)/$(LANE)/manifest.json $(HANDOFF)/$(TOP)/manifest.json
 	@echo "handoff: $(HANDOFF)/$(LANE) and $(HANDOFF)/$(TOP)"
 
-# The ECO's hand-off: the release's lane and the changed top, with the trunk
-# table of the ECO's layout
-HANDOFF_ECO := $(BUILD)/handoff-eco
-$(HANDOFF_ECO)/$(TOP)/trunk_table.rst: check-eco-clock-tree
-	$(call handoff_copy,$(ECO_BUILD)/checks/trunk_table.rst)
-
-$(eval $(call handoff_level,$(LANE),,,$(BUILD),$(HANDOFF_ECO),$(LANE)))
-$(eval $(call handoff_level,$(TOP),$(LANE),$(HANDOFF_ECO)/$(TOP)/trunk_table.rst,$(ECO_BUILD),$(HANDOFF_ECO),$(TOP)_eco))
-
-handoff-eco: $(HANDOFF_ECO)/$(LANE)/manifest.json $(HANDOFF_ECO)/$(TOP)/manifest.json
-	@echo "handoff-eco: $(HANDOFF_ECO)/$(LANE) and $(HANDOFF_ECO)/$(TOP)"
 
 # The readback must fail on the lane's functional constraints without srx_clk
 HANDOFF_TEST := $(HANDOFF_CHECKS)/test

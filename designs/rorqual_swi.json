@@ -21,6 +21,7 @@
     "rtl/swi_lane_link.sv",
     "rtl/swi_out_gather.sv",
     "rtl/swi_cfg_regs.sv",
+    "rtl/swi_stall_count.sv",
     "rtl/rorqual_swi.sv"
   ],
   "inc": [],
@@ -107,15 +108,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=regs",
+      "+test=regs,stall_regs",
       "+test=roi",
-      "+test=silent",
-      "+test=stall",
+      "+test=silent,stall_clear",
+      "+test=stall,stall_count",
       "+test=skew",
       "+test=length",
-      "+test=rst_core",
-      "+test=rst_cfg",
-      "+test=rst_srx",
+      "+test=rst_core,stall_rst_core",
+      "+test=rst_cfg,stall_rst_cfg",
+      "+test=rst_srx,stall_rst_srx",
       "+test=rst_all",
       "+test=test_mode"
     ]

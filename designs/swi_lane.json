@@ -50,6 +50,7 @@
       "rtl/swi_lane_link.sv",
       "rtl/swi_out_gather.sv",
       "rtl/swi_cfg_regs.sv",
+      "rtl/swi_stall_count.sv",
       "rtl/rorqual_swi.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_256x256.sv",

@@ -80,8 +80,8 @@ the build folder::
     python3 -m venv build/model/venv
     build/model/venv/bin/pip install pytest numpy
 
-``make model-reference`` runs the 34 tests in ``model/tests`` (about 13 s),
-then ``model/mutation_check.py``, which runs them against 37 faulty copies of
+``make model-reference`` runs the 36 tests in ``model/tests`` (about 13 s),
+then ``model/mutation_check.py``, which runs them against 40 faulty copies of
 the model and the runner (about 2 minutes with four jobs). It fails unless
 every copy is caught by some test and every test catches some copy.
 

@@ -666,6 +666,11 @@ at both levels with the bench (``make ci``).
 Stall counter ECO (release 1.2)
 -------------------------------
 
+From release 1.3 the register is part of the RTL, the bench and the model, as
+release 1.2 signed it off, and both levels are laid out again with it. This
+section records how release 1.2 added it to the routed top of release 1.1,
+whose commit keeps the ECO's patch, configuration and checks.
+
 ``STALL_COUNT`` (interface, Registers) is added to the routed top of release
 1.1 as a functional ECO. The frozen RTL, bench, constraints and layout scripts
 stay as they are, so that ``make`` still rebuilds and signs off release 1.1.

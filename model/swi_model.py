@@ -19,6 +19,7 @@ BEAT_BITS = 256
 BEATS_PER_LANE = LANE_PIXELS * COUNT_BITS // BEAT_BITS
 ALL_LANES = (1 << LANES) - 1
 PARITY_MAX = 0xFFFF
+STALL_MAX = 0xFFFFFFFF
 
 # ERR register fields
 ERR_ALIGN = 1 << 16
@@ -133,6 +134,17 @@ class ClearParity:
     pass
 
 
+@dataclass
+class Stall:
+    """CORE_CLK edges with TVALID high and TREADY low."""
+    edges: int
+
+
+@dataclass
+class ClearStall:
+    pass
+
+
 # Results
 
 @dataclass
@@ -201,6 +213,7 @@ class SwiModel:
             "PARITY_COUNT": self.parity_count,
             "STEP_COUNT": self.step_count & 0xFFFFFFFF,
             "ROW_COUNT": self.row_count & 0xFFFFFFFF,
+            "STALL_COUNT": self.stall_count,
         }
 
     # Event dispatch
@@ -224,6 +237,8 @@ class SwiModel:
             Skew: self._skew,
             ClearErr: self._clear_err,
             ClearParity: self._clear_parity,
+            Stall: self._stall,
+            ClearStall: self._clear_stall,
         }[type(event)]
         handler(event)
         self._advance()
@@ -243,6 +258,7 @@ class SwiModel:
         self.parity_count = 0
         self.step_count = 0
         self.row_count = 0
+        self.stall_count = 0
         self.recent_steps = deque(maxlen=4)
 
     def _active(self):
@@ -462,3 +478,12 @@ class SwiModel:
 
     def _clear_parity(self, event):
         self.parity_count = 0
+
+    def _stall(self, event):
+        # TVALID is held low while the core domain is in reset
+        if self.core_in_reset:
+            return
+        self.stall_count = min(self.stall_count + event.edges, STALL_MAX)
+
+    def _clear_stall(self, event):
+        self.stall_count = 0

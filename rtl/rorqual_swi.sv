@@ -143,6 +143,7 @@ module rorqual_swi
   logic [LANES-1:0]                   roi_lanes;
   logic [17:0]                        err_clear;
   logic                               parity_clear;
+  logic                               stall_clear;
   logic                               status_run;
   logic                               status_align;
   logic                               status_full;
@@ -151,6 +152,7 @@ module rorqual_swi
   logic [15:0]                        parity_count;
   logic [31:0]                        step_count;
   logic [31:0]                        row_count;
+  logic [31:0]                        stall_count;
 
   // Clock root and reset synchronizers
   swi_clock_root u_clock_root (
@@ -345,6 +347,17 @@ module rorqual_swi
     .gather_busy   (gather_busy)
   );
 
+  // Output stall counter
+  // Clock it from the root, not the gather's gate, to count while that gate is closed
+  swi_stall_count u_stall (
+    .clk    (core_clk_root),
+    .rst_n  (core_rst_sync_n),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready),
+    .clear  (stall_clear),
+    .count  (stall_count)
+  );
+
   // Control and status registers
   swi_cfg_regs u_regs (
     .clk            (cfg_clk),
@@ -371,6 +384,7 @@ module rorqual_swi
     .roi_lanes      (roi_lanes),
     .err_clear      (err_clear),
     .parity_clear   (parity_clear),
+    .stall_clear    (stall_clear),
     .status_run     (status_run),
     .status_align   (status_align),
     .status_full    (status_full),
@@ -378,7 +392,8 @@ module rorqual_swi
     .err_status     (err_status),
     .parity_count   (parity_count),
     .step_count     (step_count),
-    .row_count      (row_count)
+    .row_count      (row_count),
+    .stall_count    (stall_count)
   );
 
   // Lane partitions, lane 0 at the west; the chain runs east to west

@@ -27,6 +27,7 @@ module swi_cfg_regs (
   output logic [7:0]  roi_lanes,
   output logic [17:0] err_clear,
   output logic        parity_clear,
+  output logic        stall_clear,
 
   input  logic        status_run,
   input  logic        status_align,
@@ -35,20 +36,22 @@ module swi_cfg_regs (
   input  logic [17:0] err_status,
   input  logic [15:0] parity_count,
   input  logic [31:0] step_count,
-  input  logic [31:0] row_count
+  input  logic [31:0] row_count,
+  input  logic [31:0] stall_count
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5357_4901;
 
   // Register word offsets
-  localparam logic [2:0] REG_ID = 3'd0;
-  localparam logic [2:0] REG_CTRL = 3'd1;
-  localparam logic [2:0] REG_ROI_LANES = 3'd2;
-  localparam logic [2:0] REG_STATUS = 3'd3;
-  localparam logic [2:0] REG_ERR = 3'd4;
-  localparam logic [2:0] REG_PARITY_COUNT = 3'd5;
-  localparam logic [2:0] REG_STEP_COUNT = 3'd6;
-  localparam logic [2:0] REG_ROW_COUNT = 3'd7;
+  localparam logic [3:0] REG_ID = 4'd0;
+  localparam logic [3:0] REG_CTRL = 4'd1;
+  localparam logic [3:0] REG_ROI_LANES = 4'd2;
+  localparam logic [3:0] REG_STATUS = 4'd3;
+  localparam logic [3:0] REG_ERR = 4'd4;
+  localparam logic [3:0] REG_PARITY_COUNT = 4'd5;
+  localparam logic [3:0] REG_STEP_COUNT = 4'd6;
+  localparam logic [3:0] REG_ROW_COUNT = 4'd7;
+  localparam logic [3:0] REG_STALL_COUNT = 4'd8;
 
   logic        core_ready;
   logic        port_enable;
@@ -59,7 +62,7 @@ module swi_cfg_regs (
   logic [2:0]  write_strb;
   logic        write_start;
   logic        write_fire;
-  logic [2:0]  write_index;
+  logic [3:0]  write_index;
   logic        write_mapped;
   logic        write_okay;
   logic [17:0] write_bits;
@@ -70,7 +73,7 @@ module swi_cfg_regs (
   logic [11:2] read_addr;
   logic        read_start;
   logic        read_fire;
-  logic [2:0]  read_index;
+  logic [3:0]  read_index;
   logic        read_mapped;
   logic [31:0] read_value;
   logic        rvalid_q;
@@ -123,8 +126,8 @@ module swi_cfg_regs (
   end
 
   // Decode the write
-  assign write_index = write_addr[4:2];
-  assign write_mapped = (write_addr[11:5] == '0);
+  assign write_index = write_addr[5:2];
+  assign write_mapped = (write_addr[11:6] == '0);
   assign write_bits = write_data & {{2{write_strb[2]}}, {8{write_strb[1]}}, {8{write_strb[0]}}};
 
   always_comb begin
@@ -132,7 +135,8 @@ module swi_cfg_regs (
       REG_CTRL,
       REG_ROI_LANES,
       REG_ERR,
-      REG_PARITY_COUNT:
+      REG_PARITY_COUNT,
+      REG_STALL_COUNT:
         write_okay = write_mapped;
       default:
         write_okay = 1'b0;
@@ -146,6 +150,7 @@ module swi_cfg_regs (
       roi_lanes <= 8'hFF;
       err_clear <= '0;
       parity_clear <= 1'b0;
+      stall_clear <= 1'b0;
     end else begin
       if (write_fire && write_mapped && write_index == REG_CTRL && write_strb[0])
         ctrl_run <= write_data[0];
@@ -156,6 +161,7 @@ module swi_cfg_regs (
       else
         err_clear <= '0;
       parity_clear <= write_fire & write_mapped & (write_index == REG_PARITY_COUNT) & (|write_strb[1:0]);
+      stall_clear <= write_fire & write_mapped & (write_index == REG_STALL_COUNT) & (|write_strb[1:0]);
     end
   end
 
@@ -169,8 +175,8 @@ module swi_cfg_regs (
   end
 
   // Select the read data
-  assign read_index = read_addr[4:2];
-  assign read_mapped = (read_addr[11:5] == '0);
+  assign read_index = read_addr[5:2];
+  assign read_mapped = (read_addr[11:6] == '0) && (read_index <= REG_STALL_COUNT);
 
   always_comb begin
     case (read_index)
@@ -190,6 +196,10 @@ module swi_cfg_regs (
         read_value = step_count;
       REG_ROW_COUNT:
         read_value = row_count;
+      REG_STALL_COUNT:
+        read_value = stall_count;
+      default:
+        read_value = 32'd0;
     endcase
   end
 

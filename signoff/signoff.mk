@@ -17,8 +17,7 @@ SIGNOFF_GB_PER_THREAD := 3
 SIGNOFF_THREADS := $(shell awk -v cores=$$(nproc) '/^MemAvailable:/ { n = int($$2 / ($(SIGNOFF_GB_PER_THREAD) * 1048576)); print (n < 1 ? 1 : n < cores ? n : cores) }' /proc/meminfo)
 SIGNOFF_OUT := $(BUILD)/signoff
 LEVELS := $(LANE) $(TOP)
-ECO_CONFIG := $(TOP)_eco
-CONFIGS := $(LEVELS) $(ECO_CONFIG)
+CONFIGS := $(LEVELS)
 
 # Run a step and print its time: $(call timed,NAME,COMMAND)
 timed = start=$$(date +%s); $(2); code=$$?; echo "time: $(1): $$(( $$(date +%s) - start )) s"; exit $$code
@@ -35,20 +34,18 @@ ci-signoff: ci-rtl ci-layout
 ci-rtl: signoff-lock signoff-bench signoff-mutants
 
 # The early sign-off of each placed level and the project's checks in CI, some
-# of which read the latest layout of each level, and the ECO's frozen
-# exceptions, scan chains and proof
+# of which read the latest layout of each level, and the counter's proof
 ci-layout: signoff-early ci-checks
-ci-checks: check-reset check-equiv test-checks eco-frozen check-eco-scan check-eco-equiv eco-proof test-eco-proof
+ci-checks: check-reset check-equiv test-checks stall-proof test-stall-proof
 
 # The lock of the specification's files
 signoff-lock:
 	@$(call timed,signoff-lock,$(SIGNOFF) lock)
 
-# Design, bench and coverage of each level and of the ECO, on its patched
-# copy, then the error injection once the bench passes
+# Design, bench and coverage of each level, then the error injection once
+# the bench passes
 signoff-bench: $(foreach config,$(CONFIGS),signoff-bench-$(config))
 signoff-mutants: $(foreach config,$(CONFIGS),signoff-mutants-$(config))
-signoff-bench-$(ECO_CONFIG): $(ECO_SRC)/patched
 
 $(foreach config,$(CONFIGS),signoff-bench-$(config)): signoff-bench-%:
 	@$(call timed,$@,$(SIGNOFF) run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci/$*.bench)
@@ -106,16 +103,14 @@ check-ir:
 check-equiv: $(foreach level,$(LEVELS),equiv-$(level))
 
 checks: check-reset check-reset-netlist check-scan check-flat-timing check-clock-tree check-layout-figures \
-	check-ir check-equiv test-checks-layout
+	check-ir check-equiv test-checks-layout stall-proof test-stall-proof
 	@echo "checks: done"
 
-# Every level and the ECO rebuilt and signed off whole, one at a time, then the project's own checks
+# Every level rebuilt and signed off whole, one at a time, then the project's own checks
 signoff-whole: $(foreach config,$(CONFIGS),signoff-whole-$(config))
 
 signoff-whole-$(LANE): $(BUILD)/$(LANE)/final/$(LANE).gds
 signoff-whole-$(TOP): $(BUILD)/$(TOP)/final/$(TOP).gds signoff-whole-$(LANE)
-signoff-whole-$(ECO_CONFIG): $(ECO_TOP)/final/$(TOP).gds $(ECO_TOP)/final/timing_ss.json $(ECO_SRC)/patched \
-	signoff-whole-$(LANE)
 # After a change that moves the main figures, give SIGNOFF_RECORD=--record so
 # that the runs write them to runs/signoff.csv, which is then committed
 SIGNOFF_RECORD :=
@@ -125,5 +120,5 @@ $(foreach config,$(CONFIGS),signoff-whole-$(config)): signoff-whole-%:
 # The checks read the sign-off runs' power, so they follow the whole runs,
 # one at a time, also when the runs themselves go side by side (make -j)
 signoff: signoff-lock signoff-whole
-	@$(MAKE) --no-print-directory -j 1 checks checks-eco
+	@$(MAKE) --no-print-directory -j 1 checks
 	@echo "signoff: done"

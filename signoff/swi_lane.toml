@@ -98,7 +98,7 @@ reason = "asynchronous assertion, release through the two-flop reset synchronize
 # Clock gate edges and lane reports, seen by probes bound to the gate cells and the lanes
 [[extra_bench]]
 top = "rorqual_swi_tb"
-files = ["rtl/swi_sram_256x256.sv", "rtl/swi_sram_64x256.sv", "rtl/swi_clock_root.sv", "rtl/swi_step_seq.sv", "rtl/swi_ring_half.sv", "rtl/swi_lane_link.sv", "rtl/swi_out_gather.sv", "rtl/swi_cfg_regs.sv", "rtl/rorqual_swi.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x256.sv", "tb/models/fakeram7_64x256.sv", "tb/rorqual_swi_tb.sv", "tb/swi_gate_probe.sv", "tb/swi_lane_probe.sv"]
+files = ["rtl/swi_sram_256x256.sv", "rtl/swi_sram_64x256.sv", "rtl/swi_clock_root.sv", "rtl/swi_step_seq.sv", "rtl/swi_ring_half.sv", "rtl/swi_lane_link.sv", "rtl/swi_out_gather.sv", "rtl/swi_cfg_regs.sv", "rtl/swi_stall_count.sv", "rtl/rorqual_swi.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x256.sv", "tb/models/fakeram7_64x256.sv", "tb/rorqual_swi_tb.sv", "tb/swi_gate_probe.sv", "tb/swi_lane_probe.sv"]
 plusargs = ["+test=gates +lane_probes=8"]
 timescale = "1ns/1ps"
 

@@ -13,6 +13,7 @@ module rorqual_swi_tb;
   localparam logic [11:0] REG_PARITY    = 12'h014;
   localparam logic [11:0] REG_STEPS     = 12'h018;
   localparam logic [11:0] REG_ROWS      = 12'h01C;
+  localparam logic [11:0] REG_STALLS    = 12'h020;
   localparam logic [31:0] ID_VALUE      = 32'h5357_4901;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -99,7 +100,12 @@ module rorqual_swi_tb;
   localparam int SILENT_WAIT_CYCLES = 4096;
 
   // Run options
+  // A run takes a comma-separated list of tests (+test=regs,stall_regs) and
+  // starts each one as a fresh simulation would, from test_origin on.
   string test_name = "workload";
+  string test_names [$];
+  int    test_index = 0;
+  real   test_origin = 0.0;
   real   period_ns = 0.7407;
   int    core_half_ps;
   int    core_period_ps;
@@ -180,7 +186,7 @@ module rorqual_swi_tb;
     errors++;
     $display("BENCH FAIL [%9.1f ns] %s", now(), text);
     if (errors >= 25) begin
-      $display("BENCH FAIL too many errors, run stopped");
+      $display("BENCH FAIL too many errors in test %s, run stopped", test_name);
       $finish;
     end
   endfunction
@@ -255,6 +261,7 @@ module rorqual_swi_tb;
   int  parity_in_reset [8];
   real start_time [8][64];
   int  start_id [8][64];
+  int  lane_test [8];
 
   function automatic bit plane_muted(int k, int p);
     return p >= mute_from[k] && p < mute_to[k];
@@ -349,13 +356,19 @@ module rorqual_swi_tb;
       logic [1:0] perr;
       int plane, t, q1, q2, q3, grid;
       longint now_ps;
-      srx_data[k] = '0;
-      srx_ctl[k] = '0;
+      lane_test[k] = -1;
 
       // Wait for the phases, because initial blocks start in no fixed order
       wait (sensors_set);
-      #(srx_phase_ps[k] / 1000.0);
       forever begin
+        // Start each test with the lines low, at the lane's phase from the test's origin
+        if (lane_test[k] != test_index) begin
+          srx_data[k] = '0;
+          srx_ctl[k] = '0;
+          lane_test[k] = test_index;
+          wait_until(test_origin + srx_phase_ps[k] / 1000.0);
+        end
+
         // Pause with the clock low while the bench holds the sensor, or run a single cycle
         if (srx_hold && !srx_single[k]) begin
           srx_paused[k] = 1;
@@ -371,7 +384,7 @@ module rorqual_swi_tb;
         // Fewer distinct event times keep the simulation fast. In test mode
         // the grid is that of scan_clk.
         if (regrid[k]) begin
-          now_ps = longint'(now() * 1000.0 + 0.5);
+          now_ps = longint'((now() - test_origin) * 1000.0 + 0.5);
           grid = test_mode ? srx_phase_ps[k] : (k % 4) * (t / 4);
           #(((grid - now_ps) % t + t) % t / 1000.0);
           regrid[k] = 0;
@@ -569,6 +582,7 @@ module rorqual_swi_tb;
     r_due = 0;
     b_hold = 0;
     r_hold = 0;
+    stall_axi_forget();
   endtask
 
   always @(posedge cfg_clk_out) begin
@@ -580,6 +594,7 @@ module rorqual_swi_tb;
     bit in_reset;
     bit withheld;
     cfg_edge_no++;
+    stall_cfg_rise();
     if (!cfg_rst_n) cfg_rst_edges++;
     else cfg_rst_edges = 0;
     cfg_edges_in_core_rst = core_rst_n ? 0 : cfg_edges_in_core_rst + 1;
@@ -630,23 +645,27 @@ module rorqual_swi_tb;
         w_owed = 0;
         b_count++;
         b_resp_last = pre_bresp;
+        stall_write_done(pre_bresp);
       end
       if (aw_fire && w_fire) begin
         w_owed = 1;
         aw_count++;
         aw_edge = cfg_edge_no;
         aw_time = now();
+        stall_write_taken(s_axil_awaddr, s_axil_wstrb);
       end
       if (r_fire) begin
         r_owed = 0;
         r_count++;
         r_resp_last = pre_rresp;
         r_data_last = pre_rdata;
+        stall_read_done(pre_rresp, pre_rdata);
       end
       if (ar_fire) begin
         r_owed = 1;
         ar_count++;
         ar_edge = cfg_edge_no;
+        stall_read_taken(s_axil_araddr);
       end
       b_due = aw_fire && w_fire;
       r_due = ar_fire;
@@ -742,6 +761,8 @@ module rorqual_swi_tb;
   // AXI4-Stream sink with TREADY patterns
 
   int  tready_pct = 100;
+  bit  tready_low = 0;
+  bit  ready_at_read = 0;
   int  stall_left = 0;
   bit  stall_armed = 0;
   int  stall_idx;
@@ -790,14 +811,18 @@ module rorqual_swi_tb;
     if (bench_live && !core_rst_n && m_axis_tvalid !== 1'b0)
       fail("m_axis_tvalid not low in core reset");
 
-    // Drive TREADY for the next edge
-    if (stall_left > 0) begin
+    // Drive TREADY for the next edge. While it is held low, it rises for the
+    // one edge before a read transfer if asked, as arready shows that edge.
+    if (tready_low) begin
+      ready = ready_at_read && cfg_clk_out === 1'b1 && s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1;
+    end else if (stall_left > 0) begin
       ready = 0;
       stall_left--;
     end else begin
       ready = tready_pct >= 100 || (next_random() % 100) < tready_pct;
     end
     m_axis_tready = ready;
+    latch_stall_edge();
 
     hold_valid = valid && !ready;
     hold_data = m_axis_tdata;
@@ -850,6 +875,177 @@ module rorqual_swi_tb;
     stall_q = q;
     stall_armed = 1;
   endtask
+
+  // STALL_COUNT reference
+  // TREADY changes only at falling edges, and TVALID at rising edges or as a
+  // core reset asserts. The port values latched at a falling edge therefore
+  // stand for the next rising edge, unless TVALID dropped in between.
+
+  localparam int STALL_HISTORY = 8192;
+  localparam longint STALL_MAX = 64'hFFFF_FFFF;
+
+  typedef struct {
+    bit     stall;
+    longint edge_no;
+    longint early;
+    longint late;
+    bit     zero_ok;
+    bit     known;
+  } read_note_t;
+
+  longint stall_ref [STALL_HISTORY];
+  longint stall_tag [STALL_HISTORY];
+  bit     stall_flag [STALL_HISTORY];
+  longint stall_now = 0;
+  longint stall_edges = 0;
+  bit     edge_valid = 0;
+  bit     edge_ready = 1;
+  real    edge_latch_t = 0.0;
+  real    tvalid_drop_t = -1.0;
+  longint cfg_rise_edge = -1;
+  longint cfg_rise_prev = -1;
+  longint stall_clear_edge = -1;
+  longint stall_clear_at = -1;
+  read_note_t read_notes [$];
+  bit     stall_write_open = 0;
+  int     stall_reads = 0;
+  int     stall_reads_apart = 0;
+  int     stall_reads_late = 0;
+  logic [31:0] stall_read_data;
+  longint stall_read_edge = -1;
+  longint stall_read_early = 0;
+  longint stall_read_late = 0;
+
+  // Number core edges from the test's first rising edge
+  function automatic longint edge_at(real t);
+    return longint'($floor(((t - test_origin) * 1000.0 - (1000.0 + core_half_ps)) / core_period_ps + 0.5));
+  endfunction
+
+  function automatic bit is_stall_addr(logic [11:0] addr);
+    return addr[11:2] == REG_STALLS[11:2];
+  endfunction
+
+  function automatic void latch_stall_edge();
+    edge_valid = m_axis_tvalid === 1'b1;
+    edge_ready = m_axis_tready === 1'b1;
+    edge_latch_t = now();
+  endfunction
+
+  function automatic void stall_cfg_rise();
+    cfg_rise_prev = cfg_rise_edge;
+    cfg_rise_edge = edge_at(now());
+  endfunction
+
+  function automatic void stall_axi_forget();
+    read_notes.delete();
+    stall_write_open = 0;
+  endfunction
+
+  function automatic void stall_summary();
+    note($sformatf("%0d STALL_COUNT reads compared, %0d of them with a stall edge in the undefined cycle, %0d of which counted it",
+                   stall_reads, stall_reads_apart, stall_reads_late));
+  endfunction
+
+  always @(m_axis_tvalid)
+    if (m_axis_tvalid !== 1'b1) tvalid_drop_t = now();
+
+  // Count stall edges, and discard them at a clear's last edge. Edges before
+  // the test's first one fall between tests and are not recorded.
+  always @(posedge clock) begin
+    longint k;
+    bit stall;
+    k = edge_at(now());
+    if (k >= 0) begin
+      stall = edge_valid && !edge_ready && !(tvalid_drop_t > edge_latch_t && tvalid_drop_t < now());
+      if (stall) stall_edges++;
+      if (stall && stall_now < STALL_MAX) stall_now++;
+      if (k == stall_clear_at) stall_now = 0;
+      stall_ref[k % STALL_HISTORY] = stall_now;
+      stall_tag[k % STALL_HISTORY] = k;
+      stall_flag[k % STALL_HISTORY] = stall;
+    end
+  end
+
+  function automatic bit stall_known(longint k);
+    return k >= 0 && stall_tag[k % STALL_HISTORY] == k;
+  endfunction
+
+  function automatic bit stalled(longint k);
+    return stall_known(k) && stall_flag[k % STALL_HISTORY];
+  endfunction
+
+  function automatic bit stalled_through(longint first, longint last);
+    for (longint k = first; k <= last; k++)
+      if (!stalled(k)) return 0;
+    return 1;
+  endfunction
+
+  // Count the stall edges from first to last
+  function automatic int stalls_in(longint first, longint last);
+    int n = 0;
+    for (longint k = first; k <= last; k++)
+      n += stalled(k);
+    return n;
+  endfunction
+
+  // A core reset zeroes the count, and TVALID stays low through it
+  function automatic void stall_core_reset();
+    stall_now = 0;
+  endfunction
+
+  // Note the two values that a read may return. A read transferred at the
+  // edge that ends a clear may also return 0.
+  function automatic void stall_read_taken(logic [11:0] addr);
+    read_note_t n;
+    n.stall = is_stall_addr(addr);
+    n.edge_no = cfg_rise_edge;
+    n.known = stall_known(cfg_rise_prev) && stall_known(cfg_rise_prev + 1);
+    n.early = n.known ? stall_ref[cfg_rise_prev % STALL_HISTORY] : 0;
+    n.late = n.known ? stall_ref[(cfg_rise_prev + 1) % STALL_HISTORY] : 0;
+    n.zero_ok = stall_clear_at == cfg_rise_edge;
+    read_notes.push_back(n);
+  endfunction
+
+  function automatic void stall_read_done(logic [1:0] resp, logic [31:0] data);
+    read_note_t n;
+    string or_zero = "";
+    if (read_notes.size() == 0) return;
+    n = read_notes.pop_front();
+    if (!n.stall) return;
+    stall_reads++;
+    stall_read_data = data;
+    stall_read_edge = n.edge_no;
+    stall_read_early = n.early;
+    stall_read_late = n.late;
+    if (n.zero_ok) or_zero = " or 0";
+    if (n.early != n.late) begin
+      stall_reads_apart++;
+      if (data == n.late[31:0]) stall_reads_late++;
+    end
+    if (resp != RESP_OKAY)
+      fail($sformatf("STALL_COUNT read taken at core edge %0d gave response %b", n.edge_no, resp));
+    else if (!n.known)
+      fail($sformatf("STALL_COUNT read taken at core edge %0d before the reference has two edges",
+                     n.edge_no));
+    else if (data != n.early[31:0] && data != n.late[31:0] && !(n.zero_ok && data == 0))
+      fail($sformatf("STALL_COUNT read taken at core edge %0d reads %0d, expected %0d or %0d%s",
+                     n.edge_no, data, n.early, n.late, or_zero));
+  endfunction
+
+  // The clear discards the stall edges up to the next CFG_CLK rising edge
+  function automatic void stall_write_taken(logic [11:0] addr, logic [3:0] strb);
+    stall_write_open = is_stall_addr(addr);
+    if (stall_write_open && (strb[0] || strb[1])) begin
+      stall_clear_edge = cfg_rise_edge;
+      stall_clear_at = cfg_rise_edge + 2;
+    end
+  endfunction
+
+  function automatic void stall_write_done(logic [1:0] resp);
+    if (stall_write_open && resp != RESP_OKAY)
+      fail($sformatf("STALL_COUNT write gave response %b", resp));
+    stall_write_open = 0;
+  endfunction
 
   // Reference model
 
@@ -1218,6 +1414,7 @@ module rorqual_swi_tb;
       cfg_toggles_in_reset = 0;
       core_rst_n = 1'b0;
       model_core_reset();
+      stall_core_reset();
     end
     if (cfg) begin
       cfg_rst_n = 1'b0;
@@ -1235,7 +1432,7 @@ module rorqual_swi_tb;
 
   task automatic bring_up();
     assert_resets(1, 1, 1);
-    wait_until(clear_of_edges(test_mode ? 30 * core_period_ps / 1000.0 : 31.3));
+    wait_until(clear_of_edges(test_origin + (test_mode ? 30 * core_period_ps / 1000.0 : 31.3)));
     srx_rst_n = 1'b1;
     wait_until(clear_of_edges(now() + 1.1));
     cfg_rst_n = 1'b1;
@@ -1449,8 +1646,8 @@ module rorqual_swi_tb;
   task automatic test_regs();
     logic [31:0] data;
     int aw0, ar0, b0, r0;
-    logic [11:0] unmapped [5] = '{12'h020, 12'h024, 12'h100, 12'h7FC, 12'hFFC};
-    logic [11:0] read_only [7] = '{REG_ID, REG_STATUS, REG_STEPS, REG_ROWS, 12'h020, 12'h804, 12'hFFC};
+    logic [11:0] unmapped [6] = '{12'h024, 12'h028, 12'h100, 12'h7FC, 12'h820, 12'hFFC};
+    logic [11:0] read_only [7] = '{REG_ID, REG_STATUS, REG_STEPS, REG_ROWS, 12'h024, 12'h804, 12'hFFC};
     bring_up();
 
     note("reset values");
@@ -1461,6 +1658,7 @@ module rorqual_swi_tb;
     expect_reg(REG_PARITY, 32'h0, '1, "PARITY_COUNT");
     expect_reg(REG_STEPS, 32'h0, '1, "STEP_COUNT");
     expect_reg(REG_ROWS, 32'h0, '1, "ROW_COUNT");
+    expect_reg(REG_STALLS, 32'h0, '1, "STALL_COUNT");
 
     note("unmapped reads and low address bits");
     foreach (unmapped[i]) begin
@@ -1469,6 +1667,7 @@ module rorqual_swi_tb;
     end
     expect_reg(12'h003, ID_VALUE, '1, "ID at 003");
     expect_reg(12'h00A, 32'hFF, '1, "ROI_LANES at 00A");
+    expect_reg(12'h023, 32'h0, '1, "STALL_COUNT at 023");
 
     note("writes and byte enables");
     write_expect(REG_CTRL, 32'hFFFF_FFFE, 4'hF, REG_CTRL, 32'h0, "CTRL after an even value");
@@ -1491,6 +1690,10 @@ module rorqual_swi_tb;
     expect_reg(REG_ROI, 32'hFF, '1, "ROI_LANES after stray writes");
     reg_write(REG_ERR, 32'hFFFF_FFFF);
     reg_write(REG_PARITY, 32'h1234_5678);
+    reg_write(REG_STALLS, 32'hFFFF_FFFF);
+    reg_write(REG_STALLS, 32'hFFFF_FFFF, 4'h0);
+    reg_write(12'h022, 32'h0, 4'h2);
+    expect_reg(REG_STALLS, 32'h0, '1, "STALL_COUNT after writes");
 
     note("address without data, then data without address");
     split_write(32'h1, 1);
@@ -2581,6 +2784,455 @@ module rorqual_swi_tb;
     expect_counts("after a core reset");
   endtask
 
+  // Stall edges in STALL_COUNT
+
+  // Stop just after a stall edge, while TVALID is still high and TREADY low.
+  // A reset asserted there comes after the outputs latched for the next
+  // CFG_CLK edge, which would otherwise show a dropped response as delivered.
+  task automatic wait_stall(string what);
+    int n = 0;
+    do begin
+      core_falling_edge();
+      #(0.1);
+      n++;
+    end while (!(m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0) && n < 4000);
+    if (n >= 4000) fail($sformatf("%s: no stall edge within 4000 cycles", what));
+    wait_core_edge();
+  endtask
+
+  // Hold TREADY low until a beat waits, then for four more edges
+  task automatic hold_beat();
+    int n = 0;
+    tready_low = 1;
+    do begin
+      core_falling_edge();
+      n++;
+    end while (m_axis_tvalid !== 1'b1 && n < 4000);
+    if (n >= 4000) fail("no beat to hold within 4000 cycles");
+    repeat (4) wait_core_edge();
+  endtask
+
+  // Clears judged by the CFG_CLK cycles from the write's transfer to the read's
+  int clear_met [5];
+
+  // Write STALL_COUNT with a read presented delay CFG_CLK cycles later
+  task automatic clear_trial(int delay, logic [3:0] strb);
+    int aw0 = aw_count;
+    int ar0 = ar_count;
+    int b0 = b_count;
+    int r0 = r_count;
+    longint w_edge;
+    longint r_edge;
+    longint cycles;
+    int want;
+
+    // Present the write, and the read with it or later
+    drive_point();
+    s_axil_awaddr = REG_STALLS;
+    s_axil_wdata = next_random();
+    s_axil_wstrb = strb;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = REG_STALLS;
+    s_axil_arvalid = delay == 0;
+    for (int n = 1; aw_count == aw0 || ar_count == ar0; n++) begin
+      wait_cfg_edge();
+      drive_point();
+      if (aw_count != aw0) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      if (ar_count != ar0) s_axil_arvalid = 1'b0;
+      else if (n == delay) s_axil_arvalid = 1'b1;
+    end
+    while (b_count == b0 || r_count == r0) wait_cfg_edge();
+    w_edge = stall_clear_edge;
+    r_edge = stall_read_edge;
+    cycles = (r_edge - w_edge) / 2;
+    note($sformatf("clear at core edge %0d, read %0d CFG_CLK cycles later gives %0d (%0d or %0d)",
+                   w_edge, cycles, stall_read_data, stall_read_early, stall_read_late));
+    if (cycles < 0 || cycles > 4) begin
+      fail($sformatf("read taken %0d CFG_CLK cycles from its clear, expected 0 to 4", cycles));
+      return;
+    end
+
+    // Judge the read against the edges around the clear. With TREADY open
+    // for the edge before the read, both allowed values agree, and from three
+    // cycles on a boundary one edge early or late changes the read by one.
+    case (cycles)
+      0, 1: if (stall_read_early != 0) clear_met[cycles]++;
+      2: if (stalled_through(w_edge + 1, w_edge + 2)) clear_met[2]++;
+      default:
+        if (stalled_through(w_edge + 2, w_edge + 3) && !stalled(r_edge - 1)) begin
+          clear_met[cycles]++;
+          want = stalls_in(w_edge + 3, r_edge - 2);
+          if (stall_read_data != want)
+            fail($sformatf("STALL_COUNT reads %0d, expected the %0d stall edges from core edge %0d to %0d",
+                           stall_read_data, want, w_edge + 3, r_edge - 2));
+        end
+    endcase
+  endtask
+
+  // Hold TREADY low until the row buffers and lane FIFOs fill
+  task automatic stall_backlog(int x, int row, real ns, int lo, int hi, string what);
+    logic [31:0] data;
+    logic [31:0] last = 0;
+    int reads = 0;
+    note($sformatf("TREADY low for %0.0f ns from plane %0d row %0d", ns, x, row));
+    wait_pos(x, row);
+    stall_left = cycles_for_ns(ns);
+    open_restarts(8'hFF);
+    while (stall_left > 20) begin
+      reg_read(REG_STALLS, data);
+      if (data < last) fail($sformatf("%s: STALL_COUNT fell from %0d to %0d", what, last, data));
+      last = data;
+      reads++;
+      repeat (next_random() % 40) wait_core_edge();
+    end
+    note($sformatf("%s: %0d reads with TREADY low, STALL_COUNT at %0d", what, reads, last));
+    wait_pos(hi + 1, 60);
+    close_restarts();
+    expect_restarts(what, lo, hi, 1, 2);
+    steps_uncertain();
+    expect_err(ERR_OVERFLOW, ERR_OVERFLOW | ERR_LENGTH, what);
+    clear_err();
+  endtask
+
+  task automatic test_stall_count();
+    logic [31:0] data;
+    logic [31:0] last;
+    int pct = 80;
+    int reads = 0;
+    int x;
+    void'($value$plusargs("tready_pct=%d", pct));
+    bring_up();
+    expect_reg(REG_STALLS, 32'h0, '1, "STALL_COUNT after the reset");
+    begin_traffic(0);
+
+    // Read at random points while rows come at the peak rate
+    note($sformatf("peak rate, TREADY high on %0d%% of edges", pct));
+    tready_pct = pct;
+    last = 0;
+    while (lane_pos[0] < 12 * 256) begin
+      repeat (next_random() % 64) wait_core_edge();
+      reg_read(REG_STALLS, data);
+      if (data < last) fail($sformatf("STALL_COUNT fell from %0d to %0d without a clear", last, data));
+      last = data;
+      reads++;
+    end
+    tready_pct = 100;
+    note($sformatf("%0d reads at the peak rate, STALL_COUNT at %0d", reads, last));
+    if (last == 0) fail("no stall edge at the peak rate");
+    wait_pos(13, 0);
+    expect_err(32'h0, '1, "with TREADY random at the peak rate");
+    expect_row_count("with TREADY random at the peak rate");
+
+    // Fill the buffers, then hold TREADY low for four planes
+    x = 14;
+    stall_backlog(x, 10, 280.0, x + 1, x + 1, "rows lost early in a plane");
+    x = x + 3;
+    stall_backlog(x, 150, 2000.0, x + 5, x + 6, "TREADY low for four planes");
+    x = lane_plane[0] + 1;
+    finish_traffic(x, "stall_count");
+    expect_counts("after the backlog");
+    reg_read(REG_STALLS, data);
+    note($sformatf("STALL_COUNT %0d at the end after %0d stall edges", data, stall_edges));
+    stall_summary();
+  endtask
+
+  task automatic test_stall_clear();
+    logic [31:0] data;
+    logic [31:0] count_before;
+    logic [3:0] strobes [3] = '{4'b0001, 4'b0010, 4'b0011};
+    int x;
+    bring_up();
+    expect_reg(REG_STALLS, 32'h0, '1, "STALL_COUNT after the reset");
+    begin_traffic(0);
+
+    // Clear while a beat is held, and open TREADY only for the edge before the read
+    note("clears among held beats, read 0 to 4 CFG_CLK cycles after the write");
+    foreach (clear_met[i]) clear_met[i] = 0;
+    ready_at_read = 1;
+    for (int i = 0; i < 15; i++) begin
+      tready_pct = 70;
+      repeat (150) wait_core_edge();
+      tready_pct = 100;
+      hold_beat();
+      clear_trial(i % 5, strobes[i % 3]);
+      tready_low = 0;
+    end
+    ready_at_read = 0;
+    note($sformatf("clears judged at 0 to 4 CFG_CLK cycles: %0d %0d %0d %0d %0d",
+                   clear_met[0], clear_met[1], clear_met[2], clear_met[3], clear_met[4]));
+    for (int i = 0; i < 3; i++)
+      if (clear_met[i] == 0) fail($sformatf("no clear judged with its read %0d CFG_CLK cycles later", i));
+    if (clear_met[3] + clear_met[4] < 3)
+      fail($sformatf("%0d clears with the boundary judged, expected 3 or more", clear_met[3] + clear_met[4]));
+    expect_err(32'h0, '1, "after clears among held beats");
+
+    // Hold the beat for less than the stall tolerance, because rows keep arriving
+    note("clear with TREADY low on the TLAST beat of a row");
+    x = lane_plane[0] + 1;
+    wait_pos(x, 100);
+    arm_stall((exp_index + 1) % 16, 22, cycles_for_ns(TOLERANCE_STALL_NS) - 4);
+    for (int n = 0; stall_armed && n < 2000; n++) wait_core_edge();
+    if (stall_armed) fail("TLAST beat never held");
+    repeat (3) wait_core_edge();
+    core_falling_edge();
+    #(0.1);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b1) fail("TLAST beat not held for the clear");
+    clear_trial(3, 4'b0011);
+    reg_read(REG_ROWS, data);
+    if (int'(data) != rows_seen)
+      fail($sformatf("ROW_COUNT reads %0d with a TLAST beat held, expected %0d", data, rows_seen));
+    if (m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b1) fail("TLAST beat not held through the clear");
+    while (stall_left != 0) wait_core_edge();
+    finish_traffic(x, "TLAST beat held");
+    expect_row_count("after the TLAST beat");
+
+    note("clear with no row pending and the output gather's clock gate closed");
+    mark_gates();
+    reg_read(REG_STALLS, count_before);
+    if (count_before == 0) fail("no stall edge before the clear with the gate closed");
+    reg_write(REG_STALLS, 32'h0, 4'b0010);
+    expect_reg(REG_STALLS, 32'h0, '1, "STALL_COUNT cleared with the gate closed");
+    if (gate_probes[18] == 1) begin
+      expect_gates_closed(GATHER_GATE, "through a clear with no row pending");
+      note("gather gate closed through the clear");
+    end
+
+    // Clear with TREADY low and no row, then let a beat wait
+    note("TREADY low from before the rows start again");
+    tready_low = 1;
+    reg_write(REG_STALLS, 32'h0, 4'b0001);
+    expect_reg(REG_STALLS, 32'h0, '1, "STALL_COUNT with TREADY low and no row");
+    start_traffic(x + 1);
+    for (int n = 0; m_axis_tvalid !== 1'b1 && n < 4000; n++) wait_core_edge();
+    repeat (30) wait_core_edge();
+    reg_read(REG_STALLS, data);
+    tready_low = 0;
+    if (data == 0) fail("no stall edge counted after the gate opened");
+    finish_traffic(x + 2, "stall_clear");
+    expect_counts("after the clears");
+    expect_err(32'h0, '1, "after the clears");
+    stall_summary();
+  endtask
+
+  // Register decode of the ECO build
+  function automatic bit read_mapped(logic [11:0] addr);
+    return addr[11:2] <= REG_STALLS[11:2];
+  endfunction
+
+  function automatic bit write_mapped(logic [11:0] addr);
+    return addr[11:2] == REG_CTRL[11:2] || addr[11:2] == REG_ROI[11:2] || addr[11:2] == REG_ERR[11:2] ||
+           addr[11:2] == REG_PARITY[11:2] || addr[11:2] == REG_STALLS[11:2];
+  endfunction
+
+  task automatic test_stall_regs();
+    logic [31:0] regs [9];
+    logic [31:0] data;
+    logic [31:0] frozen;
+    logic [31:0] count_before;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [11:0] addr;
+    int x;
+    bring_up();
+    expect_reg(REG_STALLS, 32'h0, '1, "STALL_COUNT after the reset");
+    parity_errors(8'h21, 0, 2);
+    begin_traffic(0);
+
+    // Write each byte enable between stall edges, with the count held for the write
+    note("STALL_COUNT writes with each of the 16 byte enables");
+    for (int s = 0; s < 16; s++) begin
+      tready_pct = 75;
+      repeat (150) wait_core_edge();
+      tready_pct = 100;
+      repeat (4) wait_core_edge();
+      reg_read(REG_STALLS, count_before);
+      if (count_before == 0) fail("no stall edge before a write");
+      reg_write(REG_STALLS, next_random(), 4'(s));
+      expect_reg(REG_STALLS, s[1:0] != 0 ? 32'h0 : count_before, '1,
+                 $sformatf("STALL_COUNT after a write with wstrb %b", 4'(s)));
+    end
+
+    // Raise the count again and stop the rows, so that every register holds
+    tready_pct = 75;
+    x = lane_plane[0] + 1;
+    wait_pos(x, 100);
+    tready_pct = 100;
+    finish_traffic(x, "stall_regs");
+    expect_parity("after the rows");
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_ROI, 32'hA5);
+    for (int n = 0; n < 20; n++) begin
+      repeat (500) wait_core_edge();
+      reg_read(REG_STATUS, data);
+      if (data[0] == 1'b0) break;
+    end
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_00FF, "STATUS with RUN cleared after the rows");
+
+    note("registers at rest");
+    for (int i = 0; i < 9; i++) reg_read(12'(4 * i), regs[i]);
+    frozen = regs[8];
+    if (frozen == 0) fail("STALL_COUNT 0 before the decode sweep");
+    if (regs[5] == 0) fail("PARITY_COUNT 0 before the decode sweep");
+    note($sformatf("STALL_COUNT %0d, PARITY_COUNT %0d", frozen, regs[5]));
+
+    note("reads of every word address");
+    for (int a = 0; a < 4096; a += 4) begin
+      addr = 12'(a);
+      axi_read(addr, data, resp);
+      value = read_mapped(addr) ? regs[addr[5:2]] : 32'h0;
+      if (resp != (read_mapped(addr) ? RESP_OKAY : RESP_SLVERR) || data != value)
+        fail($sformatf("read of %03h gave %08h with response %b, expected %08h with %b", addr, data, resp,
+                       value, read_mapped(addr) ? RESP_OKAY : RESP_SLVERR));
+    end
+
+    // Write all ones, or the value held where a write takes effect. Go
+    // downwards, so that the aliases of PARITY_COUNT come before its own clear.
+    note("writes of every word address but 020, each followed by a STALL_COUNT read");
+    for (int a = 4092; a >= 0; a -= 4) begin
+      addr = 12'(a);
+      if (addr == REG_STALLS) continue;
+      if (addr == REG_PARITY) expect_reg(REG_PARITY, regs[5], '1, "PARITY_COUNT before its own write");
+      if (addr == REG_CTRL || addr == REG_ROI) value = regs[addr[5:2]];
+      else if (addr == REG_ERR) value = 32'h0;
+      else value = 32'hFFFF_FFFF;
+      axi_write(addr, value, 4'hF, resp);
+      if (resp != (write_mapped(addr) ? RESP_OKAY : RESP_SLVERR))
+        fail($sformatf("write of %03h gave response %b, expected %b", addr, resp,
+                       write_mapped(addr) ? RESP_OKAY : RESP_SLVERR));
+      reg_read(REG_STALLS, data);
+      if (data != frozen) fail($sformatf("write of %03h changed STALL_COUNT from %0d to %0d", addr, frozen, data));
+    end
+
+    note("registers after the writes");
+    expect_reg(REG_ID, ID_VALUE, '1, "ID after the writes");
+    expect_reg(REG_CTRL, regs[1], '1, "CTRL after the writes");
+    expect_reg(REG_ROI, regs[2], '1, "ROI_LANES after the writes");
+    expect_reg(REG_STATUS, regs[3], '1, "STATUS after the writes");
+    expect_reg(REG_ERR, regs[4], '1, "ERR after the writes");
+    expect_reg(REG_PARITY, 32'h0, '1, "PARITY_COUNT after its write");
+    expect_reg(REG_STEPS, regs[6], '1, "STEP_COUNT after the writes");
+    expect_reg(REG_ROWS, regs[7], '1, "ROW_COUNT after the writes");
+    expect_reg(REG_STALLS, frozen, '1, "STALL_COUNT after the writes");
+    reg_write(REG_STALLS, 32'h0, 4'b0100);
+    expect_reg(REG_STALLS, frozen, '1, "STALL_COUNT after a write of byte 2");
+    reg_write(REG_STALLS, 32'h0, 4'b0010);
+    expect_reg(REG_STALLS, 32'h0, '1, "STALL_COUNT after a write of byte 1");
+    stall_summary();
+  endtask
+
+  // Leave a STALL_COUNT read waiting, with a clear ahead of it when asked
+  task automatic hold_stall_responses(bit clear);
+    int aw0 = aw_count;
+    int ar0 = ar_count;
+    drive_point();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    s_axil_awaddr = REG_STALLS;
+    s_axil_wdata = 32'h0;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = clear;
+    s_axil_wvalid = clear;
+    s_axil_araddr = REG_STALLS;
+    s_axil_arvalid = 1'b1;
+    while ((clear && aw_count == aw0) || ar_count == ar0) wait_cfg_edge();
+    withdraw();
+    while ((clear && pre_bvalid !== 1'b1) || pre_rvalid !== 1'b1) wait_cfg_edge();
+    held_b = b_count;
+    held_r = r_count;
+  endtask
+
+  // Reset one domain at a stall edge and read STALL_COUNT straight after
+  task automatic test_stall_reset(bit core, bit cfg, bit srx);
+    int rows [6] = '{40, 150, 90, 180, 60, 120};
+    logic [31:0] count_before;
+    logic [31:0] data;
+    longint edges_before;
+    int most;
+    string kind;
+    string what;
+    bit hold;
+    bit clear;
+    int x;
+    bring_up();
+    begin_traffic(0);
+    tready_pct = 80;
+    if (core) kind = "core";
+    else if (cfg) kind = "cfg";
+    else kind = "sensor";
+
+    // Meet sensor resets in planes with completion flags, so that a flushed row is told apart
+    x = srx ? 3 : 2;
+    for (int i = 0; i < 6; i++) begin
+      what = $sformatf("%s reset at a stall edge in plane %0d", kind, x);
+      hold = i % 2 == 1;
+      clear = cfg && i == 5;
+      wait_pos(x, rows[i]);
+      reg_read(REG_STALLS, count_before);
+
+      // Leave a read waiting at the reset, and at the last cfg reset a clear
+      if (hold) hold_stall_responses(clear);
+      wait_stall(what);
+      note(what);
+      if (!cfg) open_restarts(8'hFF);
+      edges_before = stall_edges;
+      pulse_resets(now() + 0.1, core, cfg, srx, hold);
+      reg_read(REG_STALLS, data);
+      if (core && hold && r_count == held_r)
+        fail($sformatf("%s: STALL_COUNT read waiting at the reset lost", what));
+      if (cfg && hold && (b_count != held_b || r_count != held_r + 1))
+        fail($sformatf("%s: response waiting at the reset delivered after it", what));
+
+      // Check the first read after the reset
+      if (core && data > stall_edges - edges_before)
+        fail($sformatf("%s: STALL_COUNT reads %0d after the reset, with %0d stall edges since",
+                       what, data, stall_edges - edges_before));
+      if (!core && !clear && data < count_before)
+        fail($sformatf("%s: STALL_COUNT fell from %0d to %0d", what, count_before, data));
+      if (clear && !stall_known(stall_clear_edge + 3)) begin
+        fail($sformatf("%s: clear at core edge %0d older than the stall edge record", what, stall_clear_edge));
+      end else if (clear) begin
+        most = stalls_in(stall_clear_edge + 3, stall_read_edge - 1);
+        if (data > most)
+          fail($sformatf("%s: STALL_COUNT reads %0d, more than the %0d stall edges since the clear", what, data, most));
+      end
+      note($sformatf("%s: STALL_COUNT %0d before, %0d after", what, count_before, data));
+
+      // Restart the windows
+      if (cfg) begin
+        expect_reg(REG_CTRL, 32'h0, '1, "CTRL after a cfg reset");
+        wait_pos(x + 1, 60);
+        expect_reg(REG_STATUS, 32'h0, 32'hFFFF_00FF, "STATUS after a cfg reset");
+        expect_drained("RUN cleared by a cfg reset", x);
+        open_restarts(8'hFF);
+        reg_write(REG_CTRL, 32'h1);
+        wait_pos(x + 2, 60);
+        close_restarts();
+        expect_restarts("RUN set after a cfg reset", x + 2, x + 2, 1, 1, END_WHOLE);
+        x = x + 3;
+      end else begin
+        if (core) expect_reg(REG_CTRL, 32'h1, '1, "CTRL kept over a core reset");
+        wait_pos(x + 1, 80);
+        close_restarts();
+        expect_restarts(what, x + 1, x + 1);
+        if (srx) steps_uncertain();
+        x = srx ? x + 4 : x + 2;
+      end
+      expect_err(32'h0, '1, what);
+      expect_row_count(what);
+    end
+    if (srx) note($sformatf("%0d rows in flight at a sensor reset left with their completion flags cleared", flushed_rows));
+    tready_pct = 100;
+    finish_traffic(x, "stall reset");
+    expect_counts("after resets");
+    reg_read(REG_STALLS, data);
+    note($sformatf("STALL_COUNT %0d at the end", data));
+    stall_summary();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2594,46 +3246,223 @@ module rorqual_swi_tb;
       "rst_cfg":  test_reset(0, 1, 0);
       "rst_srx":  test_reset(0, 0, 1);
       "rst_all":  test_reset(1, 1, 1);
-      "test_mode": test_scan_clock();
+      "test_mode":
+        if (test_mode) test_scan_clock();
+        else fail("test_mode must run alone, because it moves the bench clock to scan_clk");
       "gates":    test_gates();
+      "stall_count":    test_stall_count();
+      "stall_clear":    test_stall_clear();
+      "stall_rst_core": test_stall_reset(1, 0, 0);
+      "stall_rst_cfg":  test_stall_reset(0, 1, 0);
+      "stall_rst_srx":  test_stall_reset(0, 0, 1);
+      "stall_regs":     test_stall_regs();
       default:    fail({"unknown test ", test_name});
     endcase
   endtask
 
   // Run control
 
-  int limit_us = 160;
+  int  limit_us = 160;
+  real deadline_ns = 0.0;
+
+  function automatic void split_tests(string list);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // Put back the bench state that a test may leave, as a fresh start has it.
+  // Counters that tests only compare with a value taken earlier start from 0
+  // again too, so that a test logs the same figures merged or alone.
+  task automatic restore_bench();
+    // Clock and reset counters
+    bench_live = 0;
+    core_cycle = 0;
+    core_rst_edges = 0;
+    core_out_cycles = 0;
+    cfg_rst_edges = 0;
+    cfg_edges_in_core_rst = 0;
+    cfg_edges_after_core_rst = 0;
+    cycles_since_cfg_edge = 0;
+    cfg_edge_t = test_origin;
+    cfg_toggles_in_reset = 0;
+    cfg_running_at_reset = 0;
+    cfg_restart_due = 0;
+
+    // Bench outputs
+    m_axis_tready = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+
+    // Sensor lanes
+    sensor_defaults();
+    row_gap = 0;
+    parity_every = 0;
+    fast_ps = PEAK_PS;
+    parity_sent = 0;
+    srx_hold = 0;
+    sweep.delete();
+    sweep_first = 1 << 30;
+    for (int k = 0; k < 8; k++) begin
+      lane_plane[k] = 0;
+      lane_row[k] = 0;
+      lane_gap[k] = 0;
+      short_len[k] = 0;
+      cut_len[k] = 0;
+      idle_count[k] = 0;
+      srx_rise_t[k] = test_origin;
+    end
+
+    // AXI4-Lite master
+    axi_forget();
+    aw_count = 0;
+    b_count = 0;
+    ar_count = 0;
+    r_count = 0;
+    cfg_edge_no = 0;
+    aw_edge = -1;
+    aw_time = test_origin;
+    ar_edge = -1;
+    held_b = 0;
+    held_r = 0;
+
+    // Stream sink, with the random sequence started again from the seed
+    tready_pct = 100;
+    tready_low = 0;
+    ready_at_read = 0;
+    stall_left = 0;
+    stall_armed = 0;
+    stall_q = -1;
+    rng = 32'h9E37_79B9 ^ seed;
+    row_nbeats = 0;
+    rows_seen = 0;
+    last_beat_cycle = 0;
+    last_tlast_cycle = 0;
+    hold_valid = 0;
+
+    // STALL_COUNT reference
+    foreach (stall_tag[i]) stall_tag[i] = -1;
+    stall_now = 0;
+    stall_edges = 0;
+    edge_valid = 0;
+    edge_ready = 1;
+    edge_latch_t = test_origin;
+    tvalid_drop_t = test_origin - 1.0;
+    cfg_rise_edge = -1;
+    cfg_rise_prev = -1;
+    stall_clear_edge = -1;
+    stall_clear_at = -1;
+    stall_reads = 0;
+    stall_reads_apart = 0;
+    stall_reads_late = 0;
+    stall_read_edge = -1;
+    stall_read_early = 0;
+    stall_read_late = 0;
+
+    // Reference model
+    run_candidates.delete();
+    run_on = 0;
+    run_seq0 = 0;
+    exp_n = 0;
+    exp_index = 0;
+    seq_from_zero = 1;
+    restart_ok = 0;
+    flush_ok = 0;
+    lanes_ok.delete();
+    restarts.delete();
+    restart_mark = 0;
+    steps_model = 0;
+    steps_known = 1;
+    parity_base = 0;
+    rows_checked = 0;
+    flushed_rows = 0;
+    rows_cut = 0;
+    for (int s = 0; s < 64; s++) begin
+      plane_rows[s] = 0;
+      plane_rows_id[s] = -1;
+    end
+    meas_plane0 = -1;
+    meas_plane1 = -1;
+    meas_cycle0 = -1;
+    meas_cycle1 = -1;
+  endtask
+
+  // Start the next test on a core clock period boundary, so that every clock
+  // edge keeps its place relative to the test's origin. The 20 ns lets each
+  // lane finish its cycle and wait for the new phase.
+  task automatic next_origin();
+    longint now_ps;
+    now_ps = longint'(now() * 1000.0 + 0.5);
+    test_origin = ((now_ps + 20000) / core_period_ps + 1) * core_period_ps / 1000.0;
+    test_index++;
+    deadline_ns = test_origin + limit_us * 1000.0;
+    srx_hold = 0;
+    wait_until(test_origin);
+    for (int k = 0; k < 8; k++)
+      if (lane_test[k] != test_index)
+        fail($sformatf("lane %0d still running at the start of test %s", k, test_name));
+  endtask
 
   initial begin
+    int errors_before;
+    string failed;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset_edges=%d", reset_edges));
     void'($value$plusargs("resume_ns=%f", resume_ns));
+    split_tests(test_name);
     test_mode = test_name == "test_mode";
     core_half_ps = test_mode ? SCAN_PERIOD_PS / 2 : $rtoi(period_ns * 500.0 + 0.5);
     core_period_ps = 2 * core_half_ps;
-    rng = 32'h9E37_79B9 ^ seed;
-    for (int s = 0; s < 64; s++) plane_rows_id[s] = -1;
-    sensor_defaults();
-    sensors_set = 1;
-    note($sformatf("test %s, core period %0d ps", test_name, core_period_ps));
+    deadline_ns = limit_us * 1000.0;
+    failed = "";
 
-    // Assert the resets with an edge. The synchronizers assert asynchronously,
-    // and CFG_CLK is stopped while the core is in reset.
-    #(0.1);
-    assert_resets(1, 1, 1);
-    #(0.9);
-    run_test();
-    note($sformatf("%0d output rows checked", rows_checked));
+    foreach (test_names[i]) begin
+      errors_before = errors;
+      test_name = test_names[i];
+      if (i > 0) next_origin();
+      restore_bench();
+      sensors_set = 1;
+      note($sformatf("test %s, core period %0d ps", test_name, core_period_ps));
+
+      // Assert the resets with an edge. The synchronizers assert asynchronously,
+      // and CFG_CLK is stopped while the core is in reset.
+      wait_until(test_origin + 0.1);
+      assert_resets(1, 1, 1);
+      wait_until(test_origin + 1.0);
+      run_test();
+      bench_live = 0;
+
+      // Report the test
+      note($sformatf("%0d output rows checked", rows_checked));
+      if (errors == errors_before) begin
+        $display("TEST PASS %s", test_name);
+      end else begin
+        $display("TEST FAIL %s: %0d errors", test_name, errors - errors_before);
+        failed = {failed, failed == "" ? "" : ", ", test_name};
+      end
+    end
+
     if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
+    else $display("BENCH FAIL: %0d errors in %s", errors, failed);
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, restarted at the start of each test
   initial begin
-    #(limit_us * 1000.0);
+    wait (deadline_ns > 0.0);
+    while (now() < deadline_ns - 0.001) #(deadline_ns - now());
     fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
     $display("BENCH FAIL: %0d errors", errors);
     $finish;

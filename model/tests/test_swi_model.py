@@ -10,8 +10,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 import swi_run  # noqa: E402
 from swi_model import (  # noqa: E402
-    ALL_LANES, ERR_ALIGN, ERR_SKEW, LANES, ROWS, WINDOWS, ClearErr, ClearParity, CfgReset,
-    CoreRelease, CoreReset, Row, Skew, SrxRelease, SrxReset, SwiModel, Timeout, WriteCtrl,
+    ALL_LANES, ERR_ALIGN, ERR_SKEW, LANES, ROWS, WINDOWS, ClearErr, ClearParity, ClearStall, CfgReset,
+    CoreRelease, CoreReset, Row, Skew, SrxRelease, SrxReset, Stall, SwiModel, Timeout, WriteCtrl,
     WriteRoi, out_phase, row_parity,
 )
 
@@ -382,6 +382,28 @@ def test_parity_count_saturates():
     for _ in range(3):
         model.apply(Row(0, 1, False, parity=(0, 0)))
     assert model.registers()["PARITY_COUNT"] == 0xFFFF
+
+
+def test_stall_count_adds_saturates_and_clears():
+    model = running()
+    model.run([Stall(100), Stall(23)])
+    assert model.registers()["STALL_COUNT"] == 123
+    model.apply(ClearStall())
+    assert model.registers()["STALL_COUNT"] == 0
+    model.stall_count = 0xFFFFFFF0
+    model.apply(Stall(0x20))
+    assert model.registers()["STALL_COUNT"] == 0xFFFFFFFF
+    model.apply(Stall(1))
+    assert model.registers()["STALL_COUNT"] == 0xFFFFFFFF
+
+
+def test_stall_count_resets_with_the_core_only():
+    model = running([Stall(7), CfgReset(), Stall(3)])
+    assert model.registers()["STALL_COUNT"] == 10
+    model.run([CoreReset(), Stall(5)])
+    assert model.registers()["STALL_COUNT"] == 0
+    model.run([CoreRelease(), Stall(2)])
+    assert model.registers()["STALL_COUNT"] == 2
 
 
 def test_err_clear_is_write_one_to_clear():

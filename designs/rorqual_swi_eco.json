@@ -1,147 +1,0 @@
-{
-  "top": "rorqual_swi",
-  "files": [
-    "build/eco/src/rtl/swi_pkg.sv",
-    "build/eco/src/rtl/swi_clock_gate.sv",
-    "build/eco/src/rtl/swi_clock_mux.sv",
-    "build/eco/src/rtl/swi_sync.sv",
-    "build/eco/src/rtl/swi_reset_sync.sv",
-    "build/eco/src/rtl/swi_sram_256x128.sv",
-    "build/eco/src/rtl/swi_srx_capture.sv",
-    "build/eco/src/rtl/swi_row_fifo.sv",
-    "build/eco/src/rtl/swi_lane_ctrl.sv",
-    "build/eco/src/rtl/swi_lane_step.sv",
-    "build/eco/src/rtl/swi_out_chain.sv",
-    "build/eco/src/rtl/swi_lane.sv",
-    "build/eco/src/rtl/swi_sram_256x256.sv",
-    "build/eco/src/rtl/swi_sram_64x256.sv",
-    "build/eco/src/rtl/swi_clock_root.sv",
-    "build/eco/src/rtl/swi_step_seq.sv",
-    "build/eco/src/rtl/swi_ring_half.sv",
-    "build/eco/src/rtl/swi_lane_link.sv",
-    "build/eco/src/rtl/swi_out_gather.sv",
-    "build/eco/src/rtl/swi_cfg_regs.sv",
-    "build/eco/src/rtl/swi_stall_count.sv",
-    "build/eco/src/rtl/rorqual_swi.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
-    },
-    {
-      "port": "srx0_clk",
-      "period_ns": 1.953125,
-      "target_ns": 1.953125
-    },
-    {
-      "port": "srx1_clk",
-      "period_ns": 1.953125,
-      "target_ns": 1.953125
-    },
-    {
-      "port": "srx2_clk",
-      "period_ns": 1.953125,
-      "target_ns": 1.953125
-    },
-    {
-      "port": "srx3_clk",
-      "period_ns": 1.953125,
-      "target_ns": 1.953125
-    },
-    {
-      "port": "srx4_clk",
-      "period_ns": 1.953125,
-      "target_ns": 1.953125
-    },
-    {
-      "port": "srx5_clk",
-      "period_ns": 1.953125,
-      "target_ns": 1.953125
-    },
-    {
-      "port": "srx6_clk",
-      "period_ns": 1.953125,
-      "target_ns": 1.953125
-    },
-    {
-      "port": "srx7_clk",
-      "period_ns": 1.953125,
-      "target_ns": 1.953125
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "srx_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "rorqual_swi_tb",
-    "files": [
-      "build/eco/src/tb/models/fakeram_256x128.sv",
-      "build/eco/src/tb/models/fakeram7_256x256.sv",
-      "build/eco/src/tb/models/fakeram7_64x256.sv",
-      "build/eco/src/tb/rorqual_swi_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=regs",
-      "+test=roi",
-      "+test=silent",
-      "+test=stall",
-      "+test=skew",
-      "+test=length",
-      "+test=rst_core",
-      "+test=rst_cfg",
-      "+test=rst_srx",
-      "+test=rst_all",
-      "+test=test_mode"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/swi_model.py",
-  "macros": [
-    "fakeram7_256x256",
-    "fakeram7_64x256",
-    "fakeram_256x128",
-    "swi_lane"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/rorqual_swi.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
