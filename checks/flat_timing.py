@@ -11,14 +11,17 @@ import flat
 from verdict import Check
 
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
+COVERAGE = ("unconstrained_endpoints", "clock_pins", "clock_pins_without_arrival")
+HOPS = ("within the top", "top to lane", "lane to top", "within a lane, gated")
+BIT = re.compile(r"\[\d+\]$")
 
 
-def read_summary(path):
+def read_summary(path, coverage=True):
     values = {}
     for line in Path(path).read_text().splitlines():
         name, value = line.split("\t")
         values[name] = float(value)
-    missing = set(FIGURES) - set(values)
+    missing = set(FIGURES + (COVERAGE if coverage else ())) - set(values)
     if missing:
         raise ValueError(f"{path} lacks {sorted(missing)}")
     return values
@@ -40,6 +43,81 @@ def worst_path(report):
                     worst = (float(slack.group(1)), start, end)
                 start = end = None
     return worst
+
+
+def examples(rows, count=3):
+    names = [row[0] for row in rows[:count]]
+    return f", such as {', '.join(names)}" if names else ""
+
+
+def coverage(check, corner, mode, folder, values):
+    """Judge the unconstrained endpoints and the clock pins without an arrival of one session."""
+    gates = flat.read_table(folder / "gates_open.tsv")
+    if gates:
+        check.progress(f"{corner} {mode}: {len(gates)} clock gates held open by the case analysis, "
+                       f"timed on their unconditional arcs ({folder / 'gates_open.tsv'})")
+
+    rows = [(row["endpoint"], row["set_aside"]) for row in flat.read_table(folder / "unconstrained.tsv")]
+    counted = [row for row in rows if row[1] == "-"]
+    aside = [f"{name} {reason}" for name, reason in rows if reason != "-"]
+    if len(counted) != values["unconstrained_endpoints"]:
+        raise ValueError(f"{folder / 'unconstrained.tsv'} lists {len(counted)} endpoints, the summary "
+                         f"{values['unconstrained_endpoints']:.0f}")
+    check(f"{corner}.{mode}.unconstrained", not counted,
+          f"({len(counted)} unconstrained endpoints{examples(counted)}"
+          + (f"; set aside: {', '.join(aside)}" if aside else "") + ")")
+
+    missing = [(row["pin"],) for row in flat.read_table(folder / "no_arrival.tsv")]
+    if len(missing) != values["clock_pins_without_arrival"]:
+        raise ValueError(f"{folder / 'no_arrival.tsv'} lists {len(missing)} pins, the summary "
+                         f"{values['clock_pins_without_arrival']:.0f}")
+    check(f"{corner}.{mode}.clock_arrivals", not missing,
+          f"({len(missing)} of {values['clock_pins']:.0f} register and SRAM clock pins without an arrival"
+          f"{examples(missing)})")
+
+
+def lane_pins(check, corner, mode, folder):
+    """Print which lane pins carry timed paths, with bus bits and lanes taken together."""
+    groups = {}
+    for row in flat.read_table(folder / "lane_pins.tsv"):
+        if row["arrival"] == "0":
+            state = "without an arrival"
+        elif row["setup_slack"] == "-" and row["hold_slack"] == "-":
+            state = "untimed"
+        elif row["hold_slack"] == "-":
+            state = "timed at setup only"
+        elif row["setup_slack"] == "-":
+            state = "timed at hold only"
+        else:
+            state = "timed at setup and hold"
+        port = BIT.sub("", row["pin"].split("/", 1)[-1])
+        groups.setdefault(state, {}).setdefault(port, 0)
+        groups[state][port] += 1
+    for state, ports in sorted(groups.items(), key=lambda item: -sum(item[1].values())):
+        listed = ", ".join(f"{port} ({count})" for port, count in sorted(ports.items()))
+        if len(ports) > 12:
+            listed = f"{len(ports)} ports"
+        check.progress(f"{corner} {mode}: lane pins {state}: {sum(ports.values())}, {listed}")
+
+
+def scan_hops(check, folders, out):
+    """Print the worst hold of each kind of scan hop at FF and write both corners to OUT/scan_hops.tsv."""
+    lines = ["corner\thop\tpaths\thold_slack\tstartpoint\tendpoint"]
+    for corner in flat.CORNERS:
+        rows = flat.read_table(folders[(corner, "shift")] / "scan_hops.tsv")
+        if [row["hop"] for row in rows] != list(HOPS):
+            raise ValueError(f"{folders[(corner, 'shift')] / 'scan_hops.tsv'} does not list {', '.join(HOPS)}")
+        lines += [f"{corner}\t" + "\t".join(row.values()) for row in rows]
+        if corner != "FF":
+            continue
+        check.progress("FF shift hold of each kind of scan hop, in ps:")
+        check.progress(f"  {'hop':22} {'paths':>6} {'slack':>7}  startpoint -> endpoint")
+        for row in rows:
+            slack = f"{float(row['hold_slack']):7.1f}" if row["hold_slack"] != "-" else f"{'-':>7}"
+            check.progress(f"  {row['hop']:22} {row['paths']:>6} {slack}  {row['startpoint']} -> {row['endpoint']}")
+    Path(out).mkdir(parents=True, exist_ok=True)
+    (Path(out) / "scan_hops.tsv").write_text("\n".join(lines) + "\n")
+    check.progress(f"scan hops of both corners in {Path(out) / 'scan_hops.tsv'}")
 
 
 def lane_exceptions(check, folders):
@@ -70,12 +148,20 @@ def main():
     try:
         folders = flat.folders(check, args.reuse, out=args.out, top=args.top, lane=args.lane,
                                constraints=args.constraints, netlists=args.netlists)
-        summaries = {key: read_summary(folder / "summary.tsv") for key, folder in folders.items()}
+        # Sessions reused from elsewhere may predate the coverage figures, and are then judged without them
+        covered = not args.reuse or any((folder / "unconstrained.tsv").exists() for folder in folders.values())
+        summaries = {key: read_summary(folder / "summary.tsv", covered) for key, folder in folders.items()}
         if args.reuse:
-            check.progress(f"the summaries in {args.reuse} are judged as they are, without their lane exceptions")
+            check.progress(f"the summaries in {args.reuse} are judged as they are, without their lane exceptions"
+                           + ("" if covered else ", endpoints, clock arrivals and scan hops"))
         else:
             lane_exceptions(check, folders)
-    except (OSError, ValueError, RuntimeError) as error:
+        if covered:
+            for (corner, mode), folder in sorted(folders.items()):
+                coverage(check, corner, mode, folder, summaries[(corner, mode)])
+                lane_pins(check, corner, mode, folder)
+            scan_hops(check, folders, args.reuse or args.out)
+    except (OSError, ValueError, RuntimeError, KeyError) as error:
         check.stop("inputs", f"{type(error).__name__}: {error}")
 
     for (corner, mode), values in sorted(summaries.items()):

@@ -22,20 +22,177 @@ foreach {path spef} $::env(CHECK_SPEFS) {
     }
 }
 
+# End of a Liberty group, from the index of its name
+proc group_end {text start} {
+    set depth 0
+    set index $start
+    while {[regexp -indices -start $index {[{}]} $text brace]} {
+        set index [lindex $brace 0]
+        if {[string index $text $index] eq "\{"} { incr depth } else { incr depth -1 }
+        if {$depth == 0} { return $index }
+        incr index
+    }
+    error "unbalanced group at character $start"
+}
+
+# Copy kit cells into a library of their own, without the conditional delay
+# arcs of any input that also has an unconditional one
+proc write_gate_library {cells path name} {
+    set library ""
+    set files [lsort -unique [lmap cell $cells { get_property [lindex [get_lib_cells */$cell] 0] filename }]]
+    foreach file $files {
+        set channel [open $file]
+        if {[string match *.gz $file]} { zlib push gunzip $channel }
+        set text [read $channel]
+        close $channel
+        if {$library eq ""} {
+            regexp -indices {\n\s*cell\s*\(} $text first
+            set library [string range $text 0 [lindex $first 0]]
+            regsub {library\s*\([^)]*\)} $library "library ($name)" library
+        }
+        foreach cell $cells {
+            if {![regexp -indices "\n\\s*cell\\s*\\(\\s*\"?$cell\"?\\s*\\)" $text found]} continue
+            set body [string range $text [lindex $found 0] [group_end $text [lindex $found 0]]]
+            set arcs {}
+            set plain {}
+            set index 0
+            while {[regexp -indices -start $index {\mtiming\s*\(\s*\)\s*\{} $body group]} {
+                set start [lindex $group 0]
+                set end [group_end $body $start]
+                set arc [string range $body $start $end]
+                set pin ""
+                regexp {related_pin\s*:\s*"?(\w+)} $arc -> pin
+                set delay [regexp {\mcell_(rise|fall)\s*\(} $arc]
+                set conditional [expr {$delay && [regexp {\mwhen\s*:} $arc]}]
+                lappend arcs [list $start $end $pin $conditional]
+                if {$delay && !$conditional} { lappend plain $pin }
+                set index [expr {$end + 1}]
+            }
+            set index 0
+            foreach arc $arcs {
+                lassign $arc start end pin conditional
+                if {!$conditional || $pin ni $plain} continue
+                append library [string range $body $index [expr {$start - 1}]]
+                set index [expr {$end + 1}]
+            }
+            append library [string range $body $index end] \n
+        }
+    }
+    set channel [open $path w]
+    puts $channel "$library\}"
+    close $channel
+}
+
+# Clock gates that the case analysis holds open
+# The timer drops a cell's unconditional arc whenever the `when` of another
+# arc between the same pins is true. With SE held at 1, the ICG keeps only
+# its conditional combinational_fall arc from CLK to GCLK, and its registers
+# get no rising edge. Each such gate is swapped to a copy of its kit cell
+# without the conditional delay arcs, so the clock crosses it on the kit's own
+# unconditional CLK to GCLK tables and its enable checks stay as they were.
+# A gate counts as held open when ENA or SE is at 1. The swap runs as each
+# case analysis is set, so that the port budgets which the SDC sets from the
+# mean clock arrival already count the registers behind the gates.
+set held {}
+set gate_libraries 0
+proc open_held_gates {args} {
+    global held out
+    set found {}
+    foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+        set open 0
+        foreach pin [get_pins -of_objects $gate] {
+            if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} { set open 1 }
+        }
+        if {!$open} continue
+        foreach edge [concat {*}[get_timing_edges -of_objects $gate]] {
+            if {[$edge cond] eq "" && [$edge role] eq "combinational" && [$edge is_disabled_constant]
+                && [sta::is_clock [$edge from_pin]]} {
+                lappend found $gate
+                break
+            }
+        }
+    }
+    if {![llength $found]} return
+    set library clock_gates[incr ::gate_libraries]
+    write_gate_library [lsort -unique [lmap gate $found { get_property $gate ref_name }]] $out/$library.lib $library
+    read_liberty $out/$library.lib
+    foreach gate $found {
+        replace_cell $gate $library/[get_property $gate ref_name]
+        lappend held [get_full_name $gate]
+    }
+}
+
 # Constraints as sign-off reads them, with the clocks propagated
 set ::clock_tree_built 1
+trace add execution set_case_analysis leave open_held_gates
 read_sdc constraints/$top.$mode.sdc
+trace remove execution set_case_analysis leave open_held_gates
 set_propagated_clock [all_clocks]
+set gates_open [open $out/gates_open.tsv w]
+puts $gates_open "gate\tcell"
+foreach gate $held { puts $gates_open "$gate\t[get_property [get_cells $gate] ref_name]" }
+close $gates_open
+puts "check: $top $mode at $corner: [llength $held] clock gates held open by the case analysis, timed without their conditional arcs"
 
-# Slack summary
-set summary [open $out/summary.tsv w]
-puts $summary "setup_wns\t[worst_slack -max]"
-puts $summary "setup_tns\t[total_negative_slack -max]"
-puts $summary "hold_wns\t[worst_slack -min]"
-puts $summary "hold_tns\t[total_negative_slack -min]"
-close $summary
+# Slack figures and paths
+set figures [dict create setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
+    hold_wns [worst_slack -min] hold_tns [total_negative_slack -min]]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $out/hold.rpt
+
+# Unconstrained endpoints, less the inputs that drive nothing and the outputs
+# that carry a clock of their own
+with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints }
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+}
+set unconstrained [open $out/unconstrained.tsv w]
+puts $unconstrained "endpoint\tset_aside"
+set count 0
+foreach line [split $gaps \n] {
+    if {![regexp {^  (\S+)$} $line -> name]} continue
+    set reason -
+    set port [get_ports -quiet $name]
+    if {[llength $port] && $name in $clock_sources} {
+        set reason "carries a clock"
+    } elseif {[llength $port] && [get_property $port direction] eq "input"
+              && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+        set reason "drives nothing"
+    } else {
+        incr count
+    }
+    puts $unconstrained "$name\t$reason"
+}
+close $unconstrained
+dict set figures unconstrained_endpoints $count
+
+# Register and SRAM clock pins that no clock reaches, or without an arrival
+# at either edge, early or late
+set sinks [all_registers -clock_pins]
+set missing [open $out/no_arrival.tsv w]
+puts $missing "pin\tcell"
+set count 0
+foreach pin $sinks {
+    set clocked [llength [get_property $pin clocks]]
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        set value [get_property $pin $property]
+        if {[catch {expr {abs($value) < 1e20}} finite] || !$finite} { set clocked 0 }
+    }
+    if {!$clocked} {
+        puts $missing "[get_full_name $pin]\t[get_property [get_cells -of_objects $pin] ref_name]"
+        incr count
+    }
+}
+close $missing
+dict set figures clock_pins [llength $sinks]
+dict set figures clock_pins_without_arrival $count
+
+set summary [open $out/summary.tsv w]
+dict for {name value} $figures { puts $summary "$name\t$value" }
+close $summary
+puts "check: $top $mode at $corner: [dict get $figures unconstrained_endpoints] unconstrained endpoints,\
+    $count of [llength $sinks] register and SRAM clock pins without an arrival"
 
 # Walk the clock network forward from each clock's sources, through wires
 # and combinational arcs of clock pins, and stop at the register clock pins
@@ -124,4 +281,124 @@ foreach clock [all_clocks] {
     puts $edges "[get_name $clock]\t[get_property $clock period]\t[join $times \t]"
 }
 close $edges
+
+# Clock gate above each register, from the walk
+proc gate_above {name} {
+    global parent object gate_of
+    set path {}
+    set found ""
+    while {$name ne "-"} {
+        if {[info exists gate_of($name)]} {
+            set found $gate_of($name)
+            break
+        }
+        lappend path $name
+        if {[string match */GCLK $name] && [string match ICG* [get_property [get_cells -of_objects $object($name)] ref_name]]} {
+            set found [get_full_name [get_cells -of_objects $object($name)]]
+            break
+        }
+        set name $parent($name)
+    }
+    foreach node $path { set gate_of($node) $found }
+    return $found
+}
+
+proc lane_of {name} {
+    foreach lane $::lane_instances {
+        if {[string first $lane/ $name] == 0} { return $lane }
+    }
+    return ""
+}
+
+# Worst hold of each kind of scan hop: every path into a scan input, a lockup
+# latch or a scan output, classed by the level of its two ends and, inside one
+# lane, by whether either register lies behind one of the lane's clock gates
+if {$mode eq "shift"} {
+    set gated [dict create]
+    foreach name [array names sink_edge] {
+        dict set gated [get_full_name [get_cells -of_objects $object($name)]] [gate_above $name]
+    }
+    set scan_ends [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
+    lappend scan_ends {*}[get_pins -quiet -of_objects [all_registers -level_sensitive] -filter "direction == input && is_clock == 0"]
+    lappend scan_ends {*}[get_ports -quiet scan_out*]
+    set kinds {"within the top" "top to lane" "lane to top" "within a lane, gated"}
+    set worst [dict create]
+    set tally [dict create]
+    set paths {}
+    if {[llength $scan_ends]} {
+        set paths [find_timing_paths -path_delay min -to $scan_ends -group_path_count [llength $scan_ends] -endpoint_path_count 1]
+    }
+    foreach path $paths {
+        set ends {}
+        set lanes {}
+        set gates {}
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            set name [get_full_name $pin]
+            lappend ends $name
+            if {[get_property $pin is_port]} {
+                lappend lanes ""
+                lappend gates ""
+            } else {
+                set instance [get_full_name [get_cells -of_objects $pin]]
+                lappend lanes [lane_of $name]
+                lappend gates [expr {[dict exists $gated $instance] ? [dict get $gated $instance] : ""}]
+            }
+        }
+        lassign $lanes from to
+        if {$from eq "" && $to eq ""} {
+            set kind "within the top"
+        } elseif {$from eq ""} {
+            set kind "top to lane"
+        } elseif {$to eq ""} {
+            set kind "lane to top"
+        } elseif {$from eq $to && [llength [lsearch -all -glob $gates $from/*]]} {
+            set kind "within a lane, gated"
+        } else {
+            continue
+        }
+        set slack [get_property $path slack]
+        dict incr tally $kind
+        if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list $slack {*}$ends]
+        }
+    }
+    set hops [open $out/scan_hops.tsv w]
+    puts $hops "hop\tpaths\thold_slack\tstartpoint\tendpoint"
+    foreach kind $kinds {
+        if {[dict exists $worst $kind]} {
+            puts $hops "$kind\t[dict get $tally $kind]\t[join [dict get $worst $kind] \t]"
+        } else {
+            puts $hops "$kind\t0\t-\t-\t-"
+        }
+    }
+    close $hops
+}
+
+# Worst slack through each lane pin, from the leaf pins on the lane's side
+set lane_pins [open $out/lane_pins.tsv w]
+puts $lane_pins "pin\tdirection\tarrival\tsetup_slack\thold_slack"
+foreach lane $lane_instances {
+    foreach pin [get_pins $lane/*] {
+        set name [get_full_name $pin]
+        set nets [get_nets -quiet -of_objects $pin]
+        lappend nets {*}[get_nets -quiet $name]
+        set leaves [expr {[llength $nets] ? [get_pins -quiet -of_objects $nets -filter "is_hierarchical == 0"] : {}}]
+        set arrival 0
+        set slacks {slack_max - slack_min -}
+        foreach leaf $leaves {
+            if {[string first $lane/ [get_full_name $leaf]] != 0} continue
+            foreach property {arrival_max_rise arrival_max_fall} {
+                set value [get_property $leaf $property]
+                if {![catch {expr {abs($value) < 1e20}} finite] && $finite} { set arrival 1 }
+            }
+            dict for {property least} $slacks {
+                set value [get_property $leaf $property]
+                if {[catch {expr {abs($value) < 1e20}} finite] || !$finite} continue
+                if {$least eq "-" || $value < $least} { dict set slacks $property $value }
+            }
+        }
+        puts $lane_pins "$name\t[get_property $pin direction]\t$arrival\t[join [dict values $slacks] \t]"
+    }
+}
+close $lane_pins
 puts "check: $top $mode at $corner: [array size parent] clock pins, [array size sink_edge] sinks"

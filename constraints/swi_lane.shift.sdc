@@ -22,6 +22,13 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 [all_outputs]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [all_outputs]
 
+# Scan inputs: 40 ps of hold held in the lane. At the top a lane's scan input
+# comes straight from a top scan_in port, and the flat timing of route-r17
+# read hold from it into the gated first register of chain 2 at -13.1 to
+# -26.4 ps at FF, which the lane alone and the top's functional views of the
+# lane cannot see.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -40 [get_ports scan_in*]
+
 # Sensor capture flops: no hold check on D of the rising-edge ones
 # scan_en holds SE of these scan flops high through every shift, which the
 # scan shift bench asserts, so they load SI and their D pins sample nothing.
