@@ -38,7 +38,7 @@ help:
 # Inputs of a level
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 sdc_files = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/swi_common.sdc
-flow_common = flow/kit.tcl flow/open.tcl flow/blocks.tcl flow/facts.tcl flow/timing.tcl flow/settings.tcl flow/$(1)/settings.tcl $(PNR_HOOKS)
+flow_common = flow/kit.tcl flow/open.tcl flow/extraction.tcl flow/blocks.tcl flow/facts.tcl flow/timing.tcl flow/settings.tcl flow/$(1)/settings.tcl $(PNR_HOOKS)
 
 # A stamp holds the hash of a step's inputs and changes only with them, so
 # make redoes a step when the content of its inputs changes, not their dates.

@@ -47,6 +47,9 @@ if {[info exists SIGNAL_WIRE_LAYERS]} { set_wire_rc -signal -layers $SIGNAL_WIRE
 set_wire_rc -clock [expr {[llength $CLOCK_WIRE_LAYERS] > 1 ? "-layers" : "-layer"}] $CLOCK_WIRE_LAYERS
 set_dont_use $kit_dont_use
 
+# Extraction rules, correlated with sign-off's
+source flow/extraction.tcl
+
 set block [ord::get_db_block]
 if {[llength [$block getTrackGrids]] > 0} {
     set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
