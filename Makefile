@@ -81,7 +81,7 @@ $(eval $(call stage,$(1),2_macros,$(BUILD)/$(1)/pnr/1_floorplan.odb,flow/$(1)/ma
 $(eval $(call stage,$(1),3_pins,$(BUILD)/$(1)/pnr/2_macros.odb,flow/pins.tcl,flow/pins.py $(3)))
 $(eval $(call stage,$(1),4_grid,$(BUILD)/$(1)/pnr/3_pins.odb,flow/grid.tcl,flow/$(1)/grid.tcl $(3)))
 $(eval $(call stage,$(1),5_scan,$(BUILD)/$(1)/pnr/4_grid.odb,flow/scan.tcl,$(3)))
-$(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,flow/stitch.tcl flow/scan_chains.py flow/gates.tcl flow/$(1)/preplace.tcl $(3)))
+$(eval $(call stage,$(1),6_place,$(BUILD)/$(1)/pnr/5_scan.odb,flow/place.tcl,flow/spares.tcl flow/stitch.tcl flow/scan_chains.py flow/gates.tcl flow/$(1)/preplace.tcl $(3)))
 $(eval $(call stage,$(1),7_cts,$(BUILD)/$(1)/pnr/6_place.odb,flow/cts.tcl,flow/clock_tree.tcl flow/gates.tcl flow/$(1)/trunk.tcl $(3)))
 $(eval $(call stage,$(1),8_grt,$(BUILD)/$(1)/pnr/7_cts.odb,flow/groute.tcl,flow/clock_tree.tcl $(3)))
 $(eval $(call stage,$(1),9_route,$(BUILD)/$(1)/pnr/8_grt.odb,flow/droute.tcl,$(3)))
@@ -104,6 +104,10 @@ $(BUILD)/$(1)/final/timing_ss.json: $(BUILD)/$(1)/final/timing.sha
 	    FLOW_OUT=$(BUILD)/$(1)/final $(call pnr_run,flow/report.tcl,$(BUILD)/$(1)/final/report_$$$$corner.log) || exit 1; \
 	    grep -h "^flow: [a-z]* $$$$corner:" $(BUILD)/$(1)/final/report_$$$$corner.log; \
 	done
+
+# Every spare cell of the routed level
+$(BUILD)/$(1)/final/spares.tsv: $(BUILD)/$(1)/pnr/10_final.odb flow/spare_table.py
+	$(PYTHON) flow/spare_table.py $(1) $(BUILD)/$(1)/final/$(1).def $$@
 
 # Views of the routed level for the level above: a LEF, and one timing view
 # of each corner, each written in a session with only that corner loaded
@@ -128,7 +132,8 @@ $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/pnr/10_final.odb flow/picture.tcl
 	@$(PYTHON) flow/thumbnail.py $$@ doc/layout_$(2).png
 
 # Every hand-off view of the level
-views-$(2): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/timing_ss.json $(BUILD)/$(1)/views/$(1).lef
+views-$(2): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/timing_ss.json $(BUILD)/$(1)/views/$(1).lef \
+	$(BUILD)/$(1)/final/spares.tsv
 
 # The routed level against what CI holds it to
 check-layout-$(2): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/timing_ss.json

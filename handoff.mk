@@ -22,7 +22,8 @@ endif
 # $(5) the hand-off folder, $(6) its sign-off configuration
 define handoff_level
 handoff_views_$(5)_$(1) := $(addprefix $(5)/$(1)/$(1),.gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
+	$(5)/$(1)/spares.tsv
 
 $(5)/$(1)/$(1).gds: $(4)/$(1)/final/$(1).gds
 	$$(call handoff_copy,$$<)
@@ -30,6 +31,8 @@ $(5)/$(1)/$(1).lef: $(4)/$(1)/views/$(1).lef
 	$$(call handoff_copy,$$<)
 $(5)/$(1)/$(1)_%.lib: $(4)/$(1)/views/$(1).lef
 	$$(call handoff_copy,$(4)/$(1)/views/$(1)_$$*.lib)
+$(5)/$(1)/spares.tsv: $(4)/$(1)/final/spares.tsv
+	$$(call handoff_copy,$$<)
 $(5)/$(1)/$(1).v: $(4)/$(1)/pnr/10_final.odb
 	$$(call handoff_copy,$(4)/$(1)/final/$(1).v)
 $(5)/$(1)/$(1)_%.spef: $(4)/$(1)/pnr/10_final.odb

@@ -508,3 +508,188 @@ The rows below are the faults that the review could show, with what was done.
        reason given.
      - specification
      - done
+
+Spare cells review
+------------------
+
+The plan's Spare cells section was reviewed against the requirements and
+the interface specification alone, before the first layout with spares.
+The rows below are the faults found, with what was done. The plan text that
+the rows refer to is the reviewed draft; the section now carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - The 40 um spacing had no bound: a group at the centre of a tile's logic
+       could sit 25 um off the tile centre or land on a macro, and cells
+       added after the spares (repair, hold and clock buffers) have no group.
+     - high
+     - Tiles of 20 um, each group at the logic cell nearest the tile's
+       centre. The distance is measured on the final layout from every
+       logic cell, the buffers added later included.
+     - ``checks/spares.py`` on the final layout
+     - open
+   * - P2
+     - The count was not tied to reach: with 25 um tiles only about five
+       groups lie within 40 um of a fix.
+     - high
+     - 20 um tiles put about 8 groups within a 40 um diamond where the logic
+       is dense; the count is derived from that.
+     - plan; spare table
+     - done
+   * - P3
+     - The mix had no margin: 8 NAND2 and 8 flops against a need of 8, and
+       reset gating of 8 flops needs 8 NOR2.
+     - medium
+     - Two NAND2 and two NOR2 a group. The 8-bit counter case is stated as
+       the largest of its kind.
+     - plan; spare table
+     - done
+   * - P4
+     - The lane's outline cannot grow, and the section gave no area.
+     - medium
+     - The spares are placed after the outline is set from the synthesized
+       netlist, so they take room inside it. Their share of cell area is
+       reported beside the starting utilization.
+     - ``check-floorplan``; layout figures
+     - open
+   * - P5
+     - The lane's ``core`` region has three trees; a spare flop on the
+       chain's gate cannot replace a register clocked every cycle, and
+       mixing trees in a chain could need lockups.
+     - medium
+     - The three trees already share the core chains without lockups. A
+       spare flop takes the tree of most registers in its tile, and a fix
+       that needs another tree moves its clock pin to that tree's leaf net,
+       which is a metal change.
+     - scan shift check; flat shift timing
+     - open
+   * - P6
+     - Small regions (SRX, CFG, gather) have fewer than 8 tiles, and only
+       groups were topped up.
+     - high
+     - Flops are topped up to 8 in each region as well.
+     - spare table; ``checks/spares.py``
+     - open
+   * - P7
+     - Spares placed before the tree change the frozen scripts that release
+       1.2's ECO stands on.
+     - note
+     - Release 1.3 is a new layout of both levels with the register in the
+       RTL; release 1.2's ECO stays at its own commit.
+     - README
+     - done
+   * - P8
+     - The rule that assigns a gate to a region is undefined for scan-enable
+       and reset buffer trees and for logic driven by SRAMs.
+     - medium
+     - Gate spacing is measured from every logic cell of the level, with no
+       region; flop spacing from the region's registers.
+     - ``checks/spares.py``
+     - open
+   * - P9
+     - Spare flops without dont_touch can be resized or moved by later
+       repair.
+     - low
+     - Kept free: hold repair must be able to buffer their scan inputs, and
+       a held flop refuses new connections. A resized spare flop still
+       serves.
+     - spare table
+     - done
+   * - P10
+     - The project's equivalence check may see the spare flops as unmatched.
+     - medium
+     - The check runs on the final netlists with the spares in.
+     - ``check-equiv``
+     - open
+   * - P11
+     - One ``TIELO`` drives 22 gate inputs.
+     - low
+     - 22 inputs load the tie cell with about 12 fF, which its Liberty
+       limits allow; the sign-off's capacitance and fanout checks judge it.
+     - sign-off ``electrical``
+     - open
+   * - P12
+     - ``m_axis_tvalid`` falls as ``core_rst_n`` is asserted, which a spare
+       register with gated D cannot rebuild.
+     - low
+     - Stated in the plan: such a fix cannot be made from spares.
+     - plan
+     - done
+   * - P13
+     - The SRX capture takes half its columns at the falling edge, and every
+       spare flop was rising-edge.
+     - medium
+     - A falling-edge ``SDFLx1`` stands beside each spare flop of the SRX
+       region.
+     - spare table
+     - open
+   * - P14
+     - The share of added sinks was not supported by a figure.
+     - low
+     - Skew, insertion and the trunk table are measured with the spares.
+     - ``check-clock-tree``
+     - open
+   * - P15
+     - The check must fail on a bad table and on a missing one, and the
+       lane's table must map onto the eight lane instances.
+     - medium
+     - The check fails on a missing or empty layout or table and is seen to
+       fail with one region's spares removed. The lane is checked on its own
+       layout, which every instance copies.
+     - ``checks/spares_test.py``
+     - open
+   * - P16
+     - No figure backs the claim that the router closes the new wires; the
+       lane routes on M1 to M5 only.
+     - note
+     - Left as stated; a trial fix is not part of this release.
+     - none
+     - open
+   * - P17
+     - Each spare flop inverts and lengthens its chain.
+     - note
+     - The chain table gives the order and inversions with the spares, and
+       the scan shift check reads it.
+     - scan shift check
+     - open
+   * - P18
+     - All spares are RVT; a metal fix cannot change the flavor.
+     - note
+     - Stated in the plan.
+     - plan
+     - done
+   * - P19
+     - Groups dropped in after global placement raise density where it is
+       highest.
+     - note
+     - Legalization and routing are judged on the run with spares.
+     - global route overflow; DRC
+     - open
+   * - P20
+     - Spare flops on free-running trees draw clock power.
+     - note
+     - Counted in the sign-off's power and drop.
+     - sign-off ``power``, ``ir``
+     - open
+   * - P21
+     - A spare flop's tied D pin could show as an unconstrained endpoint.
+     - medium
+     - The flow's report counts unconstrained endpoints in both modes and
+       the layout check fails on any.
+     - ``check-layout``
+     - open
+   * - P22
+     - Spare gates serve every region but carry a region in their names.
+     - note
+     - Kept: the name gives the region whose fix the group was counted for.
+     - spare table
+     - done

@@ -663,6 +663,147 @@ as the sign-off command's coverage check counts them (signoff-top-r1 for the
 top, signoff-lane-r3 for the lane). No exclusion is needed. CI runs the check
 at both levels with the bench (``make ci``).
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells, so that a later fix can be
+made in the metal layers alone. The spares are sized by the fix they must
+serve, never by a utilization figure. They are placed after the floorplan has
+been sized from the synthesized netlist, so they take room inside the
+outline and never change it. This matters most in the lane, whose die is
+14 um2 under its limit.
+
+Mix
+~~~
+
+The spares come in groups. A group holds the gates below and a ``TIEHI``
+and a ``TIELO``. The ``TIELO`` holds every input of the group's gates.
+
+=================  =====================  ======  ==============================
+Type               Cell                   Count   Use
+=================  =====================  ======  ==============================
+``inv``            ``INVx2``              2       inversion, short repeater
+``buf``            ``BUFx2``              2       delay, repeater
+``nand2``          ``NAND2x1``            2       two-input logic
+``nor2``           ``NOR2x1``             2       two-input logic, reset gating
+``aoi22``          ``AOI22x1``            1       select and merge
+``oai22``          ``OAI22x1``            1       select and merge
+``xor2``           ``XOR2x1``             1       compare, parity, count
+``mux2``           ``AO22x1``             1       two-input multiplexer
+``tiehi``          ``TIEHIx1``            1       constant 1
+``tielo``          ``TIELOx1``            1       constant 0
+=================  =====================  ======  ==============================
+
+Spare flops stand apart from the groups: ``SDFHx1`` (type ``flop``), and in
+a region with falling-edge registers (the lane's SRX capture) an ``SDFLx1``
+(type ``flopn``) beside each, each pair with a ``TIELO`` of its own. The kit
+has no two-input multiplexer cell, so the ``mux2`` spare is an ``AO22x1``,
+which makes a multiplexer with one of the group's inverters on the select.
+All spares are RVT, as the registers are, and a metal-only fix cannot change
+that.
+
+Regions
+~~~~~~~
+
+A region is the logic of one clock tree source, or of several that the scan
+chains already group together:
+
+=========  =================  ==================================================
+Level      Region             Tree sources
+=========  =================  ==================================================
+lane       ``core``           ``core_clk`` pin, ``u_gate.u_icg``,
+                              ``u_chain.u_gate.u_icg``
+lane       ``srx``            ``u_srx_mux.u_mux``
+top        ``ring_west``      ``u_gate_ring_west.u_icg``
+top        ``ring_east``      ``u_gate_ring_east.u_icg``
+top        ``gather``         ``u_gate_gather.u_icg``
+top        ``cfg``            ``u_clock_root.u_cfg_mux.u_mux`` (CFG_CLK registers)
+top        ``core``           ``u_clock_root.u_core_mux.u_mux`` (sequencer, link
+                              stages, stall counter)
+=========  =================  ==================================================
+
+A register belongs to the region of its tree source. Spare gates have no
+clock and serve any region, so their spacing is measured from every logic
+cell of the level. Spare flops serve only their region, so theirs is
+measured from the region's registers.
+
+Spacing
+~~~~~~~
+
+Every logic cell has a spare of each gate and tie type within 40 um
+(Manhattan distance between cell centres), and every register has a spare
+flop of its own region within 40 um. A fix of a few gates then adds at most
+about 80 um of new wire to each net it touches.
+
+The flow cuts each level into tiles of 20 um. Every tile that holds logic
+after global placement gets one group at the logic cell nearest the tile's
+centre, so the group lands in a row beside logic and not on a macro. Each
+region with registers in the tile gets one spare flop at its register nearest
+the centre. A tile's farthest corner is 20 um from its centre, which leaves
+20 um for a tile whose logic lies off centre and for legalization. Cells that
+the flow adds later (repair, hold and clock buffers) sit among the logic that
+they serve, so they are measured as well.
+
+Count
+~~~~~
+
+The count follows from a fix of about 40 gates and 8 registers in one region
+made from spares alone: about 10 inverters and buffers, 8 NAND2, 8 NOR2
+(reset gating of 8 registers), 5 AOI22, 5 OAI22, 3 XOR2 and 3 multiplexers.
+A diamond of 40 um radius covers 3,200 um2, which is 8 tiles of 20 um where
+the logic is dense, so about 8 groups lie within the spacing of the fix's
+centre. Eight groups hold 16 of each of the first four types and 8 of each
+other gate, which covers that mix, and 8 flops. A region with fewer tiles
+is topped up in its tiles with the most registers to 8 groups and 8 flops
+(8 pairs in the SRX region). An 8-bit counter, at 8 XOR2 and 8 flops, uses
+every XOR2 and flop of the 8 groups, which is the largest fix of that kind
+the count serves. On route-r17's placed layouts, 20 um tiles give about 40
+groups in a lane and 180 at the top. The flow's spare table gives the final
+count of each region and type.
+
+Spare flops
+~~~~~~~~~~~
+
+=======  ======================================================================
+Pin      Connection and reason
+=======  ======================================================================
+CLK      The region's tree, on the net that clocks most of the region's
+         registers in the tile. A fix then adds no clock wire, and the new
+         register sees the same gate and insertion as the logic beside it.
+         A fix that needs another tree of the same region (in the lane, the
+         ungated tap or the chain's gate) moves the clock pin to a leaf net of
+         that tree, which is a metal change. The flops are never marked
+         dont_touch: the tree builder must move them onto its leaves, and hold
+         repair must be able to buffer their scan inputs. The spares add
+         under 2% to each region's sinks, and the skew, insertion and trunk
+         table are measured with them in.
+D        The pair's ``TIELO``, so the flop captures 0 until a fix uses it.
+SE, SI   ``scan_en`` and the scan chain. The flops are stitched with the
+         region's registers by location, so a chain keeps shifting, the
+         scan shift check covers them, and a fix needs no change to the
+         chains. The output is inverted (``QN``), as for every scan flop; the
+         chain order and inversions in the scan table include the spares.
+Reset    None. No scan flop of the kit has an asynchronous reset. A fix that
+         needs a synchronous reset gates D with a spare NOR2 or AOI22. A fix
+         that needs an asynchronous reset, as ``m_axis_tvalid`` has, cannot
+         be made from spares.
+=======  ======================================================================
+
+Placement and hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` places the spares after global placement and before the
+scan chains are stitched. It finds the regions' registers through their clock
+nets, ties every gate input, leaves every gate output open, and marks the
+gates and tie cells and their tie nets dont_touch, so that repair and buffer
+removal keep them. Every spare's name begins with ``spare_`` and carries its
+region and type. After the final stage the flow writes ``spares.tsv`` (level,
+region, type, name, location), and ``make handoff`` delivers it; each of the
+eight lane instances at the top holds the lane's table at its own placement.
+``checks/spares.py`` counts the spares of each region and type and measures
+the largest distances on the final layout, and ``make signoff`` and CI fail
+where the count or a distance is missed.
+
 Stall counter ECO (release 1.2)
 -------------------------------
 

@@ -9,6 +9,7 @@ source flow/$level/preplace.tcl
 
 # Global placement, timing driven, then the scan chains by location
 global_placement -timing_driven -density $PLACE_DENSITY
+source flow/spares.tcl
 source flow/stitch.tcl
 
 # The constraints again, which name the lockup latches that the chains brought

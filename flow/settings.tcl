@@ -20,6 +20,17 @@ set TAP_DISTANCE 25
 set SYNC_FIRST_STAGE *_sync.stage1*
 set SCAN_END_CELL BUFx2_ASAP7_75t_R
 
+# Spare cells: a group in each 20 um tile with logic, and at least the
+# groups and flops of the planned fix in each region
+set SPARE_TILE 20
+set SPARE_MIN_GROUPS 8
+set SPARE_MIN_FLOPS 8
+set SPARE_GATES {inv INVx2_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 2 nand2 NAND2x1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 2 aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 xor2 XOR2x1_ASAP7_75t_R 1 mux2 AO22x1_ASAP7_75t_R 1}
+set SPARE_TIE_LOW TIELOx1_ASAP7_75t_R
+set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_R
+set SPARE_FLOP SDFHx1_ASAP7_75t_R
+set SPARE_FALL_FLOP SDFLx1_ASAP7_75t_R
+
 # Placement
 set PLACE_DENSITY 0.55
 set SETUP_TARGET_PS -37

@@ -24,7 +24,7 @@ timed = start=$$(date +%s); $(2); code=$$?; echo "time: $(1): $$(( $$(date +%s) 
 
 .PHONY: ci-signoff ci-rtl ci-layout ci-checks signoff signoff-lock signoff-bench signoff-mutants signoff-early signoff-whole \
 	check-export check-reset check-reset-netlist check-scan check-clock-tree check-flat-timing \
-	check-layout-figures check-ir check-equiv checks
+	check-layout-figures check-ir check-equiv check-spares test-spares checks
 .PHONY: $(foreach config,$(CONFIGS),signoff-bench-$(config) signoff-mutants-$(config) signoff-early-$(config) signoff-whole-$(config))
 
 ci-signoff: ci-rtl ci-layout
@@ -36,7 +36,7 @@ ci-rtl: signoff-lock signoff-bench signoff-mutants
 # The early sign-off of each placed level and the project's checks in CI, some
 # of which read the latest layout of each level, and the counter's proof
 ci-layout: signoff-early ci-checks
-ci-checks: check-reset check-equiv test-checks stall-proof test-stall-proof
+ci-checks: check-reset check-equiv test-checks stall-proof test-stall-proof check-spares test-spares
 
 # The lock of the specification's files
 signoff-lock:
@@ -92,6 +92,15 @@ check-clock-tree: check-export
 check-layout-figures: check-export
 	@$(call timed,$@,$(PYTHON) checks/layout_figures.py layout_figures)
 
+# Spare cells of both routed levels against the plan's count and spacing, and
+# the check seen to fail with one region's spares removed
+SPARE_TABLES := $(BUILD)/$(LANE)/final/spares.tsv $(BUILD)/$(TOP)/final/spares.tsv
+check-spares: $(SPARE_TABLES)
+	@$(call timed,$@,$(PYTHON) checks/spares.py spares)
+
+test-spares: $(SPARE_TABLES)
+	@$(call timed,$@,$(PYTHON) checks/spares_test.py)
+
 # Static drop of the top at the specification's SRAM powers and the cell power
 # of both sign-off runs: each lane's current spread over its pins' crossings
 # with the top's straps, then fed at its pins' middles as the sign-off's
@@ -103,7 +112,7 @@ check-ir:
 check-equiv: $(foreach level,$(LEVELS),equiv-$(level))
 
 checks: check-reset check-reset-netlist check-scan check-flat-timing check-clock-tree check-layout-figures \
-	check-ir check-equiv test-checks-layout stall-proof test-stall-proof
+	check-ir check-equiv check-spares test-spares test-checks-layout stall-proof test-stall-proof
 	@echo "checks: done"
 
 # Every level rebuilt and signed off whole, one at a time, then the project's own checks

@@ -26,6 +26,15 @@ set RING_ROWS_NORTH_WEST 3
 set RING_PER_ROW 8
 set STREAM_PIN_PITCH 0.384
 
+# Spare regions and the tree sources of each
+set SPARE_REGIONS {ring_west ring_east gather cfg core}
+set SPARE_SOURCES_RING_WEST {u_gate_ring_west.u_icg}
+set SPARE_SOURCES_RING_EAST {u_gate_ring_east.u_icg}
+set SPARE_SOURCES_GATHER {u_gate_gather.u_icg}
+set SPARE_SOURCES_CFG {u_clock_root.u_cfg_mux.u_mux}
+set SPARE_SOURCES_CORE {u_clock_root.u_core_mux.u_mux}
+set SPARE_FALL_REGIONS {}
+
 # Routing and supplies
 # Long top-level wires are estimated on M4 to M7, where the router puts them,
 # rather than on the kit's mean of all layers.

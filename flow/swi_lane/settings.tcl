@@ -13,6 +13,13 @@ set NORTH_STRIP 4.32
 set BAND_DENSITY_MAX 0.8
 set BAND_UNITS {u_capture u_fifo u_chain u_srx_mux u_srx_rst_sync u_srx_flush_sync u_core_flush_sync}
 
+# Spare regions and the tree sources of each
+set SPARE_REGIONS {core srx}
+set SPARE_SOURCES_CORE {core_clk u_gate.u_icg u_chain.u_gate.u_icg}
+set SPARE_SOURCES_SRX {u_srx_mux.u_mux}
+# The SRX capture takes half its columns at the falling edge
+set SPARE_FALL_REGIONS {srx}
+
 # Routing and supplies
 set MAX_ROUTING_LAYER M5
 set CLOCK_ROUTING_LAYERS M4-M5
