@@ -14,3 +14,6 @@ if {![info exists ::env(TIMING_VIEWS)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports $clock_ports]]
 }
 set_load 10 [all_outputs]
+
+# Clock-path slew of every tree, trunk included (the plan's Clock-path slew)
+set_max_transition 80 -clock_path [all_clocks]

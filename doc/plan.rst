@@ -804,6 +804,32 @@ eight lane instances at the top holds the lane's table at its own placement.
 the largest distances on the final layout, and ``make signoff`` and CI fail
 where the count or a distance is missed.
 
+Clock-path slew
+---------------
+
+Every pin of every clock tree, the trunk included, is held to 80 ps of slew
+at every corner and mode (``set_max_transition -clock_path`` in both modes'
+constraints). The figure comes from the trees:
+
+- A leaf buffer drives at most the tree builder's cluster (about 30 sinks)
+  within about 15 um. On route-r17 the worst clock pin of a register read
+  35.5 ps at SS, and the worst leaf buffer input 58 ps.
+- A trunk buffer (``BUFx16f``) drives one run of at most 150 um on M6 and M7.
+  On route-r17 such runs read 60 to 62 ps at the next buffer at SS.
+- The cells' Liberty tables are characterized at input slews of 5, 10, 20,
+  40, 80, 160 and 320 ps. Up to 80 ps, the clock-to-output and the setup and
+  hold times of the registers, and the delay of every clock buffer, are read
+  from the closely spaced part of the tables.
+
+80 ps therefore holds every trunk run and leaf with about 20 ps to spare, and
+rules out what route-r17 had beyond it: one root buffer driving five trunk
+runs at once (up to 127 ps at the first buffers of the ring runs), and a
+lane's clock pin driving 150 um of wire to its first buffer (138 ps at
+``clk_sensor_tap`` and 99 ps at ``clk_test_tap``). From release 1.3 every
+trunk run starts with a buffer at its branch point or pin, and the limit is
+measured on the final layout at SS, TT and FF in both modes, on every clock
+pin, buffer, gate and mux of both levels.
+
 Stall counter ECO (release 1.2)
 -------------------------------
 

@@ -109,7 +109,8 @@ proc trunk_buffer {name cell x y input} {
     return $net
 }
 
-# Buffers at even steps of at most TRUNK_SPAN along a path through the given
+# A buffer at the start, then buffers at even steps of at most TRUNK_SPAN
+# along a path through the given
 # points, the last at its end, a tap buffer where a cell is given for it;
 # returns the net that the last one drives
 proc trunk_run {name input points {tap_cell ""}} {
@@ -122,7 +123,11 @@ proc trunk_run {name input points {tap_cell ""}} {
         set length [expr {$length + $leg}]
     }
     set steps [expr {max(1, int(ceil($length / $::TRUNK_SPAN)))}]
-    set net $input
+
+    # Start with a buffer at the branch point or pin, so that the driver
+    # there sees one input and not the run's wire
+    lassign $points x y
+    set net [trunk_buffer ${name}_0 $::TRUNK_CELL $x $y $input]
     for {set step 1} {$step <= $steps} {incr step} {
         set along [expr {$length * $step / $steps}]
         lassign [lrange $points end-1 end] x y

@@ -14,6 +14,13 @@ source flow/$level/trunk.tcl
 detailed_placement
 foreach name $trunk_cells { set_dont_touch [get_cells $name] }
 puts "flow: [llength $trunk_cells] trunk and tap buffers"
+
+# Build the trees to half the clock-path slew limit. The tree builder takes
+# the constraints' limit as its target, and at 80 ps it built leaves of up to
+# 60 ps with twice the skew before balancing (route-r19), where release 1.1's
+# trees stayed under 36 ps. The constraints are read again once the trees
+# stand.
+set_max_transition $CLOCK_TREE_SLEW_PS -clock_path [all_clocks]
 foreach nets [list $early_tree_nets $tree_nets] step {early_clock_tree clock_tree} {
     if {![llength $nets]} continue
     clock_tree_synthesis -clk_nets [lmap net $nets { $net getName }] -buf_list $CLOCK_BUFFERS \
@@ -80,6 +87,25 @@ if {[llength $apart]} { error "SRAMs clocked apart from their registers: [lrange
 puts "flow: every SRAM clocked within the registers' range"
 report_clock_skew -digits 1 > $report_dir/7_cts.skew.rpt
 mode_summary "before repair"
+
+# Hold the trunk's and the balancing buffers' wires as built. With the
+# clock-path slew limit in the constraints, setup repair otherwise splits the
+# trunk's runs with small buffers on the placement estimate, which made the
+# west ring's tap 70 ps late (route-r18). The runs are sized to the limit.
+set held_nets 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name ni $trunk_cells && ![string match clk_balance* $name]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            incr held_nets
+        }
+    }
+}
+puts "flow: $held_nets trunk and balancing nets held"
 
 # Setup, then hold at SS and FF, in both modes
 repair_and_legalize
