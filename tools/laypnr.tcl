@@ -17,6 +17,7 @@ proc step_hook {step args} {
     switch $step {
         trunk_nets { set_net_routing -layers $::TRUNK_LAYERS [get_nets [lmap net [lindex $args 0] { $net getName }]] }
         routed_repair { routed_repair {*}$args }
+        repair_settings { repair_settings }
     }
 }
 
@@ -25,4 +26,9 @@ proc step_hook {step args} {
 proc routed_repair {drc_report} {
     repair_routed_timing -setup_margin $::SETUP_MARGIN_PS -hold_margin $::HOLD_MARGIN_PS \
         -extract_args [list -ext_model_file $::kit_rc_rules] -route_args [list -output_drc $drc_report]
+}
+
+# The price of area in period for every later repair, which the design keeps
+proc repair_settings {} {
+    if {[info exists ::REPAIR_AREA_PER_PERIOD]} { set_opt_config -area_per_period $::REPAIR_AREA_PER_PERIOD }
 }
