@@ -15,6 +15,7 @@ global_route -congestion_report_file $congestion -allow_congestion {*}[step_opti
 estimate_parasitics -global_routing
 mode_summary "globally routed"
 global_route -start_incremental
+step_hook repair_settings
 if {$ROUTED_SLEW_MARGIN_PCT > 0} { repair_design -slew_margin $ROUTED_SLEW_MARGIN_PCT }
 repair_and_legalize $ROUTED_SETUP_MARGIN_PS
 global_route -end_incremental -congestion_report_file $congestion

@@ -68,4 +68,10 @@ set SUPPLY_PIN_LAYER M7
 # per-corner report read the m_axis_tready paths into the gather up to 15 ps
 # worse than the repair's own two-corner session
 set SETUP_MARGIN_PS 30
-set ROUTED_SETUP_MARGIN_PS 60
+
+# Repair on global routes aims at only 10 ps, with 20% of area worth 1% of
+# the period from there on. Aiming at 60 ps on the global routes' pessimistic
+# wires, the repair added 13,700 buffers that read 101 ps short once
+# extracted (route-r20); at 10 ps and 20% it ended at +10.8 ps.
+set ROUTED_SETUP_MARGIN_PS 10
+set REPAIR_AREA_PER_PERIOD 20
