@@ -176,10 +176,10 @@ address returns 0 with SLVERR; a write to any other address, or to ``ID``,
 ``STATUS``, ``STEP_COUNT`` or ``ROW_COUNT``, changes nothing and returns
 SLVERR.
 
-``STALL_COUNT`` exists in the ECO build of ``rorqual_swi``, from release 1.2
-on. Release 1.1 and the frozen RTL have no register at 0x020: a read there
-returns 0 with SLVERR and a write returns SLVERR. In the ECO build the
-offsets 0x000 to 0x020 are mapped when address bits [11:6] are 0, and every
+``STALL_COUNT`` exists from release 1.2 on (the ECO build of release 1.2,
+and the RTL from release 1.3). Release 1.1 has no register at 0x020: a read
+there returns 0 with SLVERR and a write returns SLVERR. With the register,
+the offsets 0x000 to 0x020 are mapped when address bits [11:6] are 0, and every
 other address returns SLVERR on read and write (0x024 to 0x03C, and 0x420,
 which shares the low bits of 0x020, among them). The clear follows the rule of
 ``PARITY_COUNT``, so that software clears both counters with the same write,
