@@ -12,7 +12,7 @@ import layout
 
 TOP = "rorqual_swi"
 LANE = "swi_lane"
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 OUT = layout.BUILD / "flat/timing"
 SCRIPT = "checks/timing.tcl"

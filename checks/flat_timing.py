@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flat timing at SS and FF"""
+"""Flat timing at SS, TT and FF"""
 
 import argparse
 import re

@@ -72,13 +72,24 @@ def main():
           f"({slvt} of {cells} cells with {len(lanes)} lanes, {100 * slvt / cells:.1f}%, limit {SLVT_SHARE:.0f}%)")
 
     # Starting utilization as the plan defines it, the target at least and at
-    # most 6 points over it, with the figure of the latest stage beside it
+    # most 6 points over it, with the figure of the latest stage and the spare
+    # cells' share of the cell area beside it
     for level in facts:
         reached = check_floorplan.start_utilization(start[level])
         target = settings.number(values[level], "CORE_UTILIZATION")
+        area = {"all": 0.0, "spare": 0.0}
+        for name, _, kind, box, *_ in facts[level]["instances"]:
+            if kind != "cell":
+                continue
+            size = (box[2] - box[0]) * (box[3] - box[1])
+            area["all"] += size
+            if name.startswith("spare_"):
+                area["spare"] += size
+        share = 100 * area["spare"] / area["all"] if area["all"] else 0.0
         check(f"utilization.{level}", target <= reached <= target + 6,
               f"({reached:.1f}% of the free core at the start, {check_floorplan.plan_utilization(facts[level]):.1f}% "
-              f"at {facts[level]['stage']}, target {target:.0f}% to {target + 6:.0f}%)")
+              f"at {facts[level]['stage']}, target {target:.0f}% to {target + 6:.0f}%; spare cells "
+              f"{area['spare']:.0f} um2, {share:.1f}% of the cell area)")
 
     # Plain channels between neighbouring lanes
     boxes = [lane[3] for lane in sorted(lanes, key=lambda lane: lane[3][0])]

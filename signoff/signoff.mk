@@ -81,7 +81,7 @@ check-scan: check-export
 	@$(call timed,scan_shift_$(TOP),$(PYTHON) checks/scan_shift.py scan_shift_$(TOP) @$(TOP) @$(LANE) \
 	    --chains $(BUILD)/$(TOP)/scan/chains.json --top $(TOP) --clock scan_clk)
 
-# Clock trees and timing flat across the levels, at SS and FF in both modes
+# Clock trees and timing flat across the levels, at SS, TT and FF in both modes
 check-flat-timing: check-export
 	@$(call timed,$@,$(PYTHON) checks/flat_timing.py flat_timing)
 
