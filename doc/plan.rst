@@ -814,14 +814,17 @@ constraints). The figure comes from the trees:
 - A leaf buffer drives at most the tree builder's cluster (about 30 sinks)
   within about 15 um. On route-r17 the worst clock pin of a register read
   35.5 ps at SS, and the worst leaf buffer input 58 ps.
-- A trunk buffer (``BUFx16f``) drives one run of at most 150 um on M6 and M7.
-  On route-r17 such runs read 60 to 62 ps at the next buffer at SS.
+- A trunk buffer (``BUFx16f``) drives one run of at most 120 um on M6 and M7
+  at the top, and of at most 75 um on M4 and M5 in a lane, whose wires have
+  about twice the resistance. Runs of 150 um read 60 to 86 ps at the top and
+  94 to 101 ps in a lane at the next buffer at SS (route-r17, route-r21), so
+  the spans are cut to keep about 15 ps in hand.
 - The cells' Liberty tables are characterized at input slews of 5, 10, 20,
   40, 80, 160 and 320 ps. Up to 80 ps, the clock-to-output and the setup and
   hold times of the registers, and the delay of every clock buffer, are read
   from the closely spaced part of the tables.
 
-80 ps therefore holds every trunk run and leaf with about 20 ps to spare, and
+80 ps therefore holds every trunk run and leaf with some 15 ps to spare, and
 rules out what route-r17 had beyond it: one root buffer driving five trunk
 runs at once (up to 127 ps at the first buffers of the ring runs), and a
 lane's clock pin driving 150 um of wire to its first buffer (138 ps at

@@ -47,7 +47,9 @@ set CLOCK_DELAY_CELL HB4xp67_ASAP7_75t_R
 set CLOCK_DELAY_STEP_PS 100
 set TRUNK_CELL BUFx16f_ASAP7_75t_SL
 set TAP_CELL BUFx12f_ASAP7_75t_SL
-set TRUNK_SPAN 150
+# Trunk runs of at most 120 um on M6 and M7: runs of 150 um read up to 86 ps
+# of slew at the next buffer at SS (route-r21), against the 80 ps limit
+set TRUNK_SPAN 120
 
 # Fill and cells without logic, which the netlist leaves out
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -25,6 +25,9 @@ set MAX_ROUTING_LAYER M5
 set CLOCK_ROUTING_LAYERS M4-M5
 set CLOCK_WIRE_LAYERS M5
 set TRUNK_LAYERS M4-M5
+# The lane's runs lie on M4 and M5, which have about twice the resistance of
+# the top's M6 and M7: a run of 150 um read 101 ps at SS (route-r21)
+set TRUNK_SPAN 75
 set SUPPLY_PIN_LAYER M5
 
 # Timing repair with more setup margin than the top: the lane's timing view
