@@ -6,7 +6,7 @@ CHECK_THREADS := 4
 # Cell models run without their specify blocks, so netlists simulate with no delay.
 export CHECK_SIM := poppy sim --threads $(CHECK_THREADS) --seed 1 -nospecify --timescale 1ns/1ps -f {list} --top {top}
 
-# One timer session of a corner and mode; four of them run side by side
+# One timer session of a corner and mode; six of them run side by side
 export CHECK_STA := sta -no_init -no_splash -threads 1 -exit {script}
 
 # Netlist and estimated parasitics of a level's database, from checks/export.tcl
