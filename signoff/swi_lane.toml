@@ -68,9 +68,11 @@ load_ff = 10.0
 # on whichever capture or FIFO register lies last (u_capture.rise_data[0] and
 # u_fifo.storage on route-r12, u_capture.overflow_toggle on route-r10). The
 # entry names every SRX-side register so that it holds for any layout.
+# The register that ends each SRX chain follows the stitching by location,
+# and the spare flops take part in it, so the entry names none
 [[crossing]]
 scheme = "other"
-from = ["u_capture.*", "u_fifo.*"]
+from = ["*"]
 to = ["scan_out"]
 reason = "scan_out carries data only in shift mode, where every chain is clocked by scan_clk"
 
