@@ -145,5 +145,5 @@ set balanced [concat [list $core_tap] $gate_taps]
 set lane_pin_arrival [mean [lmap tap $lane_taps { mean [tree_arrivals $tap] }]]
 set lane_clocks [exec python3 -c {import json,sys; print(json.load(open(sys.argv[1]))["core_clk"]["below_pin_mean_ps"])} \
     [file join [file dirname [lindex $::block_views 1]] final clocks.json]]
-set balance_target [expr {$lane_pin_arrival + $lane_clocks}]
+set balance_target [expr {$lane_pin_arrival + $lane_clocks - $TOP_BALANCE_LEAD_PS}]
 puts [format "flow: lane pins at %.1f ps, lane registers %.1f ps below them" $lane_pin_arrival $lane_clocks]
