@@ -37,16 +37,16 @@ swi_lane,bench_peak_rows_lost,0
 swi_lane,bench_row_step_cycles_x100,200
 swi_lane,bench_steady_from_ns,8555.15
 swi_lane,bench_steady_to_ns,11553.4
-swi_lane,cell_area_um2,3390.23
+swi_lane,cell_area_um2,3495.21
 swi_lane,core_area_um2,17545.5
 swi_lane,die_area_um2,17929.6
-swi_lane,excepted_endpoints,250
+swi_lane,excepted_endpoints,252
 swi_lane,exceptions,25
-swi_lane,hold_slack_ns,0.012257
+swi_lane,hold_slack_ns,0.014537
 swi_lane,max_delays_ns,10.74
 swi_lane,period_ns,0.7407
-swi_lane,power_mw,39.6131
-swi_lane,setup_slack_ns,0.061918
+swi_lane,power_mw,39.9684
+swi_lane,setup_slack_ns,0.05053
 swi_lane,synth_cells,15047
-swi_lane,timed_endpoints,22602
-swi_lane,wire_length_um,292217
+swi_lane,timed_endpoints,22744
+swi_lane,wire_length_um,293347
