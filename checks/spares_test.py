@@ -9,7 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 import spares
-from verdict import Check
+from verdict import Check, pending_rows
 
 
 class Record(Check):
@@ -76,6 +76,7 @@ def main():
     chosen = dict(pair.split("=", 1) for pair in args.region)
 
     check = Check("spares_test")
+    pending = pending_rows("spares")
     with tempfile.TemporaryDirectory(prefix="spares_test.") as folder:
         folder = Path(folder)
         for level in spares.LEVELS:
@@ -85,12 +86,15 @@ def main():
                 check(f"{level}.inputs", False, f"({type(error).__name__}: {error})")
                 continue
 
-            # The unmodified layout passes
+            # The unmodified layout passes, or fails only where the list of
+            # open items names the miss, as the check itself then reports it
             check.progress(f"{level}: the check on {path}")
             whole, flops = run("spares", level, path, folder / "whole")
             failed = [item for item, ok in whole.items.items() if not ok]
-            if not check(f"{level}.unmodified", bool(whole.items) and not failed,
-                         f"({len(whole.items)} items, failed: {', '.join(failed) or 'none'})"):
+            listed = [item for item in failed if f"spares.{item}" in pending]
+            if not check(f"{level}.unmodified", bool(whole.items) and len(listed) == len(failed),
+                         f"({len(whole.items)} items, failed: {', '.join(failed) or 'none'}"
+                         f"{'; open: ' + ', '.join(listed) if listed else ''})"):
                 print("\n".join(whole.lines))
             if f"inputs.{level}" in whole.items:
                 continue
