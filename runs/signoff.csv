@@ -3,19 +3,19 @@ rorqual_swi,bench_peak_rows_lost,0
 rorqual_swi,bench_row_step_cycles_x100,200
 rorqual_swi,bench_steady_from_ns,8555.15
 rorqual_swi,bench_steady_to_ns,11553.4
-rorqual_swi,cell_area_um2,10835.6
+rorqual_swi,cell_area_um2,10789.1
 rorqual_swi,core_area_um2,366166
 rorqual_swi,die_area_um2,371457
 rorqual_swi,excepted_endpoints,266
 rorqual_swi,exceptions,20
-rorqual_swi,hold_slack_ns,0.010942
+rorqual_swi,hold_slack_ns,0.006561
 rorqual_swi,max_delays_ns,13.813
 rorqual_swi,period_ns,0.7407
-rorqual_swi,power_mw,503.232
-rorqual_swi,setup_slack_ns,0.013143
-rorqual_swi,synth_cells,25800
-rorqual_swi,timed_endpoints,57042
-rorqual_swi,wire_length_um,1.8181e+06
+rorqual_swi,power_mw,506.005
+rorqual_swi,setup_slack_ns,0.01573
+rorqual_swi,synth_cells,25786
+rorqual_swi,timed_endpoints,57682
+rorqual_swi,wire_length_um,1.80055e+06
 rorqual_swi_eco,bench_peak_rows_lost,0
 rorqual_swi_eco,bench_row_step_cycles_x100,200
 rorqual_swi_eco,bench_steady_from_ns,8555.15
