@@ -536,7 +536,7 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
        centre. The distance is measured on the final layout from every
        logic cell, the buffers added later included.
      - ``checks/spares.py`` on the final layout
-     - open
+     - open: gates within 31.8 um, one register 40.4 um from its spare flop (route-r23)
    * - P2
      - The count was not tied to reach: with 25 um tiles only about five
        groups lie within 40 um of a fix.
@@ -560,7 +560,7 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
        netlist, so they take room inside it. Their share of cell area is
        reported beside the starting utilization.
      - ``check-floorplan``; layout figures
-     - open
+     - done (route-r23: 2.5% and 6.1% of cell area)
    * - P5
      - The lane's ``core`` region has three trees; a spare flop on the
        chain's gate cannot replace a register clocked every cycle, and
@@ -571,14 +571,14 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
        that needs another tree moves its clock pin to that tree's leaf net,
        which is a metal change.
      - scan shift check; flat shift timing
-     - open
+     - passes (route-r23)
    * - P6
      - Small regions (SRX, CFG, gather) have fewer than 8 tiles, and only
        groups were topped up.
      - high
      - Flops are topped up to 8 in each region as well.
      - spare table; ``checks/spares.py``
-     - open
+     - passes (route-r23)
    * - P7
      - Spares placed before the tree change the frozen scripts that release
        1.2's ECO stands on.
@@ -594,7 +594,7 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
      - Gate spacing is measured from every logic cell of the level, with no
        region; flop spacing from the region's registers.
      - ``checks/spares.py``
-     - open
+     - done
    * - P9
      - Spare flops without dont_touch can be resized or moved by later
        repair.
@@ -609,14 +609,14 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
      - medium
      - The check runs on the final netlists with the spares in.
      - ``check-equiv``
-     - open
+     - passes (route-r23)
    * - P11
      - One ``TIELO`` drives 22 gate inputs.
      - low
      - 22 inputs load the tie cell with about 12 fF, which its Liberty
        limits allow; the sign-off's capacitance and fanout checks judge it.
      - sign-off ``electrical``
-     - open
+     - passes at the lane (signoff-lane-r11)
    * - P12
      - ``m_axis_tvalid`` falls as ``core_rst_n`` is asserted, which a spare
        register with gated D cannot rebuild.
@@ -631,13 +631,13 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
      - A falling-edge ``SDFLx1`` stands beside each spare flop of the SRX
        region.
      - spare table
-     - open
+     - passes (route-r23, 16 a lane)
    * - P14
      - The share of added sinks was not supported by a figure.
      - low
      - Skew, insertion and the trunk table are measured with the spares.
      - ``check-clock-tree``
-     - open
+     - passes (route-r23)
    * - P15
      - The check must fail on a bad table and on a missing one, and the
        lane's table must map onto the eight lane instances.
@@ -646,7 +646,7 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
        fail with one region's spares removed. The lane is checked on its own
        layout, which every instance copies.
      - ``checks/spares_test.py``
-     - open
+     - passes (route-r23)
    * - P16
      - No figure backs the claim that the router closes the new wires; the
        lane routes on M1 to M5 only.
@@ -660,7 +660,7 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
      - The chain table gives the order and inversions with the spares, and
        the scan shift check reads it.
      - scan shift check
-     - open
+     - passes (route-r23)
    * - P18
      - All spares are RVT; a metal fix cannot change the flavor.
      - note
@@ -673,20 +673,20 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
      - note
      - Legalization and routing are judged on the run with spares.
      - global route overflow; DRC
-     - open
+     - passes (route-r23: no overflow, no marker)
    * - P20
      - Spare flops on free-running trees draw clock power.
      - note
      - Counted in the sign-off's power and drop.
      - sign-off ``power``, ``ir``
-     - open
+     - done (signoff-top-r8)
    * - P21
      - A spare flop's tied D pin could show as an unconstrained endpoint.
      - medium
      - The flow's report counts unconstrained endpoints in both modes and
        the layout check fails on any.
      - ``check-layout``
-     - open
+     - passes (route-r23)
    * - P22
      - Spare gates serve every region but carry a region in their names.
      - note

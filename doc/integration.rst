@@ -11,9 +11,11 @@ pair, VDD and VSS.
 
 Unless a table says otherwise, the figures in these notes come from layout
 run route-r17 (commit 710c28f) and from the whole sign-off runs on it,
-signoff-lane-r7 and signoff-top-r6. Both levels are signed off
-(``SIGNOFF PASS``). The top has +13.1 ps of setup and +10.9 ps of hold over SS,
-TT and FF in both modes. The outline, pins and macros are those of route-r12.
+signoff-lane-r7 and signoff-top-r6, release 1.1's. The clocks come from
+route-r23 (release 1.3), whose lane is signed off (signoff-lane-r11) and
+whose top has +15.7 ps of setup and +6.6 ps of hold over SS, TT and FF in
+both modes but misses the sign-off's minimum-period check at the lane pins
+(see Open items). The outline, pins and macros are those of route-r12.
 The behaviour of every port and register is specified in
 *Rorqual-SWI interface*, and the function, floorplan and clocking in
 *Rorqual-SWI specification*.
@@ -108,51 +110,41 @@ Clock        Enters at            Period      Uncertainty   Insertion  Insertion
                                               setup / hold  limit                        top's registers,
                                                                                          SS / TT / FF
 ============ ==================== =========== ============= ========== ================= ========================
-``core_clk`` ``core_clk``, west   740.7 ps    22 / 10 ps    646 ps     581 to 629 ps     604 / 469 / 397 ps
-``cfg_clk``  divided by 2 inside, 1481.5 ps   44 / 10 ps    765 ps     679 to 681 ps     680 / 505 / 409 ps
+``core_clk`` ``core_clk``, west   740.7 ps    22 / 10 ps    646 ps     442 to 649 ps     602 / 467 / 394 ps
+``cfg_clk``  divided by 2 inside, 1481.5 ps   44 / 10 ps    765 ps     686 to 689 ps     688 / 507 / 408 ps
              leaves on
              ``cfg_clk_out``
-``srxk_clk`` south, middle of     1953.125 ps 59 / 10 ps    380 ps     290 to 310 ps     timed at the pins
+``srxk_clk`` south, middle of     1953.125 ps 59 / 10 ps    380 ps     282 to 310 ps     timed at the pins
              lane ``k``
-``scan_clk`` ``scan_clk``, north  10 ns       50 / 10 ps    none       635 to 888 ps     795 / 634 / 549 ps
-             (shift mode only)                                         (ungated sinks)   (shift mode, ungated
-                                                                                         registers)
+``scan_clk`` ``scan_clk``, north  10 ns       50 / 10 ps    none       668 to 890 ps     828 / 657 / 566 ps
+             (shift mode only)                                                           (shift mode)
 ============ ==================== =========== ============= ========== ================= ========================
 
-The ``core_clk`` and ``cfg_clk`` figures come from the final report of
-route-r17. Those of ``srxk_clk`` and ``scan_clk`` come from flat timing of
-route-r17 with every lane's netlist and parasitics, and are given at every
-corner in the table below. Every CORE_CLK sink of route-r17 is within the
-646 ps limit (434 to 629 ps in flat timing at SS). That includes the lockup
-latch in chain 39, which is clocked two buffers up its tree because it sees
-the falling edge.
+Every figure comes from the flat timing of route-r23 (release 1.3) with every
+lane's netlist and parasitics, which ``make check-flat-timing`` runs at SS, TT
+and FF in both modes and which writes the arrival at every pin of the clock
+network. The CORE_CLK insertion at SS goes 2.6 ps over its 646 ps limit at
+the latest registers of lanes 4 and 5, which the release lists as open; the
+top's own registers read 442 to 632 ps. That range includes the lockup latch
+in chain 39, which is clocked two buffers up its tree because it sees the
+falling edge.
 
 =============================== =========== ================ ================ ================
-Clock and sinks (route-r17)     Sinks       SS               TT               FF
+Clock and sinks (route-r23)     Sinks       SS               TT               FF
 =============================== =========== ================ ================ ================
-``srxk_clk``, all eight lanes   17,792      290 to 310 ps    222 to 240 ps    186 to 203 ps
-``scan_clk``, shift mode        21,634 of   635 to 888 ps    502 to 721 ps    430 to 632 ps
-                                48,297
-``scan_clk``, the top's         2,930 of    635 to 823 ps,   502 to 646 ps,   430 to 561 ps,
-registers                       7,689       mean 795 ps      mean 634 ps      mean 549 ps
+``core_clk``, every sink        31,092      442 to 649 ps    336 to 505 ps    277 to 436 ps
+``srxk_clk``, all eight lanes   17,640      282 to 310 ps    219 to 240 ps    185 to 203 ps
+``scan_clk``, shift mode        48,732      668 to 890 ps    526 to 716 ps    448 to 625 ps
+``scan_clk``, the top's         7,964       668 to 858 ps,   526 to 682 ps,   448 to 588 ps,
+registers                                   mean 828 ps      mean 657 ps      mean 566 ps
 =============================== =========== ================ ================ ================
 
-Each figure is the late arrival of the active edge at the clock pins of
-registers and SRAMs, counted from the edge at the port. The SS and FF figures
-come from ``make check-flat-timing``, which writes the arrival at every pin of
-the clock network. The check runs no TT session, so the TT figures come from
-a session built in the same way at TT.
-
-The arrival of ``scan_clk`` at the 26,663 sinks behind clock gates was not
-measured. In shift mode the case analysis on ``test_mode`` and ``scan_en``
-holds the ``SE`` pin of every clock gate (``ICGx1_ASAP7_75t_R``) at 1, and
-the timer then reports the rising arc from ``CLK`` to ``GCLK`` as disabled by
-a constant, so those sinks get no arrival of the active edge. They are the
-registers and SRAMs under each lane's step and chain gates (``u_gate.u_icg``,
-``u_chain.u_gate.u_icg``) and under the top's ring and gather gates. The
-``scan_clk`` figures above therefore cover only the ungated sinks, and the
-flat shift-mode timing leaves the paths into the gated registers
-unconstrained.
+Each figure is the late arrival of the active rising edge at the clock pins
+of registers and SRAMs, counted from the edge at the port. In shift mode the
+case analysis holds the ``SE`` pin of every clock gate at 1, under which the
+timer would turn off the gate's unconditional clock arc; the flat timing
+times each gate held open on that arc (``checks/README.rst``), so the
+``scan_clk`` figures cover the registers behind the gates as well.
 
 The constraints give no clock a source latency, and the timer starts each
 clock at its port. The AXI4-Stream and AXI4-Lite budgets below count from the
@@ -466,11 +458,35 @@ of each bus). Two differences remain:
   the view, while the lane's constraints put them under path exceptions, so
   your constraints must carry those exceptions at the level above.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes in the metal layers alone
+(``doc/plan.rst``, Spare cells): groups of two inverters, two buffers, two
+NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an AO22 used as a multiplexer
+and a tie cell of each value, and scan flops on their region's clock tree and
+scan chain, with a falling-edge flop beside each in the lane's SRX region.
+Every gate input is tied low and every gate output is open. ``make handoff``
+delivers each level's ``spares.tsv`` with the level, region, type, name and
+centre of every spare (756 in a lane, 6,450 at the top on route-r23). A lane's
+table gives coordinates in the lane; each of the eight lane instances holds
+the same spares at its own placement. The spare flops take part in the scan
+chains, so the chain tables that the hand-off's netlists imply include them.
+
+The lanes' scan inputs carry 40 ps of hold margin inside the lane
+(``constraints/swi_lane.shift.sdc``), because at the top they come straight
+from the top's ``scan_in`` ports, and flat timing of release 1.1 read that
+hop 26.4 ps short of hold at FF. On route-r23 the hop reads +34.6 ps.
+
 Open items
 ----------
 
-Both levels are signed off on route-r17. The outline meets both area limits
-and the top's own cells are 25.0% SLVT against 28%. The first two items below
+Release 1.1 signed off both levels on route-r17. Release 1.3 (route-r23)
+signs off the lane; the top passes every sign-off check but the minimum
+period that the lane's timing view states, 743.9 ps against the 740.7 ps
+clock, which the view takes for a 319 ps edge at the lane's clock pin while
+the top holds that edge under 80 ps. The outline meets both area limits and
+the top's own cells are 21.7% SLVT against 28%. The items below with a run
 are listed with their figures in the sign-off's list of open items.
 
 ================================ ======================== ============ ================ ================================================
@@ -486,6 +502,14 @@ top's shift timing                                                              
                                                                                         constraints hold the sensor clocks at 0. Flat
                                                                                         shift-mode timing with every lane's netlist and
                                                                                         parasitics times these pins and passes.
+CORE_CLK insertion               648.6 ps at lanes 4 and  646 ps       route-r23        The trunk's latency to the lanes and its
+                                 5, SS                                                  clock-path slew pull against each other; six
+                                                                                        layouts and trials missed one or the other by
+                                                                                        under 3 ps.
+Clock-path slew                  80.1 ps at one scan      80 ps        route-r23        A 120 um run of the scan clock's feed to the
+                                 clock buffer, shift, SS                                CFG_CLK mux.
+Spare flop spacing               40.4 um at one core      40 um        route-r23        A link flop that legalization and repair moved
+                                 register                                               after the spares were placed.
 Capture cycle                    not constrained or                                     ``test_mode`` at 1 with ``scan_en`` at 0 is not
                                  simulated                                              a mode of the constraints. No test patterns
                                                                                         have been generated.

@@ -757,9 +757,10 @@ other gate, which covers that mix, and 8 flops. A region with fewer tiles
 is topped up in its tiles with the most registers to 8 groups and 8 flops
 (8 pairs in the SRX region). An 8-bit counter, at 8 XOR2 and 8 flops, uses
 every XOR2 and flop of the 8 groups, which is the largest fix of that kind
-the count serves. On route-r17's placed layouts, 20 um tiles give about 40
-groups in a lane and 180 at the top. The flow's spare table gives the final
-count of each region and type.
+the count serves. On route-r23, 20 um tiles gave 45 groups and 71 spare
+flops in a lane (87 um2, 2.5% of its cell area) and 425 groups and 250 spare
+flops at the top (654 um2, 6.1%). The flow's spare table gives the count of
+each region and type.
 
 Spare flops
 ~~~~~~~~~~~

@@ -38,3 +38,13 @@ route-r17-lane,2026-12-26,710c28f,swi_lane,10_final,36.8,0.0,15.4,0,0,3390,67.7,
 route-r17-top,2026-12-26,710c28f,rorqual_swi,10_final,21.9,0.0,15.1,0,0,10836,64.3,60.2
 eco-r1-top,2026-12-26,682789c,rorqual_swi,10_final,15.9,0.0,12.4,-,0,-,64.3,60.2
 eco-r2-top,2026-12-26,27a83b9,rorqual_swi,10_final,15.8,0.0,12.3,0,0,10862,64.3,60.2
+route-r18-lane,2026-12-26,-,swi_lane,10_final,30.4,0.0,15.2,0,0,-,-,64.0
+route-r18-top,2026-12-26,-,rorqual_swi,10_final,-12.1,-123.6,15.0,0,0,-,-,60.2
+route-r19-top,2026-12-26,-,rorqual_swi,10_final,-11.5,-177.5,15.0,0,0,-,-,60.2
+route-r20-lane,2026-12-26,-,swi_lane,10_final,31.2,0.0,15.1,0,0,-,-,64.0
+route-r20-top,2026-12-26,-,rorqual_swi,10_final,-101.4,-22205.0,15.1,0,0,-,-,60.2
+route-r21-top,2026-12-26,6193e84,rorqual_swi,10_final,11.5,0.0,15.1,0,0,-,-,60.2
+route-r22-lane,2026-12-26,7962f7c,swi_lane,10_final,41.7,0.0,15.1,0,0,3495,68.3,64.0
+route-r22-top,2026-12-26,7962f7c,rorqual_swi,10_final,18.7,0.0,13.9,0,0,-,-,60.2
+route-r23-lane,2026-12-27,ba1acc5,swi_lane,10_final,41.7,0.0,15.1,0,0,3495,68.3,64.0
+route-r23-top,2026-12-27,ba1acc5,rorqual_swi,10_final,18.2,0.0,9.4,0,0,10789,64.3,60.2
