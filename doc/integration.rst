@@ -244,18 +244,17 @@ level. The 3% therefore runs from the M7 pins of the block to its cells, and
 any drop in your grid above those pins comes on top. The analyses are static,
 at TT and 0.7 V.
 
-=============== ====== ========== ============================= ==============================
-Level           Share  At 0.7 V   Measured, VDD / VSS           Run
-=============== ====== ========== ============================= ==============================
-Lane            1%     7 mV       0.40% / 0.45% (estimate)      signoff-lane-r7
-Top             2%     14 mV      1.15% / 1.00% (estimate), signoff-top-r6
-                                  lanes lumped at their pins'
-                                  middles
-Top, own check  2%     14 mV      1.38% / 1.03% at cells, 0.03% route-r17
-                                  at lane pins (1.02% fed at
-                                  the pins' middles)
+=============== ====== ========== ================================ ==============================
+Level           Share  At 0.7 V   Measured, VDD / VSS              Run
+=============== ====== ========== ================================ ==============================
+Lane            1%     7 mV       0.40% / 0.45% (estimate)         signoff-lane-r7
+Top             2%     14 mV      1.15% / 1.00% (estimate), lanes  signoff-top-r6
+                                  lumped at their pins' middles
+Top, own check  2%     14 mV      1.38% / 1.03% at cells, 0.03% at route-r17
+                                  lane pins (1.02% fed at the
+                                  pins' middles)
 Total           3%     21 mV
-=============== ====== ========== ============================= ==============================
+=============== ====== ========== ================================ ==============================
 
 The lane's figure loads its counter SRAMs with the sign-off's SRAM power
 given below, which is above the specified power. The sign-off's analysis of
