@@ -9,7 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 import spares
-from verdict import Check, pending_rows
+from verdict import Check, covering_rows, pending_rows
 
 
 class Record(Check):
@@ -91,7 +91,7 @@ def main():
             check.progress(f"{level}: the check on {path}")
             whole, flops = run("spares", level, path, folder / "whole")
             failed = [item for item, ok in whole.items.items() if not ok]
-            listed = [item for item in failed if f"spares.{item}" in pending]
+            listed = [item for item in failed if covering_rows("spares", item, pending)]
             if not check(f"{level}.unmodified", bool(whole.items) and len(listed) == len(failed),
                          f"({len(whole.items)} items, failed: {', '.join(failed) or 'none'}"
                          f"{'; open: ' + ', '.join(listed) if listed else ''})"):

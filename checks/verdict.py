@@ -31,6 +31,11 @@ def pending_rows(name, path=None):
     return rows
 
 
+def covering_rows(name, item, rows):
+    """The pending rows of check NAME that list ITEM: the check's own name, or NAME.ITEM (glob)."""
+    return [key for key in rows if key == name or fnmatch.fnmatchcase(f"{name}.{item}", key)]
+
+
 class Check:
     def __init__(self, name):
         self.name = name
@@ -59,7 +64,7 @@ class Check:
         rows = pending_rows(self.name)
 
         def cover(item):
-            return [key for key in rows if key == self.name or fnmatch.fnmatchcase(f"{self.name}.{item}", key)]
+            return covering_rows(self.name, item, rows)
 
         open_items = [item for item in self.failed if cover(item)]
         missed = [item for item in self.failed if not cover(item)]

@@ -110,9 +110,8 @@ proc trunk_buffer {name cell x y input} {
 }
 
 # A buffer at the start, then buffers at even steps of at most TRUNK_SPAN
-# along a path through the given
-# points, the last at its end, a tap buffer where a cell is given for it;
-# returns the net that the last one drives
+# along a path through the given points, the last at its end, a tap buffer
+# where a cell is given for it; returns the net that the last one drives
 proc trunk_run {name input points {tap_cell ""}} {
     set legs {}
     set length 0.0

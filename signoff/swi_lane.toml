@@ -65,11 +65,10 @@ load_ff = 10.0
 
 # Scan outputs take the last flop of each chain, whatever its clock. The
 # layout stitches the chains by location, so the SRX-side chains 0 and 1 end
-# on whichever capture or FIFO register lies last (u_capture.rise_data[0] and
-# u_fifo.storage on route-r12, u_capture.overflow_toggle on route-r10). The
-# entry names every SRX-side register so that it holds for any layout.
-# The register that ends each SRX chain follows the stitching by location,
-# and the spare flops take part in it, so the entry names none
+# on whichever SRX register lies last (u_capture.rise_data[0] and
+# u_fifo.storage on route-r12, u_capture.overflow_toggle on route-r10, FIFO
+# words on route-r21), or on a spare flop, which names no unit. The entry
+# therefore takes any register that reaches scan_out.
 [[crossing]]
 scheme = "other"
 from = ["*"]

@@ -57,8 +57,8 @@ set TAP_LATENCY_LEAST_PS 300
 # The top's trees are built to 25 ps of skew, and their mean is balanced
 # 15 ps ahead of the lanes' registers. With 120 um trunk runs the lane taps
 # come at 370 ps, and the top's latest sinks, 35 ps over their region's mean
-# after routing, read up to 669 ps against the 646 ps limit (route-r22); so
-# they read 632 ps. The lanes' registers stay within 646 ps on their own.
+# after routing, read up to 669 ps against the 646 ps limit (route-r22); with
+# both they read 632 ps (route-r23), where lanes 4 and 5 still read 649 ps.
 set CLOCK_SKEW_LIMIT_PS 25
 set TOP_BALANCE_LEAD_PS 15
 set DIVIDER_LATENCY_PS 420
