@@ -6,8 +6,10 @@ both levels again from the RTL with ``STALL_COUNT`` in it, with spare cells,
 the 80 ps clock-path slew limit, the flow's extraction scaled to the
 sign-off's, and flat shift-mode timing of the registers behind clock gates.
 Its layouts are route-r23, whose design files are those of commit e3c35b6;
-the later commits renew the sign-off's record and the list of open items and
-change no design file. The lane is signed off under the release bars; the top
+the later commits renew the sign-off's record and the list of open items,
+and commit 5b7bf46 mends comments in ``flow/clock_tree.tcl``,
+``flow/rorqual_swi/settings.tcl`` and the lane's sign-off configuration
+without changing a command or a value. The lane is signed off under the release bars; the top
 is not: it fails one item of the sign-off's ``slack`` check, the minimum
 period that the lane's timing view states.
 
