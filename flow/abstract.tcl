@@ -7,6 +7,42 @@ set views $::env(FLOW_OUT)
 # The routed lane with its extracted wires, at this corner alone
 read_spef [file join [file dirname [file dirname $::env(FLOW_IN)]] final ${level}_$corner.spef]
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# State the constraints' clock-path slew limit on the clock pins. The view
+# otherwise allows the slowest edge that the first cell behind each pin takes
+# (about 320 ps), and the level above would be held to nothing tighter.
+set sdc [open constraints/swi_common.sdc]
+if {![regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} [read $sdc] -> clock_slew]} {
+    error "no clock-path slew limit in constraints/swi_common.sdc"
+}
+close $sdc
+set inputs [lmap port [all_inputs] { get_full_name $port }]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_full_name $source] in $inputs} { lappend clock_ports [get_full_name $source] }
+    }
+}
+set lib [open $views/${level}_$corner.lib]
+set lines [split [read $lib] "\n"]
+close $lib
+set port ""
+set bounded 0
+set lines [lmap line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} { set port $name }
+    if {$port in $clock_ports && [regexp {^(\s*max_transition : )[0-9.]+;} $line -> head]} {
+        set line "$head$clock_slew;"
+        incr bounded
+    }
+    set line
+}]
+if {$bounded != [llength [lsort -unique $clock_ports]]} {
+    error "clock-path slew stated on $bounded of the clock pins [lsort -unique $clock_ports]"
+}
+set lib [open $views/${level}_$corner.lib w]
+puts -nonewline $lib [join $lines "\n"]
+close $lib
+puts "flow: $level view for $corner bounds [join [lsort -unique $clock_ports] {, }] to $clock_slew ps"
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

@@ -1,13 +1,21 @@
 # swi_lane clock taps
 
 # The step gate, whose tree spans the whole column and comes last, takes
-# core_clk straight from the pin. The ungated registers and the chain's gate
-# get a tap buffer of their own there, so that each branch can be delayed
-# alone and every tree starts where the step tree does.
-set pin_net [$block findNet core_clk]
+# core_clk straight from the entry buffer. The ungated registers and the
+# chain's gate get a tap buffer of their own there, so that each branch can be
+# delayed alone and every tree starts where the step tree does.
+set port_net [$block findNet core_clk]
 set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [to_um [$box xMin]]
 set tap_y [expr {[to_um [[$block getCoreArea] yMax]] - 1.0}]
+
+# Put one buffer on the pin ahead of every branch. The edge at the pin then
+# moves launch and capture alike through a common cell; with branches of
+# different cells on the pin itself, a 160 ps edge cost 27 ps of minimum
+# period (route-r23's view).
+set loads [$port_net getITerms]
+set pin_net [trunk_buffer clk_entry $TAP_CELL $pin_x $tap_y $port_net]
+foreach iterm $loads { move_pin $iterm $pin_net }
 set taps [dict create]
 foreach branch {core chain} {
     dict set taps $branch [trunk_buffer clk_tap_$branch $TAP_CELL $pin_x $tap_y $pin_net]
@@ -15,7 +23,7 @@ foreach branch {core chain} {
 foreach iterm [$pin_net getITerms] {
     set name [[$iterm getInst] getName]
     switch -glob $name {
-        clk_tap_* - u_srx_mux.* - u_gate.u_icg continue
+        clk_entry - clk_tap_* - u_srx_mux.* - u_gate.u_icg continue
         u_chain.u_gate.u_icg { move_pin $iterm [dict get $taps chain] }
         default { move_pin $iterm [dict get $taps core] }
     }
