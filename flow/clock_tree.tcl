@@ -109,10 +109,10 @@ proc trunk_buffer {name cell x y input} {
     return $net
 }
 
-# A buffer at the start, then buffers at even steps of at most TRUNK_SPAN
-# along a path through the given points, the last at its end, a tap buffer
-# where a cell is given for it; returns the net that the last one drives
-proc trunk_run {name input points {tap_cell ""}} {
+# A buffer at the start where asked, then buffers at even steps of at most
+# TRUNK_SPAN along a path through the given points, the last at its end, a tap
+# buffer where a cell is given for it; returns the net that the last one drives
+proc trunk_run {name input points {tap_cell ""} {start 1}} {
     set legs {}
     set length 0.0
     foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
@@ -123,10 +123,13 @@ proc trunk_run {name input points {tap_cell ""}} {
     }
     set steps [expr {max(1, int(ceil($length / $::TRUNK_SPAN)))}]
 
-    # Start with a buffer at the branch point or pin, so that the driver
-    # there sees one input and not the run's wire
-    lassign $points x y
-    set net [trunk_buffer ${name}_0 $::TRUNK_CELL $x $y $input]
+    # Start with a buffer at a pin, so that the port's driver sees one input
+    # and not the run's wire
+    set net $input
+    if {$start} {
+        lassign $points x y
+        set net [trunk_buffer ${name}_0 $::TRUNK_CELL $x $y $input]
+    }
     for {set step 1} {$step <= $steps} {incr step} {
         set along [expr {$length * $step / $steps}]
         lassign [lrange $points end-1 end] x y
@@ -147,6 +150,41 @@ proc trunk_run {name input points {tap_cell ""}} {
         }
     }
     return $net
+}
+
+# Size each buffer inside the trunk, whose loads are trunk buffers alone, for
+# the wire that it drives: the sum of the distances to its loads, with the
+# smallest cell that reaches that far. Taps keep their cell.
+proc size_trunk {cells} {
+    set resized 0
+    set sized 0
+    foreach name $cells {
+        set inst [$::block findInst $name]
+        lassign [[$inst findITerm Y] getAvgXY] found x y
+        set length 0.0
+        set inside 1
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[$iterm getInst] getName] ni $cells} { set inside 0 }
+            lassign [$iterm getAvgXY] found load_x load_y
+            set length [expr {$length + [to_um [expr {abs($load_x - $x) + abs($load_y - $y)}]]}]
+        }
+        if {!$inside} continue
+        incr sized
+        set chosen ""
+        foreach {cell reach} $::TRUNK_REACH {
+            if {$length <= $reach} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen eq ""} { error [format "trunk buffer %s drives %.1f um, more than any cell reaches" $name $length] }
+        if {[[$inst getMaster] getName] ne $chosen} {
+            $inst swapMaster [[ord::get_db] findMaster $chosen]
+            incr resized
+        }
+    }
+    puts "flow: $resized of $sized trunk buffers resized for their wire"
 }
 
 # Move a pin to a net

@@ -50,6 +50,11 @@ set TAP_CELL BUFx12f_ASAP7_75t_SL
 # Trunk runs of at most 120 um on M6 and M7: runs of 150 um read up to 86 ps
 # of slew at the next buffer at SS (route-r21), against the 80 ps limit
 set TRUNK_SPAN 120
+# Wire that each trunk cell drives at most, summed over its loads. A BUFx16f
+# drove a 120 um run in 37 ps (route-r23), and a BUFx24 at the spine's end
+# drives both half runs and the core tap; the trunk's worst input slew at SS
+# was then 53 ps (trial D of route-r24).
+set TRUNK_REACH {BUFx12f_ASAP7_75t_SL 60 BUFx16f_ASAP7_75t_SL 130 BUFx24_ASAP7_75t_SL 250}
 
 # Fill and cells without logic, which the netlist leaves out
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

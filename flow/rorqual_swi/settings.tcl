@@ -49,19 +49,19 @@ set TRUNK_LAYERS M6-M7
 # lanes' timing views already count in their setup times.
 set WIRED_CLOCKS {srx*_clk}
 
-# Clock trunk: the latency of the lane taps at SS, the least of any tap, and
-# the earlier point of the CFG_CLK divider
-set TAP_LATENCY_PS 360
-set TAP_LATENCY_LEAST_PS 300
-
-# The top's trees are built to 25 ps of skew, and their mean is balanced
-# 15 ps ahead of the lanes' registers. With 120 um trunk runs the lane taps
-# come at 370 ps, and the top's latest sinks, 35 ps over their region's mean
-# after routing, read up to 669 ps against the 646 ps limit (route-r22); with
-# both they read 632 ps (route-r23), where lanes 4 and 5 still read 649 ps.
-set CLOCK_SKEW_LIMIT_PS 25
-set TOP_BALANCE_LEAD_PS 15
+# Clock trunk at SS, from the latency budget of the plan: the lane taps, the
+# pad of the gate taps before their trees stand, and the CFG_CLK divider's
+# earlier point. Padded to 300 ps at first, the ring trees alone came to a
+# mean of 607 ps, above the lanes' registers, and held the whole top there
+# (trial C of route-r24).
+set TAP_LATENCY_PS 325
+set TAP_LATENCY_LEAST_PS 280
 set DIVIDER_LATENCY_PS 420
+set SCAN_TRUNK_SPAN 80
+
+# The top's trees are built to 25 ps of skew and balanced to the mean of the
+# lanes' registers
+set CLOCK_SKEW_LIMIT_PS 25
 
 # Balance the taps and trees with the trees' own SL buffers alone. The hold
 # buffers that otherwise take the larger steps run about 30% quicker at FF than

@@ -39,15 +39,18 @@ set tap_y [expr {$lane_top + 1.0}]
 lassign [pin_point [$mux findITerm Y]] mux_x mux_y
 set root_net [trunk_buffer trunk_root $TRUNK_CELL $mux_x $mux_y $mux_net]
 set centre_x [mean [lmap pin $lane_pins { lindex $pin 0 }]]
-set centre [trunk_run trunk_spine $root_net [list $mux_x $mux_y $mux_x $channel_y $centre_x $channel_y]]
+set centre [trunk_run trunk_spine $root_net [list $mux_x $mux_y $mux_x $channel_y $centre_x $channel_y] "" 0]
 
-# Lane taps by halves, so that every lane sees the same run of wire and buffers
+# Lane taps by halves, so that every lane sees the same run of wire and
+# buffers. The runs below the spine start at the buffer that ends the run
+# above, which is sized for both; a buffer of their own at each branch point
+# cost about 20 ps there (route-r23).
 set lane_taps {}
 proc lane_branch {name net x pins} {
     global channel_y tap_y TAP_CELL
     if {[llength $pins] == 1} {
         lassign [lindex $pins 0] pin_x iterm
-        set tap [trunk_run $name $net [list $x $channel_y $pin_x $channel_y $pin_x $tap_y] $TAP_CELL]
+        set tap [trunk_run $name $net [list $x $channel_y $pin_x $channel_y $pin_x $tap_y] $TAP_CELL 0]
         move_pin $iterm $tap
         lappend ::lane_taps $tap
         return
@@ -59,7 +62,7 @@ proc lane_branch {name net x pins} {
             continue
         }
         set part_x [mean [lmap pin $part { lindex $pin 0 }]]
-        set child [trunk_run ${name}$side $net [list $x $channel_y $part_x $channel_y]]
+        set child [trunk_run ${name}$side $net [list $x $channel_y $part_x $channel_y] "" 0]
         lane_branch ${name}$side $child $part_x $part
     }
 }
@@ -90,12 +93,18 @@ puts "flow: trunk from [format %.1f $mux_x] [format %.1f $mux_y] to the channel 
 # The lane taps to one latency, the gate taps to the least, which the trees
 # below them raise later, and the divider to its earlier point
 detailed_placement
+size_trunk $trunk_cells
 estimate_parasitics -placement
 balance_trees $lane_taps $CLOCK_BALANCE_CELL $CLOCK_BALANCE_PS $TAP_LATENCY_PS
 balance_trees $gate_taps $CLOCK_BALANCE_CELL $CLOCK_BALANCE_PS $TAP_LATENCY_LEAST_PS 0
 balance_trees [list $divider_tap] $CLOCK_BALANCE_CELL $CLOCK_BALANCE_PS $DIVIDER_LATENCY_PS
 
-# The scan clock from its pin to each mux, by runs of its own
+# The scan clock from its pin to each mux, by runs of its own. Their legs
+# down the west column take M7 between the supply stripes, with some 40 jogs
+# in 120 um, which read up to 75 ps of slew at the next buffer (trial B of
+# route-r24), so they are cut shorter. Shift mode has time for the extra
+# buffers.
+set TRUNK_SPAN $SCAN_TRUNK_SPAN
 set scan_net [[$block findBTerm scan_clk] getNet]
 set box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -145,5 +154,5 @@ set balanced [concat [list $core_tap] $gate_taps]
 set lane_pin_arrival [mean [lmap tap $lane_taps { mean [tree_arrivals $tap] }]]
 set lane_clocks [exec python3 -c {import json,sys; print(json.load(open(sys.argv[1]))["core_clk"]["below_pin_mean_ps"])} \
     [file join [file dirname [lindex $::block_views 1]] final clocks.json]]
-set balance_target [expr {$lane_pin_arrival + $lane_clocks - $TOP_BALANCE_LEAD_PS}]
+set balance_target [expr {$lane_pin_arrival + $lane_clocks}]
 puts [format "flow: lane pins at %.1f ps, lane registers %.1f ps below them" $lane_pin_arrival $lane_clocks]
