@@ -11,7 +11,10 @@ from pathlib import Path
 # chains they fill. A group that shares a chain with the one before it is
 # joined behind a lockup latch clocked by the earlier group's clock. A flop
 # named by "last" ends its chain: the CFG_CLK divider, whose clock comes
-# early by design, so that no flop of the chain takes its output.
+# early by design, so that no flop of the chain takes its output, and the
+# CFG_CLK spare flops, so that no register of the divided clock takes a spare's
+# output at its scan input: the sign-off's equivalence leaves such a spare's
+# next state undecided (signoff-top-r9), and proves it with the spares last.
 PLANS = {
     "swi_lane": [
         {"group": "srx", "sources": ["u_srx_mux.u_mux"], "chains": [0, 1]},
@@ -23,7 +26,8 @@ PLANS = {
         {"group": "ring_west", "sources": ["u_gate_ring_west.u_icg"], "chains": [35, 36]},
         {"group": "ring_east", "sources": ["u_gate_ring_east.u_icg"], "chains": [37, 38]},
         {"group": "gather", "sources": ["u_gate_gather.u_icg"], "chains": [39]},
-        {"group": "cfg", "sources": ["u_clock_root.u_cfg_mux.u_mux"], "chains": [39]},
+        {"group": "cfg", "sources": ["u_clock_root.u_cfg_mux.u_mux"], "chains": [39],
+         "last": r"^spare_cfg_f\d+_flop_0$"},
     ],
 }
 
@@ -111,6 +115,7 @@ def plan_chains(level, flops, ports):
             falling = walk([f for f in part if f["edge"] == "fall" and f not in closing], start)
             rising = walk([f for f in part if f["edge"] == "rise" and f not in closing],
                           falling[-1] if falling else start)
+            closing = walk(closing, (falling + rising)[-1] if falling + rising else start)
             tail = falling + rising + closing
             if entry["elements"]:
                 last = entry["elements"][-1]

@@ -25,6 +25,12 @@ set SCAN_END_CELL BUFx2_ASAP7_75t_R
 set SPARE_TILE 20
 set SPARE_MIN_GROUPS 8
 set SPARE_MIN_FLOPS 8
+# Every register within this distance of a spare flop of its region on the
+# spares' trial legalization: the 40 um of the plan less the most that a
+# register (3.2 um) and a spare flop (5.2 um) moved from there to the routed
+# layout, together 8.4 um. A register's distance grew by at most 3.2 um
+# (trial of both levels from route-r23's netlists, 6_place to recover)
+set SPARE_FLOP_REACH 31
 set SPARE_GATES {inv INVx2_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 2 nand2 NAND2x1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 2 aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 xor2 XOR2x1_ASAP7_75t_R 1 mux2 AO22x1_ASAP7_75t_R 1}
 set SPARE_TIE_LOW TIELOx1_ASAP7_75t_R
 set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_R

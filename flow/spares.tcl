@@ -29,6 +29,7 @@ proc spare_cell {name master x y} {
     set y0 [expr {[um $y] - [$master getHeight] / 2}]
     $inst setLocation $x0 $y0
     $inst setPlacementStatus PLACED
+    lappend ::placed_at [list $inst $x0 $y0 [$inst getOrient]]
     return $inst
 }
 
@@ -36,6 +37,14 @@ proc spare_cell {name master x y} {
 set region_of [dict create]
 foreach region $SPARE_REGIONS {
     foreach source [set SPARE_SOURCES_[string toupper $region]] { dict set region_of $source $region }
+}
+
+# Where global placement left each movable cell, to come back to once the
+# spacing has been measured on a trial legalization
+set placed_at {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lappend placed_at [list $inst {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # Logic of each tile, and the registers of each region in it
@@ -161,11 +170,8 @@ foreach group $groups {
 # Spare flops on the region's tree and the scan enable, D tied low; the
 # chains take them in when they are stitched next. Regions with falling-edge
 # registers get a falling-edge flop beside each rising one.
-set enable_held [$scan_enable isDoNotTouch]
-$scan_enable setDoNotTouch 0
-set tie_index 0
-foreach flop $flops {
-    lassign $flop region x y net
+proc spare_flop {region x y net} {
+    global block SPARE_TIE_LOW SPARE_FLOP SPARE_FALL_FLOP SPARE_FALL_REGIONS scan_enable held tie_nets tie_index
     set prefix spare_${region}_f$tie_index
     set low [spare_cell ${prefix}_tielo_0 $SPARE_TIE_LOW $x $y]
     set low_net [odb::dbNet_create $block ${prefix}_low]
@@ -182,8 +188,87 @@ foreach flop $flops {
     }
     incr tie_index
 }
+set enable_held [$scan_enable isDoNotTouch]
+$scan_enable setDoNotTouch 0
+set tie_index 0
+foreach flop $flops {
+    lassign $flop region x y net
+    spare_flop $region $x $y $net
+}
+
+# Every register within SPARE_FLOP_REACH of a spare flop of its region on a
+# trial legalization. Global placement leaves cells on macro halos, by the
+# die's edge and in full fences, and legalization moved registers up to 38 um
+# and spare flops up to 32 um from there (the top, route-r23). A register
+# beyond the reach gets a flop of its own at its legal place, the farthest
+# first, and the round repeats until none is left. The reach leaves the later
+# stages' movement to the 40 um of the plan. Every cell then goes back to
+# where global placement left it, or a spare to where it was made, so that
+# placement goes on as without the trial. The falling-edge flop of a pair
+# stands beside the rising one.
+proc spare_places {} {
+    set places [dict create]
+    set registers [dict create]
+    foreach inst [$::block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || ([$inst findITerm QN] eq "NULL" && [$inst findITerm Q] eq "NULL")} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match spare_* $name]} {
+            if {[regexp {^spare_(.+)_f\d+_flop_0$} $name - region]} { dict lappend places $region [spare_centre $inst] }
+            continue
+        }
+        set source [spare_source $clock_pin]
+        if {![dict exists $::region_of $source]} continue
+        dict lappend registers [dict get $::region_of $source] [list {*}[spare_centre $inst] [[$clock_pin getNet] getName]]
+    }
+    list $places $registers
+}
+proc spare_distance {x y points} {
+    set best inf
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $best} { set best $distance }
+    }
+    return $best
+}
+set reach_flops 0
+for {set round 1} {1} {incr round} {
+    detailed_placement
+    lassign [spare_places] places own_registers
+    set added 0
+    set worst 0.0
+    foreach region $SPARE_REGIONS {
+        set points {}
+        if {[dict exists $places $region]} { set points [dict get $places $region] }
+        set own {}
+        if {[dict exists $own_registers $region]} { set own [dict get $own_registers $region] }
+        set far {}
+        foreach register $own {
+            set distance [spare_distance {*}[lrange $register 0 1] $points]
+            set worst [expr {max($worst, $distance)}]
+            if {$distance > $SPARE_FLOP_REACH} { lappend far [list {*}$register $distance] }
+        }
+        foreach register [lsort -real -decreasing -index 3 $far] {
+            lassign $register x y net
+            if {[spare_distance $x $y $points] <= $SPARE_FLOP_REACH} continue
+            spare_flop $region $x $y $net
+            lappend points [list $x $y]
+            incr added
+        }
+    }
+    puts "flow: spare flops, round $round: registers at most [format %.1f $worst] um from one, $added added"
+    if {!$added} break
+    if {$round == 4} { error "spare flops: registers still beyond $SPARE_FLOP_REACH um after $round rounds" }
+    incr reach_flops $added
+}
+foreach place $placed_at {
+    lassign $place inst x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
 $scan_enable setDoNotTouch $enable_held
 global_connect
 foreach inst $held { $inst setDoNotTouch 1 }
 foreach net $tie_nets { $net setDoNotTouch 1 }
-puts "flow: [llength $groups] spare groups and [llength $flops] spare flops in [llength $SPARE_REGIONS] regions"
+puts "flow: [llength $groups] spare groups and [expr {[llength $flops] + $reach_flops}] spare flops in [llength $SPARE_REGIONS] regions, $reach_flops of them for the reach"
