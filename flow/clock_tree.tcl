@@ -64,14 +64,13 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values
 
 # Delay the trees that come early, with buffers ahead of the cell that drives
 # each root, until each one's mean arrival lies within the tolerance of the
-# target, or of the latest tree's where that is later. Delay cells take the
-# larger steps. The buffers are held once all are in,
-# since a held cell takes no new neighbour.
+# target, or of the latest tree's where no target is given. A tree that comes
+# later than the target stays as it is. Delay cells take the larger steps. The
+# buffers are held once all are in, since a held cell takes no new neighbour.
 proc balance_trees {roots cell tolerance {target ""} {through_gates 1}} {
     set means {}
     foreach root $roots { dict set means [$root getName] [mean [tree_arrivals $root $through_gates]] }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    if {$target eq "" || $target < $latest} { set target $latest }
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
     set added {}
     foreach root $roots {
         set name [$root getName]

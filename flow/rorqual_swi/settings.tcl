@@ -49,18 +49,18 @@ set TRUNK_LAYERS M6-M7
 # lanes' timing views already count in their setup times.
 set WIRED_CLOCKS {srx*_clk}
 
-# Clock trunk at SS, from the latency budget of the plan: the lane taps, the
-# pad of the gate taps before their trees stand, and the CFG_CLK divider's
-# earlier point. Padded to 300 ps at first, the ring trees alone came to a
-# mean of 607 ps, above the lanes' registers, and held the whole top there
-# (trial C of route-r24).
-set TAP_LATENCY_PS 325
-set TAP_LATENCY_LEAST_PS 280
+# Clock trunk at SS, from the latency budget of the plan: the lane taps, which
+# the trunk reaches unpadded at about 316 ps, the least of any tap, for the
+# regional gates' enables, and the CFG_CLK divider's earlier point
+set TAP_LATENCY_PS 310
+set TAP_LATENCY_LEAST_PS 300
 set DIVIDER_LATENCY_PS 420
 set SCAN_TRUNK_SPAN 80
 
 # The top's trees are built to 25 ps of skew and balanced to the mean of the
-# lanes' registers
+# lanes' registers. A tree that comes later stays so: lifting the others to
+# it, the ring trees below their 300 ps gate taps held the whole top at a mean
+# of 607 ps (trial C of route-r24).
 set CLOCK_SKEW_LIMIT_PS 25
 
 # Balance the taps and trees with the trees' own SL buffers alone. The hold
