@@ -50,10 +50,12 @@ set TRUNK_LAYERS M6-M7
 set WIRED_CLOCKS {srx*_clk}
 
 # Clock trunk at SS, from the latency budget of the plan: the lane taps, which
-# the trunk reaches unpadded at about 316 ps, the least of any tap, for the
-# regional gates' enables, and the CFG_CLK divider's earlier point
+# the trunk reaches unpadded at about 316 ps, the least of any tap, and the
+# CFG_CLK divider's earlier point. The least is the plan's 300 ps floor for
+# the regional gates' enables plus the balancing tolerance (8 ps) and the
+# 7 ps by which a gate tap came earlier once routed (route-r24's first build).
 set TAP_LATENCY_PS 310
-set TAP_LATENCY_LEAST_PS 300
+set TAP_LATENCY_LEAST_PS 315
 set DIVIDER_LATENCY_PS 420
 set SCAN_TRUNK_SPAN 80
 
