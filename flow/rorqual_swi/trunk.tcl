@@ -124,6 +124,28 @@ set cfg_feed [trunk_run trunk_scan_cfg $scan_net [list $scan_x $scan_y $mux_x $s
 move_pin $cfg_input $cfg_feed
 set shift_balance [list $cfg_feed $core_tap]
 
+# Remove the buffers that placement's repair put on scan_clk while it was a
+# data net in the functional mode. With the muxes on the runs they drive
+# nothing, yet still switched with the scan clock and read 73.8 ps of slew in
+# shift mode (route-r24's first candidate).
+proc prune_buffers {net} {
+    set removed 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![is_repeater $inst]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        incr removed [prune_buffers $output]
+        if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    return $removed
+}
+puts "flow: [prune_buffers $scan_net] buffers without loads removed from scan_clk"
+
 # The forwarded CFG_CLK leaves through a buffer of its own by its pin, so
 # that the mux drives the tree alone
 set cfg_mux [find_inst {^u_clock_root\.u_cfg_mux\.u_mux$}]
