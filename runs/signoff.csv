@@ -11,7 +11,7 @@ rorqual_swi,exceptions,20
 rorqual_swi,hold_slack_ns,0.008827
 rorqual_swi,max_delays_ns,13.813
 rorqual_swi,period_ns,0.7407
-rorqual_swi,power_mw,188.766
+rorqual_swi,power_mw,508.838
 rorqual_swi,setup_slack_ns,0.004923
 rorqual_swi,synth_cells,26701
 rorqual_swi,timed_endpoints,57720
