@@ -9,6 +9,9 @@ export CHECK_SIM := poppy sim --threads $(CHECK_THREADS) --seed 1 -nospecify --t
 # One timer session of a corner and mode; six of them run side by side
 export CHECK_STA := sta -no_init -no_splash -threads 1 -exit {script}
 
+# The top with the lane's timing view at one corner; two of them run side by side
+export CHECK_VIEW_STA := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit {script}
+
 # Netlist and estimated parasitics of a level's database, from checks/export.tcl
 export CHECK_EXPORT := laypnr -exit -no_splash -threads $(CHECK_THREADS) -log {log} {script}
 
