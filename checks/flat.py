@@ -16,7 +16,7 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 OUT = layout.BUILD / "flat/timing"
 SCRIPT = "checks/timing.tcl"
-INPUTS = [SCRIPT, "checks/flat.py", "flow/kit.tcl"]
+INPUTS = [SCRIPT, "checks/boundary.tcl", "checks/flat.py", "flow/kit.tcl"]
 
 # Path exceptions are carried into the flat session; commands that drop arcs
 # or whole clock pairs can't be confined to one lane, so they stop the check
@@ -281,21 +281,28 @@ def level_sources(check, corner, top, lane, netlists):
     return netlist_list, " ".join(map(str, spefs)), files, instances
 
 
-def sessions(check, out=OUT, top=TOP, lane=LANE, constraints="constraints", netlists=None):
-    """Run the sessions whose inputs changed, in parallel; return their folders by (corner, mode)."""
+def sessions(check, out=OUT, top=TOP, lane=LANE, constraints="constraints", netlists=None, only=None):
+    """Run the sessions whose inputs changed, in parallel; return their folders by (corner, mode).
+    ONLY, a list of (corner, mode), runs and returns those sessions alone."""
     template = os.environ.get("CHECK_STA")
     root = session_root(out, constraints)
     exceptions = {}
     for mode in MODES:
+        if only and not any(key[1] == mode for key in only):
+            continue
         lane_sdc = Path(constraints) / f"{lane}.{mode}.sdc"
         exceptions[mode], count = lane_exceptions(lane_sdc, constraints)
         check.progress(f"{mode}: {count} exceptions of {lane_sdc}, applied under each lane")
     folders = {}
     running = []
     for corner in CORNERS:
+        if only and not any(key[0] == corner for key in only):
+            continue
         netlist_list, spef_list, files, instances = level_sources(check, corner, top, lane, netlists)
         check.progress(f"{corner}: {len(instances)} lanes, {' '.join(instances)}")
         for mode in MODES:
+            if only and (corner, mode) not in only:
+                continue
             folder = Path(out) / f"{corner}_{mode}"
             folders[(corner, mode)] = folder
             script = (f"# Flat {corner} {mode} session with the lane exceptions, written by checks/flat.py\n\n"
@@ -324,7 +331,7 @@ def sessions(check, out=OUT, top=TOP, lane=LANE, constraints="constraints", netl
     for process, folder, key, corner, mode in running:
         code = process.wait()
         text = (folder / "session.log").read_text()
-        if code != 0 or "clock pins" not in text:
+        if code != 0 or f"at {corner}: done" not in text:
             reasons = [line for line in text.splitlines() if line.startswith(("lane exception:", "Error"))]
             failures.append(f"timing of {corner} {mode} ended with exit {code}, see {folder / 'session.log'}"
                             + "".join(f"\n    {line}" for line in reasons[:5]))

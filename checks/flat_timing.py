@@ -13,6 +13,9 @@ from verdict import Check
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 COVERAGE = ("unconstrained_endpoints", "clock_pins", "clock_pins_without_arrival")
 HOPS = ("within the top", "top to lane", "lane to top", "within a lane, gated")
+KINDS = ("within the top", "top to lane", "lane to top", "within a lane", "lane to lane")
+# Corner whose worst path of each kind is printed, by side
+KIND_CORNERS = {"setup": "SS", "hold": "FF"}
 BIT = re.compile(r"\[\d+\]$")
 
 
@@ -101,9 +104,9 @@ def lane_pins(check, corner, mode, folder):
 
 
 def scan_hops(check, folders, out):
-    """Print the worst hold of each kind of scan hop at FF and write both corners to OUT/scan_hops.tsv."""
+    """Print the worst hold of each kind of scan hop at FF and write every corner to OUT/scan_hops.tsv."""
     lines = ["corner\thop\tpaths\thold_slack\tstartpoint\tendpoint"]
-    for corner in flat.CORNERS:
+    for corner in [corner for corner in flat.CORNERS if (corner, "shift") in folders]:
         rows = flat.read_table(folders[(corner, "shift")] / "scan_hops.tsv")
         if [row["hop"] for row in rows] != list(HOPS):
             raise ValueError(f"{folders[(corner, 'shift')] / 'scan_hops.tsv'} does not list {', '.join(HOPS)}")
@@ -120,12 +123,52 @@ def scan_hops(check, folders, out):
     check.progress(f"scan hops of both corners in {Path(out) / 'scan_hops.tsv'}")
 
 
-def lane_exceptions(check, folders):
-    """Print the lane exceptions each mode's sessions applied; both corners must agree."""
+def path_kinds(check, folders, summaries, out):
+    """Require the worst path of the kinds to be each session's worst, print the worst setup at SS and
+    hold at FF of each kind of path in each mode, and write every session's to OUT/path_kinds.tsv."""
+    lines = ["corner\tmode\tkind\tside\tendpoints\tslack\tstartpoint\tendpoint"]
+    tables = {}
+    for (corner, mode), folder in sorted(folders.items()):
+        rows = flat.read_table(folder / "path_kinds.tsv")
+        if [(row["kind"], row["side"]) for row in rows] != [(kind, side) for side in ("setup", "hold") for kind in KINDS]:
+            raise ValueError(f"{folder / 'path_kinds.tsv'} does not list setup and hold of {', '.join(KINDS)}")
+        lines += [f"{corner}\t{mode}\t" + "\t".join(row.values()) for row in rows]
+        tables[(corner, mode)] = rows
+        # Every path is of one kind, so the worst of the kinds is the session's worst
+        gaps = []
+        for side in ("setup", "hold"):
+            slacks = [float(row["slack"]) for row in rows if row["side"] == side and row["slack"] != "-"]
+            wns = summaries[(corner, mode)][f"{side}_wns"]
+            worst = min(slacks) if slacks else float("inf")
+            if abs(worst - wns) > 0.05 and not (worst == float("inf") and wns > 1e20):
+                gaps.append(f"{side} {worst:.1f} ps against the session's {wns:.1f} ps")
+        check(f"{corner}.{mode}.path_kinds", not gaps,
+              f"({'; '.join(gaps)})" if gaps else "(the worst path of the kinds is the session's worst, setup and hold)")
     for mode in flat.MODES:
-        texts = {corner: (folders[(corner, mode)] / "lane_exceptions.sdc").read_text() for corner in flat.CORNERS}
-        lines = [line for line in texts[flat.CORNERS[0]].splitlines() if line and not line.startswith("#")]
-        for line in texts[flat.CORNERS[0]].splitlines():
+        shown = [(side, corner) for side, corner in KIND_CORNERS.items() if (corner, mode) in tables]
+        if not shown:
+            continue
+        check.progress(f"{mode}: worst slack of each kind of path, in ps:")
+        check.progress(f"  {'side':8} {'kind':15} {'endpoints':>9} {'slack':>7}  startpoint -> endpoint")
+        for side, corner in shown:
+            for row in tables[(corner, mode)]:
+                if row["side"] != side:
+                    continue
+                slack = f"{float(row['slack']):7.1f}" if row["slack"] != "-" else f"{'-':>7}"
+                check.progress(f"  {side + ' ' + corner:8} {row['kind']:15} {row['endpoints']:>9} {slack}  "
+                               f"{row['startpoint']} -> {row['endpoint']}")
+    Path(out).mkdir(parents=True, exist_ok=True)
+    (Path(out) / "path_kinds.tsv").write_text("\n".join(lines) + "\n")
+    check.progress(f"path kinds of every session in {Path(out) / 'path_kinds.tsv'}")
+
+
+def lane_exceptions(check, folders):
+    """Print the lane exceptions each mode's sessions applied; every corner must agree."""
+    corners = sorted({corner for corner, _ in folders}, key=flat.CORNERS.index)
+    for mode in flat.MODES:
+        texts = {corner: (folders[(corner, mode)] / "lane_exceptions.sdc").read_text() for corner in corners}
+        lines = [line for line in texts[corners[0]].splitlines() if line and not line.startswith("#")]
+        for line in texts[corners[0]].splitlines():
             check.progress(f"{mode}: {line}")
         same = len(set(texts.values())) == 1
         check(f"{mode}.lane_exceptions", bool(lines) and same,
@@ -142,14 +185,20 @@ def main():
     parser.add_argument("--constraints", default="constraints", help="folder of both levels' SDC")
     parser.add_argument("--netlists", nargs=2, metavar=("LANE", "TOP"),
                         help="time these netlists without parasitics instead of the latest layouts")
+    parser.add_argument("--corners", nargs="+", choices=flat.CORNERS, default=list(flat.CORNERS),
+                        help="judge these corners alone, in both modes (each session takes about 4 GB)")
     args = parser.parse_args()
+    only = [(corner, mode) for corner in args.corners for mode in flat.MODES]
 
     check = Check(args.name)
     try:
         folders = flat.folders(check, args.reuse, out=args.out, top=args.top, lane=args.lane,
-                               constraints=args.constraints, netlists=args.netlists)
-        # Sessions reused from elsewhere may predate the coverage figures, and are then judged without them
+                               constraints=args.constraints, netlists=args.netlists, only=only)
+        folders = {key: folder for key, folder in folders.items() if key in only}
+        # Sessions reused from elsewhere may predate the coverage figures or the path kinds, and are
+        # then judged without them
         covered = not args.reuse or any((folder / "unconstrained.tsv").exists() for folder in folders.values())
+        kinds = not args.reuse or any((folder / "path_kinds.tsv").exists() for folder in folders.values())
         summaries = {key: read_summary(folder / "summary.tsv", covered) for key, folder in folders.items()}
         if args.reuse:
             check.progress(f"the summaries in {args.reuse} are judged as they are, without their lane exceptions"
@@ -161,6 +210,10 @@ def main():
                 coverage(check, corner, mode, folder, summaries[(corner, mode)])
                 lane_pins(check, corner, mode, folder)
             scan_hops(check, folders, args.reuse or args.out)
+        if kinds:
+            path_kinds(check, folders, summaries, args.reuse or args.out)
+        elif args.reuse:
+            check.progress(f"the sessions in {args.reuse} were written without path kinds, which are not judged")
     except (OSError, ValueError, RuntimeError, KeyError) as error:
         check.stop("inputs", f"{type(error).__name__}: {error}")
 

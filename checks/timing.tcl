@@ -402,3 +402,109 @@ foreach lane $lane_instances {
 }
 close $lane_pins
 puts "check: $top $mode at $corner: [array size parent] clock pins, [array size sink_edge] sinks"
+
+# Worst setup and hold of each kind of path, by where its two ends lie: a
+# port counts to the top, a register to its lane or the top. A search for the
+# paths that start in one part (the top, then each lane) gives the worst path
+# into every endpoint that they reach, and each path is classed by the part
+# of its endpoint, so that no path of one kind hides behind a worse one of
+# another kind at the same endpoint. A part's registers are given as the
+# points that their paths pass through, their outputs: a search from their
+# clock pins runs without end in shift mode (from lane 5's, on route-r23),
+# where it searches the clock network again and again.
+source checks/boundary.tcl
+proc part_of {name} {
+    set lane [lane_of $name]
+    expr {$lane eq "" ? "top" : $lane}
+}
+
+# The input ports that can start a path: not a clock's source, and with a
+# load that passes a change on, which a port held by the case analysis, or
+# one whose every arc the constants turn off, has not. The timer's search
+# from such a port never ends (core_clk and test_mode in shift mode).
+proc passes_on {pin} {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} { return 0 }
+    set edges [get_timing_edges -from $pin]
+    if {![llength $edges]} { return 1 }
+    foreach edge $edges {
+        if {![$edge is_disabled_constant]} { return 1 }
+    }
+    return 0
+}
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+}
+set start_ports {}
+set dead_ports {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_sources} continue
+    # The port's net bears its name in a netlist read from Verilog
+    set net [get_nets -quiet [get_full_name $port]]
+    set live [expr {![llength $net]}]
+    foreach load [expr {[llength $net] ? [net_loads $net ""] : {}}] {
+        if {[passes_on $load]} { set live 1; break }
+    }
+    if {$live} { lappend start_ports $port } else { lappend dead_ports [get_full_name $port] }
+}
+puts "check: $top $mode at $corner: [llength $start_ports] input ports start paths[expr {[llength $dead_ports] ?\
+    ", and none starts from [join $dead_ports {, }]" : ""}]"
+
+# Searches of each part: the top's input ports, then the outputs of each
+# part's registers, latches and SRAMs
+set searches [list [list top -from $start_ports]]
+set outputs [dict create top {}]
+foreach lane $lane_instances { dict set outputs $lane {} }
+foreach cell [all_registers] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        dict lappend outputs [part_of [get_full_name $cell]] $pin
+    }
+}
+dict for {part pins} $outputs { lappend searches [list $part -through $pins] }
+
+set kinds {"within the top" "top to lane" "lane to top" "within a lane" "lane to lane"}
+# More paths than there are endpoints, so that each search returns all of its own
+set endpoint_limit 1000000
+set kind_table [open $out/path_kinds.tsv w]
+puts $kind_table "kind\tside\tendpoints\tslack\tstartpoint\tendpoint"
+foreach side {setup hold} delay {max min} {
+    set worst [dict create]
+    set reached [dict create]
+    foreach search $searches {
+        lassign $search from option pins
+        if {![llength $pins]} continue
+        set paths [find_timing_paths $option $pins -path_delay $delay -group_path_count $endpoint_limit \
+                       -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $paths] >= $endpoint_limit} { error "path kinds: $from reaches $endpoint_limit endpoints or more" }
+        foreach path $paths {
+            set start [get_full_name [get_property $path startpoint]]
+            if {[part_of $start] ne $from} { error "path kinds: the search of $from found a path from $start" }
+            set end [get_full_name [get_property $path endpoint]]
+            set to [part_of $end]
+            if {$from eq "top"} {
+                set kind [expr {$to eq "top" ? "within the top" : "top to lane"}]
+            } elseif {$to eq "top"} {
+                set kind "lane to top"
+            } else {
+                set kind [expr {$from eq $to ? "within a lane" : "lane to lane"}]
+            }
+            set slack [get_property $path slack]
+            dict set reached $kind $end 1
+            if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+                dict set worst $kind [list $slack $start $end]
+            }
+        }
+    }
+    foreach kind $kinds {
+        if {[dict exists $worst $kind]} {
+            puts $kind_table "$kind\t$side\t[dict size [dict get $reached $kind]]\t[join [dict get $worst $kind] \t]"
+        } else {
+            puts $kind_table "$kind\t$side\t0\t-\t-\t-"
+        }
+    }
+}
+close $kind_table
+
+# Slack through each lane port, for the lane view check (checks/lane_view.py)
+if {$mode eq "func"} { write_boundary }
+puts "check: $top $mode at $corner: done"

@@ -60,7 +60,12 @@ def network():
     gates = {f"{gate}/ENA": [200.0, 50.0] for gate in GATES}
     gates |= {f"u_lane{k}/{gate}/ENA": [210.0, 40.0] for k in range(8) for gate in ("u_gate.u_icg", "u_chain.u_gate.u_icg")}
     summary = {"setup_wns": 12.5, "setup_tns": 0.0, "hold_wns": 3.0, "hold_tns": 0.0}
-    return {"pins": rows, "gates": gates, "summary": summary}
+    # Worst path of each kind, the worst of them the session's worst
+    kinds = {("within the top", "setup"): 12.5, ("top to lane", "setup"): 40.0, ("lane to top", "setup"): 55.0,
+             ("within a lane", "setup"): 70.0, ("lane to lane", "setup"): None,
+             ("within the top", "hold"): 9.0, ("top to lane", "hold"): 3.0, ("lane to top", "hold"): 12.0,
+             ("within a lane", "hold"): 15.0, ("lane to lane", "hold"): None}
+    return {"pins": rows, "gates": gates, "summary": summary, "kinds": kinds}
 
 
 def clocks(mode):
@@ -84,6 +89,9 @@ def write(folder, sessions):
         (path / "gates.tsv").write_text("pin\tsetup\thold\n" + "".join(
             f"{name}\t{setup}\t{hold}\n" for name, (setup, hold) in session["gates"].items()))
         (path / "summary.tsv").write_text("".join(f"{k}\t{v}\n" for k, v in session["summary"].items()))
+        (path / "path_kinds.tsv").write_text("kind\tside\tendpoints\tslack\tstartpoint\tendpoint\n" + "".join(
+            f"{kind}\t{side}\t" + (f"10\t{slack}\tu_seq.r0/CLK\tu_lane0/r1/D" if slack is not None else "0\t-\t-\t-")
+            + "\n" for (kind, side), slack in session["kinds"].items()))
         (path / "session.log").write_text("made up by checks/timing_test.py\n")
 
 
@@ -126,6 +134,11 @@ def lost_figure(sessions):
     del sessions[("SS", "func")]["summary"]["setup_tns"]
 
 
+def kind_gap(sessions):
+    """The worst path of the session falls outside every kind."""
+    sessions[("SS", "func")]["kinds"][("within the top", "setup")] = 20.0
+
+
 # Each break, the check it goes to, and the item that must fail
 BREAKS = [(lambda s: shift_lane(s, "u_lane3", 45.0), "clock_tree", "SS.lane_taps"),
           (late_sink, "clock_tree", "SS.insertion.core_clk"),
@@ -135,7 +148,8 @@ BREAKS = [(lambda s: shift_lane(s, "u_lane3", 45.0), "clock_tree", "SS.lane_taps
           (slow_edge, "clock_tree", "SS.func.clock_slew"),
           (garbled, "clock_tree", "inputs"),
           (hold_miss, "flat_timing", "FF.shift.hold"),
-          (lost_figure, "flat_timing", "inputs")]
+          (lost_figure, "flat_timing", "inputs"),
+          (kind_gap, "flat_timing", "SS.func.path_kinds")]
 
 
 def run(script, folder, constraints):

@@ -23,7 +23,7 @@ CONFIGS := $(LEVELS)
 timed = start=$$(date +%s); $(2); code=$$?; echo "time: $(1): $$(( $$(date +%s) - start )) s"; exit $$code
 
 .PHONY: ci-signoff ci-rtl ci-layout ci-checks signoff signoff-lock signoff-bench signoff-mutants signoff-early signoff-whole \
-	check-export check-reset check-reset-netlist check-scan check-clock-tree check-flat-timing \
+	check-export check-reset check-reset-netlist check-scan check-clock-tree check-flat-timing check-lane-view \
 	check-layout-figures check-ir check-equiv check-spares test-spares checks
 .PHONY: $(foreach config,$(CONFIGS),signoff-bench-$(config) signoff-mutants-$(config) signoff-early-$(config) signoff-whole-$(config))
 
@@ -85,6 +85,12 @@ check-scan: check-export
 check-flat-timing: check-export
 	@$(call timed,$@,$(PYTHON) checks/flat_timing.py flat_timing)
 
+# The lane's timing views against the flat timing, port by port, at SS and FF
+# in the functional mode; it runs the flat sessions of those two if they are
+# not current
+check-lane-view: check-export
+	@$(call timed,$@,$(PYTHON) checks/lane_view.py lane_view)
+
 check-clock-tree: check-export
 	@$(call timed,$@,$(PYTHON) checks/clock_tree.py clock_tree --table $(BUILD)/checks/trunk_table.rst)
 
@@ -111,7 +117,7 @@ check-ir:
 
 check-equiv: $(foreach level,$(LEVELS),equiv-$(level))
 
-checks: check-reset check-reset-netlist check-scan check-flat-timing check-clock-tree check-layout-figures \
+checks: check-reset check-reset-netlist check-scan check-flat-timing check-lane-view check-clock-tree check-layout-figures \
 	check-ir check-equiv check-spares test-spares test-checks-layout stall-proof test-stall-proof
 	@echo "checks: done"
 

@@ -1,7 +1,7 @@
 # Tests of the project's own checks: each must fail on a bad input
 
 .PHONY: test-checks test-checks-layout test-reset-x test-scan-shift test-timing-checks test-flat-timing \
-	test-layout-figures test-equiv test-ir-drop
+	test-layout-figures test-equiv test-ir-drop test-lane-view
 
 test-checks: test-reset-x test-scan-shift test-timing-checks test-flat-timing test-layout-figures test-equiv
 	@echo "test-checks: done"
@@ -61,7 +61,12 @@ test-ir-drop:
 	$(PYTHON) checks/expect.py test_ir_drop --says "VDD: FAILED" --says "VSS: FAILED" --says "at lane pin" -- \
 	    $(PYTHON) checks/ir_drop.py ir_drop_lumped --lumped --lane-factor 5 --out $(BUILD)/checks/tests/ir_drop
 
+# The lane view check with one setup arc of the SS view lowered by 20 ps: that
+# port's group must fail, and every other group keep its verdict
+test-lane-view: check-export
+	$(PYTHON) checks/lane_view_test.py $(BUILD)/checks/tests/lane_view
+
 # The shift through the lane's own netlist with one scan connection cut
-test-checks-layout: check-export test-ir-drop
+test-checks-layout: check-export test-ir-drop test-lane-view
 	$(PYTHON) checks/scan_shift_test.py scan_shift_cut_$(LANE) @$(LANE) \
 	    --chains $(BUILD)/$(LANE)/scan/chains.json --top $(LANE) --clock core_clk
