@@ -693,3 +693,26 @@ the rows refer to is the reviewed draft; the section now carries the fixes.
      - Kept: the name gives the region whose fix the group was counted for.
      - spare table
      - done
+   * - P23
+     - A CFG_CLK spare flop inside chain 39 drives the scan input of a CFG_CLK
+       register. The sign-off's equivalence left the next state of 7 of the
+       8 such spares undecided (signoff-top-r9); on an edited copy of the
+       layout, a spare whose output reaches only ``scan_out`` was proved.
+     - medium
+     - The chain planner ends the CFG_CLK group, the last on chain 39, with
+       the region's spare flops.
+     - sign-off ``equiv``; scan shift check
+     - passes (signoff-top-r11: ``equiv`` 6 of 6, every register proved)
+   * - P24
+     - Legalization and repair moved a core register of the top 40.4 um
+       from its nearest spare flop (route-r23): global placement leaves
+       cells on macro halos, and legalization moved registers by up to
+       38 um and spare flops by up to 32 um.
+     - medium
+     - The spares are measured on a trial legalization, and a register more
+       than 31 um from a spare flop of its region gets one of its own. The
+       31 um leaves 8.4 um for the most that a register and a spare flop
+       moved from there to the routed layout.
+     - ``check-spares``
+     - passes (route-r24: 30.1 um at most on the trial legalization, no flop
+       added; ``check-spares`` passes)

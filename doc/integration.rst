@@ -11,11 +11,12 @@ pair, VDD and VSS.
 
 Unless a table says otherwise, the figures in these notes come from layout
 run route-r17 (commit 710c28f) and from the whole sign-off runs on it,
-signoff-lane-r7 and signoff-top-r6, release 1.1's. The clocks come from
-route-r23 (release 1.3), whose lane is signed off (signoff-lane-r11) and
-whose top has +15.7 ps of setup and +6.6 ps of hold over SS, TT and FF in
-both modes but misses the sign-off's minimum-period check at the lane pins
-(see Open items). The outline, pins and macros are those of route-r12.
+signoff-lane-r7 and signoff-top-r6, release 1.1's. The clock
+insertion comes from route-r24 (release 1.4), whose lane and top are both
+signed off under the release bars (signoff-lane-r13, signoff-top-r11; the
+top with +4.9 ps of setup and +8.8 ps of hold over SS, TT and FF in both
+modes), and the clock tables below from route-r23 unless they say
+otherwise. The outline, pins and macros are those of route-r12.
 The behaviour of every port and register is specified in
 *Rorqual-SWI interface*, and the function, floorplan and clocking in
 *Rorqual-SWI specification*.
@@ -110,24 +111,25 @@ Clock        Enters at            Period      Uncertainty   Insertion  Insertion
                                               setup / hold  limit                        top's registers,
                                                                                          SS / TT / FF
 ============ ==================== =========== ============= ========== ================= ========================
-``core_clk`` ``core_clk``, west   740.7 ps    22 / 10 ps    646 ps     442 to 649 ps     602 / 467 / 394 ps
-``cfg_clk``  divided by 2 inside, 1481.5 ps   44 / 10 ps    765 ps     686 to 689 ps     688 / 507 / 408 ps
+``core_clk`` ``core_clk``, west   740.7 ps    22 / 10 ps    646 ps     442 to 612 ps     594 / 460 / 388 ps
+``cfg_clk``  divided by 2 inside, 1481.5 ps   44 / 10 ps    765 ps     706 to 710 ps     707 / 524 / 423 ps
              leaves on
              ``cfg_clk_out``
-``srxk_clk`` south, middle of     1953.125 ps 59 / 10 ps    380 ps     282 to 310 ps     timed at the pins
+``srxk_clk`` south, middle of     1953.125 ps 59 / 10 ps    380 ps     282 to 307 ps     timed at the pins
              lane ``k``
 ``scan_clk`` ``scan_clk``, north  10 ns       50 / 10 ps    none       668 to 890 ps     828 / 657 / 566 ps
              (shift mode only)                                                           (shift mode)
 ============ ==================== =========== ============= ========== ================= ========================
 
-Every figure comes from the flat timing of route-r23 (release 1.3) with every
-lane's netlist and parasitics, which ``make check-flat-timing`` runs at SS, TT
-and FF in both modes and which writes the arrival at every pin of the clock
-network. The CORE_CLK insertion at SS goes 2.6 ps over its 646 ps limit at
-the latest registers of lanes 4 and 5, which the release lists as open; the
-top's own registers read 442 to 632 ps. That range includes the lockup latch
-in chain 39, which is clocked two buffers up its tree because it sees the
-falling edge.
+The insertion figures come from the flat timing of route-r24 (release 1.4)
+with every lane's netlist and parasitics, which ``make check-flat-timing``
+runs at SS, TT and FF in both modes and which writes the arrival at every pin
+of the clock network; the mean arrivals at the top's registers are the top's
+own timing of route-r24, and the ``scan_clk`` row is still route-r23's. Every
+CORE_CLK sink is within 612.3 ps at SS, 33.7 ps under the limit, and the
+plan's latency budget (Clock trunk) gives each part of the path. The range
+includes the lockup latch in chain 39, which is clocked two buffers up its
+tree because it sees the falling edge.
 
 =============================== =========== ================ ================ ================
 Clock and sinks (route-r23)     Sinks       SS               TT               FF
@@ -480,12 +482,11 @@ hop 26.4 ps short of hold at FF. On route-r23 the hop reads +34.6 ps.
 Open items
 ----------
 
-Release 1.1 signed off both levels on route-r17. Release 1.3 (route-r23)
-signs off the lane; the top passes every sign-off check but the minimum
-period that the lane's timing view states, 743.9 ps against the 740.7 ps
-clock, which the view takes for a 319 ps edge at the lane's clock pin while
-the top holds that edge under 80 ps. The outline meets both area limits and
-the top's own cells are 21.7% SLVT against 28%. The items below with a run
+Release 1.1 signed off both levels on route-r17, and release 1.4 signs
+off both on route-r24. The lane's timing view states 80 ps as the
+``max_transition`` of its clock pins, which the top must hold, and a minimum
+period of 695.4 ps for ``core_clk``. The outline meets both area limits and
+the top's own cells are 24.0% SLVT against 28%. The items below with a run
 are listed with their figures in the sign-off's list of open items.
 
 ================================ ======================== ============ ================ ================================================
@@ -501,14 +502,6 @@ top's shift timing                                                              
                                                                                         constraints hold the sensor clocks at 0. Flat
                                                                                         shift-mode timing with every lane's netlist and
                                                                                         parasitics times these pins and passes.
-CORE_CLK insertion               648.6 ps at lanes 4 and  646 ps       route-r23        The trunk's latency to the lanes and its
-                                 5, SS                                                  clock-path slew pull against each other; six
-                                                                                        layouts and trials missed one or the other by
-                                                                                        under 3 ps.
-Clock-path slew                  80.1 ps at one scan      80 ps        route-r23        A 120 um run of the scan clock's feed to the
-                                 clock buffer, shift, SS                                CFG_CLK mux.
-Spare flop spacing               40.4 um at one core      40 um        route-r23        A link flop that legalization and repair moved
-                                 register                                               after the spares were placed.
 Capture cycle                    not constrained or                                     ``test_mode`` at 1 with ``scan_en`` at 0 is not
                                  simulated                                              a mode of the constraints. No test patterns
                                                                                         have been generated.

@@ -333,10 +333,48 @@ ring half and the gather has a regional clock gate at its tap, and the enable
 of each gate comes from a flop placed beside it through a short decode.
 
 A gate sees the clock a full leaf insertion before its sinks, so its enable
-has about ``T - 160 ps`` of slack at SS, with ``T`` the tap latency. Every tap
-therefore sits after the trunk's balancing delay: ``T`` is about 400 ps (at
-least 300 ps), and the leaf insertion below a gate is at most ``646 - T`` ps.
-The lane taps are matched within 30 ps.
+has about ``T - 160 ps`` of slack at SS, with ``T`` the tap latency from the
+``core_clk`` port. Every tap therefore sits at least 300 ps down the trunk,
+and the leaf insertion below a gate is at most ``646 - T`` ps. The lane taps
+are matched within 30 ps.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Every ``core_clk`` sink must see the rising edge within 646 ps of the port at
+SS, read late with the constraints' 5% derate. The budget below keeps 15 ps of
+that at every sink for what routing adds to a tree after it is built; on
+route-r23 the latest registers of a top region sat up to 35 ps over the
+region's mean once routed, against 25 ps of skew when the tree was built.
+
+==================================== ====================== ==================
+Part of the path, SS                 Budget                 Route-r24
+==================================== ====================== ==================
+Trunk to a lane's ``core_clk`` pin   about 320 ps, matched  323 to 330 ps
+                                     within 30 ps
+Lane pin to its registers            at most 290 ps         260 to 279 ps
+Latest lane register                 at most 631 ps         609 ps
+Trunk to a gate or core tap          at least 300 ps        304 to 382 ps
+Top registers                        mean of the lanes'     581 to 612 ps
+                                     registers
+Latest register of either level      at most 631 ps         612 ps
+Clock pin slew, both modes           at most 65 ps          59.4 ps
+==================================== ====================== ==================
+
+The lane's own part is set by its entry buffer and its taps and trees, built
+to 40 ps of slew. The trunk reaches the lane pins in about 320 ps without
+padding once each run below the spine starts at the buffer that ends the run
+above, sized for both, rather than at a buffer of its own (about 20 ps at each
+of three branch points on route-r23). The top's regions are balanced to the
+mean of the lanes' registers with no lead of their own, and a region whose
+tree comes later than that stays later rather than lifting the others. The
+gate taps are padded to 315 ps before the trees are built: the 300 ps floor,
+the 8 ps tolerance of the balancing and the 7 ps by which a tap came earlier
+once routed. Figures are from the flat timing of route-r24 at SS, read late.
+
+Trees built to 55 ps of slew at the top, for fewer levels, left the repair on
+global routes 119 ps short (trial E of route-r24), so the trees of both levels
+stay at 40 ps.
 
 The CFG_CLK divider is a clock-generating register. Its clock pin takes an
 early trunk point (about 500 ps), and the CFG_CLK tree is balanced to at most
@@ -740,9 +778,27 @@ after global placement gets one group at the logic cell nearest the tile's
 centre, so the group lands in a row beside logic and not on a macro. Each
 region with registers in the tile gets one spare flop at its register nearest
 the centre. A tile's farthest corner is 20 um from its centre, which leaves
-20 um for a tile whose logic lies off centre and for legalization. Cells that
-the flow adds later (repair, hold and clock buffers) sit among the logic that
-they serve, so they are measured as well.
+20 um for a tile whose logic lies off centre. Cells that the flow adds later
+(repair, hold and clock buffers) sit among the logic that they serve, so they
+are measured as well.
+
+Global placement leaves cells on macro halos, by the die's edge and in full
+fences, and legalization moves them from there: on route-r23 it moved
+registers up to 38 um in the top and 17 um in the lane, and spare flops up to
+32 um, after the spares stood. One link register ended 40.4 um from its
+nearest spare flop. The flow therefore legalizes the level with its spares
+on trial and measures every register to the spare flops of its region there.
+A register more than ``SPARE_FLOP_REACH`` (31 um) from all of them gets a
+spare flop of its own at its legal place, the farthest first, and the round
+repeats until none is left. Every cell then goes back to where global
+placement left it, so a level that needs no such flop is placed exactly as
+without the trial. The reach is the 40 um less the most that a register
+(3.2 um) and a spare flop (5.2 um) moved from the trial to the routed layout
+in a trial of both levels from route-r23's netlists, in which no register's
+distance grew by more than 3.2 um. There the top needed one such flop, by
+the link register, and its farthest register then stood 30.8 um from a spare
+flop of its region (in the gather's fence); the lane needed none and was
+placed as on route-r23.
 
 Count
 ~~~~~
@@ -782,8 +838,12 @@ D        The pair's ``TIELO``, so the flop captures 0 until a fix uses it.
 SE, SI   ``scan_en`` and the scan chain. The flops are stitched with the
          region's registers by location, so a chain keeps shifting, the
          scan shift check covers them, and a fix needs no change to the
-         chains. The output is inverted (``QN``), as for every scan flop; the
-         chain order and inversions in the scan table include the spares.
+         chains. The CFG_CLK region's spare flops end chain 39 instead, so
+         that no register of the divided clock takes a spare's output at
+         its scan input: the sign-off's equivalence leaves the next state of
+         such a spare undecided, and proves it with the spares last. The
+         output is inverted (``QN``), as for every scan flop; the chain
+         order and inversions in the scan table include the spares.
 Reset    None. No scan flop of the kit has an asynchronous reset. A fix that
          needs a synchronous reset gates D with a spare NOR2 or AOI22. A fix
          that needs an asynchronous reset, as ``m_axis_tvalid`` has, cannot
@@ -815,24 +875,38 @@ constraints). The figure comes from the trees:
 - A leaf buffer drives at most the tree builder's cluster (about 30 sinks)
   within about 15 um. On route-r17 the worst clock pin of a register read
   35.5 ps at SS, and the worst leaf buffer input 58 ps.
-- A trunk buffer (``BUFx16f``) drives one run of at most 120 um on M6 and M7
-  at the top, and of at most 75 um on M4 and M5 in a lane, whose wires have
-  about twice the resistance. Runs of 150 um read 60 to 86 ps at the top and
-  94 to 101 ps in a lane at the next buffer at SS (route-r17, route-r21), so
-  the spans are cut to keep about 15 ps in hand.
+- A trunk buffer drives runs of at most 120 um on M6 and M7 at the top, and
+  of at most 75 um on M4 and M5 in a lane, whose wires have about twice the
+  resistance. Runs of 150 um read 60 to 86 ps at the top and 94 to 101 ps in
+  a lane at the next buffer at SS (route-r17, route-r21). Each buffer inside
+  the trunk is sized for the wire it drives (``BUFx16f`` up to 130 um,
+  ``BUFx24`` up to 250 um, so that a branch point drives both of its runs).
+  The scan clock's feeds take 80 um runs, since their legs down the west
+  column run on M7 between the supply stripes with many jogs and read up to
+  75 ps at 120 um (trial B of route-r24).
 - The cells' Liberty tables are characterized at input slews of 5, 10, 20,
   40, 80, 160 and 320 ps. Up to 80 ps, the clock-to-output and the setup and
   hold times of the registers, and the delay of every clock buffer, are read
   from the closely spaced part of the tables.
 
-80 ps therefore holds every trunk run and leaf with some 15 ps to spare, and
-rules out what route-r17 had beyond it: one root buffer driving five trunk
-runs at once (up to 127 ps at the first buffers of the ring runs), and a
-lane's clock pin driving 150 um of wire to its first buffer (138 ps at
-``clk_sensor_tap`` and 99 ps at ``clk_test_tap``). From release 1.3 every
-trunk run starts with a buffer at its branch point or pin, and the limit is
+80 ps therefore holds every trunk run and leaf with at least 15 ps to spare,
+which is the plan's margin, and rules out what route-r17 had beyond it: one
+root buffer driving five trunk runs at once (up to 127 ps at the first buffers
+of the ring runs), and a lane's clock pin driving 150 um of wire to its first
+buffer (138 ps at ``clk_sensor_tap`` and 99 ps at ``clk_test_tap``). Every run
+from a pin or from the root starts with a buffer there, and the limit is
 measured on the final layout at SS, TT and FF in both modes, on every clock
 pin, buffer, gate and mux of both levels.
+
+The lane's timing view states the same 80 ps as the ``max_transition`` of its
+clock pins (``core_clk``, ``srx_clk``; the scan clock enters on ``core_clk``),
+so the top's own checks hold the pins to the edge for which the view was
+written. The lane's clock pin drives one entry buffer, and every branch starts
+behind it. The edge at the pin then moves launch and capture alike: the
+minimum period that the view states changes by 0.1 ps between a sharp edge
+and a 319 ps one. Route-r23's pin drove four branches of different cells, and
+the period rose from 675.6 ps for a sharp edge to 743.9 ps for the 319 ps edge
+at which the view is written, 3.2 ps over the clock.
 
 Stall counter ECO (release 1.2)
 -------------------------------
