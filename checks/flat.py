@@ -326,21 +326,27 @@ def sessions(check, out=OUT, top=TOP, lane=LANE, constraints="constraints", netl
             command = shlex.split(template.format(script=(folder / "session.tcl").resolve()))
             with open(folder / "session.log", "w") as log:
                 process = subprocess.Popen(command, env=environment, cwd=root, stdout=log, stderr=subprocess.STDOUT)
-            running.append((process, folder, key, corner, mode))
+            running.append((process, folder, key, corner, f"{corner} {mode} timing"))
+    finish(check, running, ("lane exception:", "Error"))
+    return folders
+
+
+def finish(check, running, reasons=("Error",)):
+    """Wait for each (process, folder, key, corner, label) of RUNNING and stamp the folder of each session
+    that printed its done line; raise with the lines of the others that start with one of REASONS."""
     failures = []
-    for process, folder, key, corner, mode in running:
+    for process, folder, key, corner, label in running:
         code = process.wait()
         text = (folder / "session.log").read_text()
         if code != 0 or f"at {corner}: done" not in text:
-            reasons = [line for line in text.splitlines() if line.startswith(("lane exception:", "Error"))]
-            failures.append(f"timing of {corner} {mode} ended with exit {code}, see {folder / 'session.log'}"
-                            + "".join(f"\n    {line}" for line in reasons[:5]))
+            lines = [line for line in text.splitlines() if line.startswith(reasons)]
+            failures.append(f"{label} ended with exit {code}, see {folder / 'session.log'}"
+                            + "".join(f"\n    {line}" for line in lines[:5]))
             continue
         (folder / "stamp").write_text(key)
-        check.progress(f"{corner} {mode}: done")
+        check.progress(f"{label}: done")
     if failures:
         raise RuntimeError("\n".join(failures))
-    return folders
 
 
 def folders(check, reuse=None, **design):

@@ -63,20 +63,8 @@ def view_sessions(check, corners, out, top, lane, views, constraints):
         command = shlex.split(template.format(script=Path(SCRIPT).resolve()))
         with open(folder / "session.log", "w") as log:
             process = subprocess.Popen(command, env=environment, cwd=root, stdout=log, stderr=subprocess.STDOUT)
-        running.append((process, folder, key, corner))
-    failures = []
-    for process, folder, key, corner in running:
-        code = process.wait()
-        text = (folder / "session.log").read_text()
-        if code != 0 or f"at {corner}: done" not in text:
-            reasons = [line for line in text.splitlines() if line.startswith("Error")]
-            failures.append(f"timing with the view at {corner} ended with exit {code}, see {folder / 'session.log'}"
-                            + "".join(f"\n    {line}" for line in reasons[:5]))
-            continue
-        (folder / "stamp").write_text(key)
-        check.progress(f"{corner}: timing with the view done")
-    if failures:
-        raise RuntimeError("\n".join(failures))
+        running.append((process, folder, key, corner, f"{corner} timing with the view"))
+    flat.finish(check, running)
     return folders
 
 

@@ -51,9 +51,10 @@ set WIRED_CLOCKS {srx*_clk}
 
 # Clock trunk at SS, from the latency budget of the plan: the lane taps, which
 # the trunk reaches unpadded at about 316 ps, the least of any tap, and the
-# CFG_CLK divider's earlier point. The least is the plan's 300 ps floor for
-# the regional gates' enables plus the balancing tolerance (8 ps) and the
-# 7 ps by which a gate tap came earlier once routed (route-r24's first build).
+# CFG_CLK divider's earlier point. The least is the plan's floor for the
+# regional gates' enables (300 ps) plus the balancing tolerance
+# (CLOCK_BALANCE_PS, 8 ps) and the 7 ps by which a gate tap came earlier once
+# routed (route-r24's second candidate).
 set TAP_LATENCY_PS 310
 set TAP_LATENCY_LEAST_PS 315
 set DIVIDER_LATENCY_PS 420
