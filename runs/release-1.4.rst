@@ -10,8 +10,8 @@ the freeze at commit 34a9378.
 Both levels are signed off under the release bars: SIGNOFF PASS for the lane
 (signoff-lane-r13) and for the top (signoff-top-r11).
 
-What was run from a clean checkout at ``/work/rel-1.4``, placed beside the
-locked limits so that ``lock`` is judged. The steps of ``make signoff`` were
+What was run from a clean clone of the repository, placed beside the locked
+limits so that ``lock`` is judged. The steps of ``make signoff`` were
 run one by one, so that the record could be renewed between them:
 
 =================================== ========================================= ===================

@@ -67,7 +67,7 @@ E      D, top trees built to 55 ps of slew                    --         --     
 Trial D's sign-off slack check (``--only slack``) read setup +10.8 ps and hold
 +10.4 ps, and the lanes' minimum period passed; only the listed row for it
 failed, because nothing failed under it. The first build in the clean
-checkout (commit 57939d4, D's settings with the spare changes) read setup
+checkout (commit 57939d4, ``route-r24c1``, D's settings with the spare changes) read setup
 +9.0 ps, but its lane pins came at 342 to 348 ps and its top registers at up
 to 636.3 ps: each lane tap took one 14 ps balancing buffer where the trunk
 came a few picoseconds under the 325 ps target. Two trials ran from that
@@ -84,7 +84,7 @@ G      lane taps unpadded (target 310 ps)                     +17.6 ps   570.0 t
                                                                                         292.3 ps
 ====== ====================================================== ========== ============== =================
 
-The second build (commit 2e6954c) kept G's lane taps, went back to the plan's
+The second build (commit 2e6954c, ``route-r24c2``) kept G's lane taps, went back to the plan's
 300 ps gate pads, and left a tree that comes later than its balancing target
 as it is instead of lifting the others to it. It read setup +26.7 ps and top
 registers of 564.6 to 604.1 ps, but the east ring's gate tap, balanced to

@@ -48,6 +48,8 @@ route-r22-lane,2026-12-26,7962f7c,swi_lane,10_final,41.7,0.0,15.1,0,0,3495,68.3,
 route-r22-top,2026-12-26,7962f7c,rorqual_swi,10_final,18.7,0.0,13.9,0,0,-,-,60.2
 route-r23-lane,2026-12-27,ba1acc5,swi_lane,10_final,41.7,0.0,15.1,0,0,3495,68.3,64.0
 route-r23-top,2026-12-27,ba1acc5,rorqual_swi,10_final,18.2,0.0,9.4,0,0,10789,64.3,60.2
+route-r24c1-top,2026-12-27,57939d4,rorqual_swi,10_final,9.0,0.0,5.5,0,0,-,-,60.2
+route-r24c2-top,2026-12-27,2e6954c,rorqual_swi,10_final,26.7,0.0,4.8,0,0,-,-,60.2
 route-r24c3-lane,2026-12-27,810c7dd,swi_lane,10_final,39.3,0.0,15.4,0,0,3506,68.4,64.0
 route-r24c3-top,2026-12-27,810c7dd,rorqual_swi,10_final,18.2,0.0,15.2,0,0,11440,64.7,60.2
 route-r24-lane,2026-12-27,11399c6,swi_lane,10_final,39.3,0.0,15.4,0,0,3506,68.4,64.0
