@@ -5,7 +5,10 @@ Release 1.4 of Rorqual-SWI is the commit that adds this record. Its layouts
 are route-r24, whose design files are those of commit 11399c6; the later
 commits renew the sign-off's record, drop the closed items from
 ``signoff/pending``, add the flat check's kinds of path and the lane view
-check, and write records and documents. The RTL is that of
+check, and write records and documents. Commit 1cbc37a, after the
+release, lets the lane view check share the flat check's wait for its timer
+sessions and corrects a settings comment; the value is unchanged, and
+``make test-flat-timing`` and the lane view test passed on route-r24 with it. The RTL is that of
 the freeze at commit 34a9378.
 Both levels are signed off under the release bars: SIGNOFF PASS for the lane
 (signoff-lane-r13) and for the top (signoff-top-r11).
