@@ -29,13 +29,14 @@
 
 # Groups of the lane's ports; every port other than a clock must be in one
 set port_groups {
-    step  {step_*}
-    ring  {ring_*}
-    rpt   {rpt_*}
-    chain {chain_*}
-    scan  {scan_*}
-    srx   {srx_data* srx_ctl* srx_rst_n}
-    other {core_rst_n test_mode}
+    step    {step_*}
+    ring    {ring_*}
+    rpt     {rpt_*}
+    chain   {chain_*}
+    scan    {scan_*}
+    srx     {srx_data* srx_ctl*}
+    srx_rst {srx_rst_n}
+    other   {core_rst_n test_mode}
 }
 set port_clocks {core_clk srx_clk}
 

@@ -134,7 +134,7 @@ def judge(check, corner, view_folder, flat_folder, out):
 
     check.progress(f"{corner} {MODE}: slack through the lane ports in ps; view and flat worst by path, "
                    f"view - flat by port without the reconvergence credit; tolerance {TOLERANCE_PS:.1f} ps")
-    check.progress(f"  {'group':6} {'ports':>5} {'side':5} {'view':>7} {'flat':>7} {'v - f':>7}  "
+    check.progress(f"  {'group':7} {'ports':>5} {'side':5} {'view':>7} {'flat':>7} {'v - f':>7}  "
                    f"{'over':>4}  port of the largest difference")
     table = ["corner\tgroup\tside\tports\tview_worst\tflat_worst\tlargest_difference\tport\tover_tolerance"]
     for group in names:
@@ -147,7 +147,7 @@ def judge(check, corner, view_folder, flat_folder, out):
             largest = max(timed, key=lambda row: row[5]) if timed else None
             seen, real = view_groups.get((group, side), (None,))[0], flat_groups.get((group, side), (None,))[0]
             difference = None if largest is None else largest[5]
-            check.progress(f"  {group:6} {count:5d} {side:5} {slack_text(seen)} {slack_text(real)} "
+            check.progress(f"  {group:7} {count:5d} {side:5} {slack_text(seen)} {slack_text(real)} "
                            f"{'-' if difference is None else f'{difference:+7.1f}':>7}  {len(over):4d}  "
                            f"{'-' if largest is None else largest[0]}")
             table.append("\t".join(map(str, [corner, group, side, count, "-" if seen is None else f"{seen:.3f}",

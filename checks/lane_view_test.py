@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Test of the lane view check: a view with one setup arc lowered must fail that port's group"""
+"""Test of the lane view check: a view with one port's setup arcs lowered must fail that port's group"""
 
 import argparse
 import re
@@ -15,8 +15,12 @@ import lane_view
 from verdict import Check
 
 CORNER = "SS"
-PORT = "step_valid"
-GROUP = "step"
+# Every run goes under the check's own name, so that the rows of
+# signoff/pending cover its items as they do at sign-off
+NAME = "lane_view"
+# Port and group of each case: a core-side input, and a sensor data input,
+# whose group no open item may cover
+CASES = [("step_valid", "step"), ("srx_data[0]", "srx")]
 # More than the tolerance, and less than the port's setup slack, so that the
 # port still times and reads this much above the flat timing
 LOWER_PS = 20.0
@@ -51,15 +55,15 @@ def lowered(text, port, delta):
     return text[:start.start()] + changed + text[index + 1:], arcs
 
 
-def run(name, folder, flat_folder, views=(), reuse=True):
-    command = [sys.executable, "checks/lane_view.py", name, "--out", str(folder), "--flat", str(flat_folder),
+def run(folder, flat_folder, views=(), reuse=True):
+    command = [sys.executable, "checks/lane_view.py", NAME, "--out", str(folder), "--flat", str(flat_folder),
                "--corners", CORNER, *(f"--view={view}" for view in views)] + (["--reuse-flat"] if reuse else [])
     return subprocess.run(command, capture_output=True, text=True)
 
 
-def item(result, name):
+def item(result, group):
     """The verdict line of one item of a run, or an empty string."""
-    return next((line for line in result.stdout.splitlines() if line.startswith(f"{name}: {CORNER}.{GROUP}: ")), "")
+    return next((line for line in result.stdout.splitlines() if line.startswith(f"{NAME}: {CORNER}.{group}: ")), "")
 
 
 def main():
@@ -75,29 +79,35 @@ def main():
     if LOWER_PS <= lane_view.TOLERANCE_PS:
         raise SystemExit(f"lane_view_test: lower by more than the check's tolerance, {lane_view.TOLERANCE_PS} ps")
     # The flow's view first, with the flat session of the corner run if it is not current
-    good = run("lane_view_good", folder / "good", args.flat, reuse=False)
-    if not check("the check reads its inputs", good.returncode in (0, 1) and "lane_view_good: inputs" not in good.stdout):
+    good = run(folder / "good", args.flat, reuse=False)
+    if not check("the check reads its inputs", good.returncode in (0, 1) and f"{NAME}: inputs" not in good.stdout):
         print(good.stdout[-3000:], good.stderr[-2000:])
         check.finish()
-    line = item(good, "lane_view_good")
-    if not check(f"{CORNER}.{GROUP} passes with the flow's view", ": ok " in line, f"({line})"):
-        print(good.stdout[-3000:])
-
     view = layout.BUILD / flat.LANE / "views" / f"{flat.LANE}_{CORNER.lower()}.lib"
-    text, arcs = lowered(view.read_text(), PORT, LOWER_PS)
-    broken = folder / f"{flat.LANE}_{CORNER.lower()}_lowered.lib"
-    broken.write_text(text)
-    check.progress(f"{broken}: {arcs} setup arcs of {PORT} lowered by {LOWER_PS:.0f} ps")
-    result = run("lane_view_lowered", folder / "lowered", args.flat, [f"{CORNER}={broken}"])
-    line = item(result, "lane_view_lowered")
-    ok = result.returncode == 1 and ": FAILED " in line and f"/{PORT} " in line
-    if not check(f"{CORNER}.{GROUP} fails at {PORT} with the lowered view", ok, f"({line})"):
-        print(result.stdout[-3000:])
-    others = [other for other in result.stdout.splitlines() if ": FAILED" in other and f"{CORNER}.{GROUP}:" not in other]
-    expected = [other.replace("lane_view_good", "lane_view_lowered") for other in good.stdout.splitlines()
-                if ": FAILED" in other]
-    check("no other group changes its verdict", sorted(others) == sorted(expected),
-          f"({len(others)} other groups fail, {len(expected)} with the flow's view)")
+    for port, group in CASES:
+        line = item(good, group)
+        if not check(f"{CORNER}.{group} passes with the flow's view", ": ok " in line, f"({line})"):
+            print(good.stdout[-3000:])
+
+        # Lower the port's setup arcs in a copy of the view
+        text, arcs = lowered(view.read_text(), port, LOWER_PS)
+        case = "lowered_" + re.sub(r"\W+", "_", port).strip("_")
+        broken = folder / f"{flat.LANE}_{CORNER.lower()}_{case}.lib"
+        broken.write_text(text)
+        check.progress(f"{broken}: {arcs} setup arcs of {port} lowered by {LOWER_PS:.0f} ps")
+        result = run(folder / case, args.flat, [f"{CORNER}={broken}"])
+
+        # The group fails at that port, and no open item covers it
+        line = item(result, group)
+        ok = result.returncode == 1 and ": FAILED " in line and f"/{port} " in line \
+            and f"{NAME}: {CORNER}.{group} is open" not in result.stdout
+        if not check(f"{CORNER}.{group} fails at {port} with the lowered view", ok,
+                     f"(exit {result.returncode}; {line})"):
+            print(result.stdout[-3000:])
+        others = [other for other in result.stdout.splitlines() if ": FAILED" in other and f"{CORNER}.{group}:" not in other]
+        expected = [other for other in good.stdout.splitlines() if ": FAILED" in other and f"{CORNER}.{group}:" not in other]
+        check(f"no group other than {group} changes its verdict", sorted(others) == sorted(expected),
+              f"({len(others)} other groups fail, {len(expected)} with the flow's view)")
     check.finish()
 
 

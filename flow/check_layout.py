@@ -31,6 +31,33 @@ def count_markers(path):
     return sum(1 for line in path.read_text().splitlines() if line.startswith("violation type:"))
 
 
+def pending_text(path, key):
+    """Text of the open item KEY, or None."""
+    if not path.exists():
+        return None
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0] == key:
+            return words[1] if len(words) > 1 else ""
+    return None
+
+
+def listed_endpoints(text):
+    """Count and name patterns that an open item of unconstrained endpoints states,
+    as in "320 endpoints (u_lane*/srx_rst_n ...)". A * matches any run of characters,
+    and every other character, brackets included, matches itself."""
+    found = re.match(r"(\d+) endpoints \(([^()]+)\)", text)
+    if not found:
+        return None
+    patterns = [re.compile(".*".join(map(re.escape, pattern.split("*")))) for pattern in found.group(2).split()]
+    return int(found.group(1)), patterns
+
+
+def gap_endpoints(path):
+    """Endpoints that the final report's gap list names."""
+    return [found.group(1) for found in re.finditer(r"^  (\S+)$", path.read_text(), re.M)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -74,12 +101,36 @@ def main():
         check(f"constraints match at {corner}", not unmatched, f"({len(unmatched)}, such as {unmatched[:2]})" if unmatched else "")
         for mode in MODES:
             count = int(timing[corner]["modes"][mode]["unconstrained"])
+            name = f"{mode} {corner} endpoints constrained"
             # Endpoints behind a clock pin that takes no clock count under that item
-            listed = count > 0 and (is_pending(keys, args.level, "constrained", f"{mode}/{corner.upper()}")
-                                    or is_pending(keys, args.level, "constrained", f"clock/{mode}")
-                                    or f"check_layout.{args.level}.{mode}.unconstrained" in keys)
-            check(f"{mode} {corner} endpoints constrained", count == 0 or listed,
-                  f"({count} unconstrained" + (", listed as open)" if listed else ")"))
+            if count > 0 and (is_pending(keys, args.level, "constrained", f"{mode}/{corner.upper()}")
+                              or is_pending(keys, args.level, "constrained", f"clock/{mode}")):
+                check(name, True, f"({count} unconstrained, listed as open)")
+                continue
+            text = pending_text(Path(args.pending), f"check_layout.{args.level}.{mode}.unconstrained")
+            if count == 0 or text is None:
+                check(name, count == 0, f"({count} unconstrained)")
+                continue
+            item = listed_endpoints(text)
+            if item is None:
+                check(name, False, f"({count} unconstrained; the open item states no count and names "
+                                   "as N endpoints (PATTERN ...))")
+                continue
+
+            # Endpoint names against the open item
+            expected, patterns = item
+            try:
+                names = gap_endpoints(root / "final" / f"timing_{corner}_{mode}.gaps.rpt")
+            except OSError as error:
+                check(name, False, f"({count} unconstrained, with no list of them: {error})")
+                continue
+            listed = {n for n in names if any(pattern.fullmatch(n) for pattern in patterns)}
+            # The count leaves out clock ports and inputs that drive nothing, so name pins first
+            others = sorted((n for n in names if n not in listed), key=lambda n: "/" not in n)
+            ok = count == expected and len(listed) == expected
+            check(name, ok, f"({count} unconstrained" + (", listed as open" if ok else "")
+                  + f": the open item lists {expected} and matches {len(listed)} of the report's names"
+                  + (f"; names it does not list, pins first: {', '.join(others[:3])}" if others and not ok else "") + ")")
 
     # Slack, unless the miss is an open item
     for corner in CORNERS:

@@ -8,8 +8,10 @@ import sys
 import tempfile
 from pathlib import Path
 
+CORNERS = ("ss", "tt", "ff")
 FILES = ["final/layout.json", "pnr/10_final.facts.json", "pnr/9_route.drc.rpt"] + \
-    [f"final/timing_{c}.json" for c in ("ss", "tt", "ff")] + [f"final/report_{c}.log" for c in ("ss", "tt", "ff")]
+    [f"final/timing_{c}.json" for c in CORNERS] + [f"final/report_{c}.log" for c in CORNERS] + \
+    [f"final/timing_{c}_{m}.gaps.rpt" for c in CORNERS for m in ("func", "shift")]
 
 
 def edit_json(path, change):
@@ -42,6 +44,14 @@ def unconstrained(root):
     edit_json(root / "final/timing_tt.json", lambda d: d["modes"]["shift"].update(unconstrained=4))
 
 
+def untimed(root, names):
+    """Leave NAMES unconstrained in shift mode at every corner, in the count and in the report's list."""
+    for corner in CORNERS:
+        edit_json(root / f"final/timing_{corner}.json", lambda d: d["modes"]["shift"].update(unconstrained=len(names)))
+        with (root / f"final/timing_{corner}_shift.gaps.rpt").open("a") as out:
+            out.write("".join(f"  {name}\n" for name in names))
+
+
 def unmatched(root):
     with (root / "final/report_ff.log").open("a") as out:
         out.write("[WARNING STA-0363] pin 'u_nothing/A' not found.\n")
@@ -60,6 +70,12 @@ BREAKS = [(unrouted, "unrouted nets"), (open_supply, "supply pins on a net"), (m
           (crossed_macros, "macros legal"), (unconstrained, "shift tt endpoints constrained"),
           (unmatched, "constraints match at ff"), (setup_miss, "setup/func/SS slack"),
           (hold_miss, "hold/shift/FF slack")]
+
+
+def copy_level(root, level):
+    for file in FILES:
+        (root / file).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(Path("build") / level / file, root / file)
 
 
 def run(level, build, pending):
@@ -84,9 +100,7 @@ def main():
 
         for breaker, name in BREAKS:
             root = scratch / breaker.__name__ / level
-            for file in FILES:
-                (root / file).parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy(Path("build") / level / file, root / file)
+            copy_level(root, level)
             breaker(root)
             result = run(level, root.parent, empty)
             line = next((l for l in result.stdout.splitlines() if l.startswith(f"check: {name}:")), "")
@@ -99,9 +113,7 @@ def main():
 
         # A miss that is listed as an open item passes
         root = scratch / "listed" / level
-        for file in FILES:
-            (root / file).parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy(Path("build") / level / file, root / file)
+        copy_level(root, level)
         setup_miss(root)
         listed = scratch / "listed_pending"
         listed.write_text(f"{level}:slack:setup/func/SS  the test's own open item\n")
@@ -112,6 +124,32 @@ def main():
         else:
             failed += 1
             print("test: a listed miss fails")
+
+        # An open item of four endpoints passes those four alone
+        listed = scratch / "endpoints_pending"
+        listed.write_text(f"check_layout.{level}.shift.unconstrained  4 endpoints (srx_data[*]) the test's own open item\n")
+        data = [f"srx_data[{bit}]" for bit in range(4)]
+        cases = [("listed_endpoints", data, False), ("unlisted_extra_endpoint", data + ["u_added/D"], True),
+                 ("unlisted_endpoint_in_place", data[:3] + ["u_added/D"], True)]
+        for case, names, must_fail in cases:
+            root = scratch / case / level
+            copy_level(root, level)
+            untimed(root, names)
+            result = run(level, root.parent, listed)
+            lines = [l[len("check: "):] for l in result.stdout.splitlines() if l.startswith("check: shift ")]
+            failing = [l for l in lines if "FAILED" in l]
+            if must_fail and result.returncode == 1 and len(failing) == len(CORNERS):
+                passed += 1
+                print(f"test: {case} is caught at every corner: {failing[0]}")
+            elif must_fail:
+                failed += 1
+                print(f"test: {case} is NOT caught at every corner (exit {result.returncode}, {len(failing)} corners)")
+            elif result.returncode == 0:
+                passed += 1
+                print(f"test: {case} passes: {lines[0] if lines else ''}")
+            else:
+                failed += 1
+                print(f"test: {case} fails (exit {result.returncode}): {(failing or [''])[0]}")
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

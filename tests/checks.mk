@@ -61,8 +61,9 @@ test-ir-drop:
 	$(PYTHON) checks/expect.py test_ir_drop --says "VDD: FAILED" --says "VSS: FAILED" --says "at lane pin" -- \
 	    $(PYTHON) checks/ir_drop.py ir_drop_lumped --lumped --lane-factor 5 --out $(BUILD)/checks/tests/ir_drop
 
-# The lane view check with one setup arc of the SS view lowered by 20 ps: that
-# port's group must fail, and every other group keep its verdict
+# The lane view check with the SS view's setup arcs at step_valid, and then at
+# srx_data[0], lowered by 20 ps: that port's group must fail with no open item
+# to cover it, and every other group keep its verdict
 test-lane-view: check-export
 	$(PYTHON) checks/lane_view_test.py $(BUILD)/checks/tests/lane_view
 
