@@ -118,6 +118,8 @@
       "+test=rst_cfg,stall_rst_cfg",
       "+test=rst_srx,stall_rst_srx",
       "+test=rst_all",
+      "+test=stop_row,stop_row_srx",
+      "+test=rst_core_stopped,rst_core_events",
       "+test=test_mode"
     ]
   },

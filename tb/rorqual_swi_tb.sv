@@ -247,6 +247,8 @@ module rorqual_swi_tb;
   bit  parity_every = 0;
   int  parity_from [8];
   int  parity_to [8];
+  int  parity_plane [8];
+  int  parity_row [8];
   int  fast_from = 1 << 30;
   int  fast_ps = PEAK_PS;
   int  parity_sent = 0;
@@ -326,8 +328,9 @@ module rorqual_swi_tb;
       if (p >= parity_from[k] && p < parity_to[k] && r < 256) begin
         perr[0] = parity_every || ((r + 3 * k) % 11 == 0);
         perr[1] = parity_every || ((r + 5 * k) % 13 == 4);
-        if (perr != 0) parity_sent++;
       end
+      if (p == parity_plane[k] && r == parity_row[k]) perr[0] = 1'b1;
+      if (perr != 0) parity_sent++;
 
       // Mark the rows that a sensor reset must drop, which are never counted
       if (parity_in_reset[k] > 0 && perr == 0) begin
@@ -480,7 +483,10 @@ module rorqual_swi_tb;
       s_axil_bready = 1'b1;
       s_axil_rready = 1'b1;
     end
-    if (srx) flush_ok = 1;
+    if (srx) begin
+      flush_ok = 1;
+      run_flushed = 1;
+    end
     wait_until(clear_of_edges(now() + 20.0));
     release_resets();
   endtask
@@ -504,6 +510,8 @@ module rorqual_swi_tb;
       cut_plane[k] = -1;
       parity_from[k] = 0;
       parity_to[k] = 0;
+      parity_plane[k] = -1;
+      parity_row[k] = -1;
       lane_pos[k] = -1;
       srx_paused[k] = 0;
       srx_single[k] = 0;
@@ -1071,6 +1079,7 @@ module rorqual_swi_tb;
   bit       seq_from_zero = 1;
   bit       restart_ok = 0;
   bit       flush_ok = 0;
+  bit       run_flushed = 0;
   logic [7:0] lanes_ok [$];
   restart_t restarts [$];
   int       restart_mark = 0;
@@ -1081,6 +1090,7 @@ module rorqual_swi_tb;
   int       plane_rows_id [64];
   int       rows_checked = 0;
   int       flushed_rows = 0;
+  int       stale_rows = 0;
 
   // Backlog measurement points
   int       meas_plane0 = -1;
@@ -1145,8 +1155,8 @@ module rorqual_swi_tb;
     if (run_on) begin
       exp_r = out_row_phase(exp_n % 16) + 16 * exp_index;
       if (r == exp_r && seq_low == (run_seq0 + exp_n) % 32 && lane_total == lane_count(run_candidates[0].lanes)) begin
-        if (flags == flags_for(exp_n)) cont = 1;
-        else if (flush_ok && flags == 0) cont_flush = 1;
+        cont = flags == flags_for(exp_n);
+        cont_flush = flush_ok && flags == 0 && (flags_for(exp_n) != 0 || run_flushed);
       end
     end
 
@@ -1155,8 +1165,13 @@ module rorqual_swi_tb;
       return;
     end
     if (restart_ok && r == 0 && flags == 0 && try_new_run(seq_low, lane_total, why_new)) return;
+
+    // Take a flags-0 row after a flush as flushed. Below n = 3 its flags are
+    // those of a normal row, so it is taken only when its counts differ and
+    // only in the run that the flush cut.
     if (cont_flush) begin
       if (flags_for(exp_n) != 0) flushed_rows++;
+      else stale_rows++;
       advance_run();
       return;
     end
@@ -1268,6 +1283,7 @@ module rorqual_swi_tb;
     if (run_on && (exp_index != 0 || seq_gap != 0)) steps_known = 0;
     run_candidates = found;
     run_on = 1;
+    run_flushed = 0;
     run_seq0 = seq_full;
     seq_from_zero = 0;
     exp_n = 0;
@@ -2211,6 +2227,7 @@ module rorqual_swi_tb;
     t4 = plane_start_time(4, x + 1) + 4 * PEAK_PS / 1000.0;
     open_restarts(8'hFF);
     flush_ok = 1;
+    run_flushed = 1;
     pulse_resets(t4 - 20.0, 0, 0, 1);
     expect_reg(REG_ROI, 32'hFF, '1, "ROI_LANES after sensor reset");
     wait_pos(x + 3, 60);
@@ -2460,6 +2477,7 @@ module rorqual_swi_tb;
     wait_until(clear_of_edges(t - 21.0));
     assert_resets(0, 0, 1);
     flush_ok = 1;
+    run_flushed = 1;
     wait_until(t);
     release_resets();
     restart_plane = (edges <= 2) ? p + 1 : p;
@@ -2495,6 +2513,7 @@ module rorqual_swi_tb;
     wait_until(clear_of_edges(now() + 1.0));
     assert_resets(0, 0, 1);
     flush_ok = 1;
+    run_flushed = 1;
     wait_until(now() + 8.0);
     for (int k = 0; k < 8; k++) parity_in_reset[k] = reset_edges + 2;
     repeat (reset_edges) begin
@@ -2646,10 +2665,227 @@ module rorqual_swi_tb;
         reset_clock_stopped(x, 100 + 16 * i, lanes);
         x = x + 2;
       end
+      note($sformatf("%0d rows in flight at a sensor reset below n = 3 left with stale counts", stale_rows));
     end
     finish_traffic(x, "reset");
     expect_counts("after resets");
     expect_status(1, 0, 0, lanes, "after resets");
+  endtask
+
+  // Sensor clocks stopped
+
+  task automatic lanes_in_phase();
+    for (int k = 0; k < 8; k++) srx_shift_ps[k] = (7 - k) * PEAK_PS / 8;
+  endtask
+
+  // Stop every sensor clock low after the given row of plane p and idle cycles
+  task automatic stop_sensor(int p, int row, int idle);
+    wait_pos(p, row);
+    repeat (idle) @(posedge srx_clk[0]);
+    srx_hold = 1;
+    while (!sensor_paused()) wait_core_edge();
+  endtask
+
+  // Run one sensor clock cycle in every lane while the clocks are stopped
+  task automatic sensor_single_cycle();
+    for (int k = 0; k < 8; k++) srx_single[k] = 1;
+    while (!sensor_paused() || srx_single[0]) wait_core_edge();
+  endtask
+
+  task automatic expect_steps(int want, string what);
+    logic [31:0] data;
+    reg_read(REG_STEPS, data);
+    if (int'(data) != want) fail($sformatf("%s: STEP_COUNT reads %0d, expected %0d", what, data, want));
+  endtask
+
+  task automatic expect_rows(int want, string what);
+    logic [31:0] data;
+    reg_read(REG_ROWS, data);
+    if (int'(data) != want) fail($sformatf("%s: ROW_COUNT reads %0d, expected %0d", what, data, want));
+  endtask
+
+  // Stop the sensor clocks right after the falling edge of the last row of
+  // plane 8, with the windows restarted at plane 0. That row is the last
+  // output row of the plane (f(8) = 15), and it must leave with count4 and
+  // count8 complete while the clocks stay stopped.
+  task automatic test_stop_row(bit sensor_reset);
+    string what;
+    real t_stop;
+    lanes_in_phase();
+    bring_up();
+    begin_traffic(0);
+    stop_traffic_at(9);
+
+    stop_sensor(8, 255, 0);
+    t_stop = now();
+    note("sensor clocks stopped low after row 255 of plane 8");
+    what = "row 255 of plane 8 with the sensor clocks stopped";
+
+    // Pulse the sensor reset with the one clock cycle that it needs
+    if (sensor_reset) begin
+      wait_until(t_stop + 200.0);
+      expect_drained("row 255 of plane 8 before the sensor reset", 8);
+      note("sensor reset with one sensor clock cycle in it");
+      wait_until(clear_of_edges(now() + 1.0));
+      assert_resets(0, 0, 1);
+      wait_until(now() + 8.0);
+      sensor_single_cycle();
+      wait_until(clear_of_edges(now() + 12.0));
+      release_resets();
+      what = "row 255 of plane 8 after a sensor reset with the sensor clocks stopped";
+    end
+
+    // Check the stream and the counters with the clocks still stopped
+    wait_until(t_stop + 3000.0);
+    note("counters 3 us after the sensor clocks stopped");
+    expect_steps(9 * 256, what);
+    expect_drained(what, 8);
+    expect_rows(9 * 16, what);
+    expect_status(1, sensor_reset, 0, 8'hFF, what);
+    expect_err(32'h0, '1, what);
+    expect_parity(what);
+
+    note("sensor clocks running again with no row");
+    srx_hold = 0;
+    repeat (100) @(posedge srx_clk[0]);
+    end_traffic(8);
+    what = "after the sensor clocks started again";
+    expect_steps(9 * 256, what);
+    expect_drained(what, 8);
+    expect_rows(9 * 16, what);
+    expect_err(32'h0, '1, what);
+  endtask
+
+  // Stop the sensor clocks after the given rows of plane p + 2 and one idle
+  // cycle, and reset the core with them stopped. The clocks resume after
+  // resume_ns with 200 idle cycles, the rest of the plane from row 200 and
+  // then plane p + 3, whose start must restart the windows.
+  task automatic core_reset_stopped(int p, int rows, real resume_ns);
+    string what;
+    what = $sformatf("core reset with the sensor clocks stopped after %0d rows of plane %0d", rows, p + 2);
+    note(what);
+    begin_traffic(p);
+    for (int k = 0; k < 8; k++) begin
+      short_plane[k] = p + 2;
+      short_len[k] = rows;
+    end
+    stop_traffic_at(p + 4);
+    stop_sensor(p + 2, rows - 1, 1);
+    note("sensor clocks stopped, core reset 200 ns later");
+
+    wait_until(now() + 200.0);
+    open_restarts(8'hFF);
+    pulse_resets(now(), 1, 0, 0);
+    wait_until(now() + resume_ns);
+
+    // Resume from row 200 of the cut plane, without its plane start
+    note($sformatf("sensor clocks running again %0.0f ns after the core reset", resume_ns));
+    for (int k = 0; k < 8; k++) begin
+      short_plane[k] = -1;
+      lane_row[k] = 200;
+      lane_gap[k] = 200;
+    end
+    srx_hold = 0;
+    end_traffic(p + 3);
+    close_restarts();
+    expect_restarts(what, p + 3, p + 3);
+    expect_drained(what, p + 3);
+    expect_status(1, 0, 0, 8'hFF, what);
+    expect_err(32'h0, '1, what);
+    expect_steps(256, what);
+    expect_rows(16, what);
+    expect_parity(what);
+  endtask
+
+  // Reset every domain with the clocks running, as at power-up
+  task automatic reset_running();
+    note("every reset with the clocks running");
+    pulse_resets(now(), 1, 1, 1);
+    close_restarts();
+    repeat (20) wait_core_edge();
+  endtask
+
+  // Cover several fill levels of the sensor side's write pointer (rows
+  // written mod 64), each from a full reset. A sensor side left unflushed
+  // loses the next plane at some of them and keeps it at others.
+  task automatic test_core_reset_stopped();
+    int rows [3] = '{50, 150, 200};
+    lanes_in_phase();
+    bring_up();
+    foreach (rows[i]) begin
+      if (i > 0) reset_running();
+      core_reset_stopped(4 * i, rows[i], 100.0 + 200.0 * i);
+    end
+  endtask
+
+  // Raise one error event in the second plane, stop the sensor clocks and
+  // reset the core. Neither PARITY_COUNT nor ERR may count the event again.
+  localparam int EVENT_PARITY = 0;
+  localparam int EVENT_LENGTH = 1;
+  localparam int EVENT_OVERFLOW = 2;
+
+  task automatic core_reset_event(int p, int kind);
+    string what;
+    string event_name;
+    event_name = kind == EVENT_PARITY ? "a parity error in lane 2" :
+                 kind == EVENT_LENGTH ? "a plane of 257 rows in lane 6" : "an overflow in every lane";
+    what = $sformatf("core reset with the sensor clocks stopped after %s", event_name);
+    note(what);
+    begin_traffic(p);
+
+    // Raise the event in plane p + 1
+    case (kind)
+      EVENT_PARITY: begin
+        parity_plane[2] = p + 1;
+        parity_row[2] = 77;
+      end
+      EVENT_LENGTH: long_plane[6] = p + 1;
+      default: begin
+        wait_pos(p + 1, 10);
+        stall_left = cycles_for_ns(280.0);
+      end
+    endcase
+    stop_traffic_at(p + 2);
+    stop_sensor(p + 1, 255, 4);
+    note("sensor clocks stopped, core reset 200 ns later");
+    case (kind)
+      EVENT_PARITY: expect_parity({"before ", what});
+      EVENT_LENGTH: expect_err(32'h0000_4000, '1, {"before ", what});
+      default: expect_err(ERR_OVERFLOW, ERR_OVERFLOW | ERR_LENGTH, {"before ", what});
+    endcase
+
+    wait_until(now() + 200.0);
+    pulse_resets(now(), 1, 0, 0);
+    wait_until(now() + 300.0);
+    expect_parity({"after ", what});
+    expect_err(32'h0, '1, {"after ", what});
+
+    // Resume with one whole plane after 200 idle cycles
+    note("sensor clocks running again");
+    open_restarts(8'hFF);
+    start_traffic(p + 2);
+    for (int k = 0; k < 8; k++) lane_gap[k] = 200;
+    stop_traffic_at(p + 3);
+    srx_hold = 0;
+    end_traffic(p + 2);
+    close_restarts();
+    what = {what, ", clocks running again"};
+    expect_restarts(what, p + 2, p + 2);
+    expect_drained(what, p + 2);
+    expect_parity(what);
+    expect_err(32'h0, '1, what);
+    expect_status(1, 0, 0, 8'hFF, what);
+    expect_steps(256, what);
+  endtask
+
+  task automatic test_core_reset_events();
+    lanes_in_phase();
+    bring_up();
+    core_reset_event(0, EVENT_PARITY);
+    reset_running();
+    core_reset_event(3, EVENT_LENGTH);
+    reset_running();
+    core_reset_event(6, EVENT_OVERFLOW);
   endtask
 
   // Test mode
@@ -3224,7 +3460,10 @@ module rorqual_swi_tb;
       expect_err(32'h0, '1, what);
       expect_row_count(what);
     end
-    if (srx) note($sformatf("%0d rows in flight at a sensor reset left with their completion flags cleared", flushed_rows));
+    if (srx) begin
+      note($sformatf("%0d rows in flight at a sensor reset left with their completion flags cleared", flushed_rows));
+      note($sformatf("%0d rows in flight at a sensor reset below n = 3 left with stale counts", stale_rows));
+    end
     tready_pct = 100;
     finish_traffic(x, "stall reset");
     expect_counts("after resets");
@@ -3246,6 +3485,10 @@ module rorqual_swi_tb;
       "rst_cfg":  test_reset(0, 1, 0);
       "rst_srx":  test_reset(0, 0, 1);
       "rst_all":  test_reset(1, 1, 1);
+      "stop_row":         test_stop_row(0);
+      "stop_row_srx":     test_stop_row(1);
+      "rst_core_stopped": test_core_reset_stopped();
+      "rst_core_events":  test_core_reset_events();
       "test_mode":
         if (test_mode) test_scan_clock();
         else fail("test_mode must run alone, because it moves the bench clock to scan_clk");
@@ -3378,6 +3621,7 @@ module rorqual_swi_tb;
     seq_from_zero = 1;
     restart_ok = 0;
     flush_ok = 0;
+    run_flushed = 0;
     lanes_ok.delete();
     restarts.delete();
     restart_mark = 0;
@@ -3386,6 +3630,7 @@ module rorqual_swi_tb;
     parity_base = 0;
     rows_checked = 0;
     flushed_rows = 0;
+    stale_rows = 0;
     rows_cut = 0;
     for (int s = 0; s < 64; s++) begin
       plane_rows[s] = 0;
