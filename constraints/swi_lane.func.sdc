@@ -67,10 +67,15 @@ set_max_delay -ignore_clock_latency 740 -from [get_cells u_fifo.read_gray*] -to 
 set_false_path -hold -from [get_cells u_fifo.read_gray*] -to [get_cells u_fifo.u_read_sync.stage1*]
 
 # Reset crossings
-# srx_rst_n asserts the SRX and core-side flush synchronizers asynchronously,
-# and core_rst_n asserts the SRX-side flush synchronizer. Release is
-# synchronized, so only the wire is bounded.
+# srx_rst_n asserts the SRX reset synchronizer and core_rst_n the SRX-side
+# flush synchronizer asynchronously. The SRX side's reset, from either, asserts
+# the core-side flush synchronizer. Release is synchronized, so only the wire
+# is bounded.
 set_max_delay -ignore_clock_latency 740 -from [get_ports srx_rst_n]
 set_false_path -hold -from [get_ports srx_rst_n]
 set_max_delay -ignore_clock_latency 740 -from [get_ports core_rst_n] -to [get_cells u_srx_flush_sync.*]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_srx_flush_sync.*]
+set_max_delay -ignore_clock_latency 740 -from [get_cells {u_srx_rst_sync.stage2* u_srx_flush_sync.stage2*}] \
+    -to [get_cells u_core_flush_sync.*]
+set_false_path -hold -from [get_cells {u_srx_rst_sync.stage2* u_srx_flush_sync.stage2*}] \
+    -to [get_cells u_core_flush_sync.*]

@@ -33,8 +33,9 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min -40 [get_ports scan_in*]
 # scan_en holds SE of these scan flops high through every shift, which the
 # scan shift bench asserts, so they load SI and their D pins sample nothing.
 # The timer checks D whatever SE holds, so the hold check from the sensor
-# inputs is cut. The falling-edge capture flops keep theirs, which they meet
-# by half a period, so that every sensor input stays timed for hold.
+# inputs is cut. The falling-edge registers behind the pins (FIFO entries and
+# error toggles) keep theirs, which they meet by half a period, so that every
+# sensor input stays timed for hold.
 set_false_path -hold -from [get_ports {srx_data* srx_ctl*}] \
     -to [get_pins {u_capture.rise_data[*]*/D u_capture.rise_valid*/D u_capture.rise_start*/D}]
 

@@ -102,10 +102,11 @@ module swi_lane
 
   assign srx_side_rst_n = srx_reset_n & srx_flush_n;
 
-  // Core-side flush on a sensor reset
+  // Core-side flush while the sensor side is in reset, for either reset.
+  // It ends only after the sensor side has been reset at its own edges.
   swi_reset_sync u_core_flush_sync (
     .clk       (core_clk),
-    .rst_in_n  (srx_rst_n),
+    .rst_in_n  (srx_side_rst_n),
     .rst_out_n (core_flush_n)
   );
 

@@ -50,6 +50,7 @@ module swi_lane_ctrl
   logic [4:0] output_stage;
   logic [2:0] event_sync;
   logic [2:0] event_seen;
+  logic       event_open;
 
   // Register the lane reset
   always_ff @(posedge clk) begin
@@ -117,7 +118,8 @@ module swi_lane_ctrl
   end
 
   // Turn the error toggles into pulses. Events are masked while the sensor
-  // side is flushed, because its toggles return to 0 in reset.
+  // side is flushed and for one cycle after, because its toggles return to 0
+  // in reset.
   swi_sync #(
     .WIDTH (3)
   ) u_event_sync (
@@ -129,14 +131,16 @@ module swi_lane_ctrl
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       event_seen <= '0;
+      event_open <= 1'b0;
       rpt_overflow <= 1'b0;
       rpt_length <= 1'b0;
       rpt_parity <= 1'b0;
     end else begin
       event_seen <= event_sync;
-      rpt_overflow <= core_flush_n & (event_sync[0] ^ event_seen[0]);
-      rpt_length <= core_flush_n & (event_sync[1] ^ event_seen[1]);
-      rpt_parity <= core_flush_n & (event_sync[2] ^ event_seen[2]);
+      event_open <= core_flush_n;
+      rpt_overflow <= event_open & core_flush_n & (event_sync[0] ^ event_seen[0]);
+      rpt_length <= event_open & core_flush_n & (event_sync[1] ^ event_seen[1]);
+      rpt_parity <= event_open & core_flush_n & (event_sync[2] ^ event_seen[2]);
     end
   end
 

@@ -36,8 +36,8 @@ module swi_row_fifo
   logic [FIFO_PTR_BITS-1:0]               fill;
   logic                                   flushing;
 
-  // Write the row into its entry
-  always_ff @(posedge write_clk) begin
+  // Write the row into its entry at the falling edge that ends it
+  always_ff @(negedge write_clk) begin
     for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
       if (push && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(entry))
         storage[entry] <= push_word;
@@ -47,7 +47,7 @@ module swi_row_fifo
   // Advance the write pointer
   assign write_next = write_pointer + 1'b1;
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(negedge write_clk) begin
     if (!write_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;

@@ -18,8 +18,6 @@ module swi_srx_capture
   logic [SRX_DATA_BITS-1:0] rise_data;
   logic                     rise_valid;
   logic                     rise_start;
-  logic [SRX_DATA_BITS-1:0] fall_data;
-  logic [1:0]               fall_parity;
   logic                     dropping;
   logic [ROW_BITS:0]        row_count;
   logic                     plane_full;
@@ -27,9 +25,7 @@ module swi_srx_capture
   logic                     overflow;
   logic                     length_error;
   logic                     lost;
-  logic                     row_checked;
-  logic                     rise_parity_error;
-  logic                     fall_parity_error;
+  logic                     parity_error;
 
   // Capture the rising half
   always_ff @(posedge clk) begin
@@ -46,23 +42,18 @@ module swi_srx_capture
     end
   end
 
-  // Capture the falling half
-  always_ff @(negedge clk) begin
-    fall_data <= srx_data;
-    fall_parity <= srx_ctl;
-  end
-
-  // Classify the assembled row
+  // Classify the row at its falling edge, which ends it. The falling half
+  // comes from the pins, so the row and its events need no later edge.
   assign plane_full = row_count[ROW_BITS];
   assign accept = rise_valid & (rise_start | (!dropping & !plane_full));
   assign push = accept & !fifo_full;
   assign overflow = accept & fifo_full;
   assign length_error = rise_valid & !dropping & (rise_start ^ plane_full);
   assign lost = rise_start & (dropping | !plane_full);
-  assign push_word = {lost, rise_start, fall_data, rise_data};
+  assign push_word = {lost, rise_start, srx_data, rise_data};
 
   // Number the rows and drop up to the next plane start after an error
-  always_ff @(posedge clk) begin
+  always_ff @(negedge clk) begin
     if (!rst_n) begin
       dropping <= 1'b1;
       row_count <= '0;
@@ -78,25 +69,11 @@ module swi_srx_capture
     end
   end
 
-  // Check the parity of both halves. The falling half is checked on the next
-  // falling edge, so its XOR tree gets a full cycle.
-  always_ff @(posedge clk) begin
-    rise_parity_error <= ^{rise_data, fall_parity[0]};
-  end
-
-  always_ff @(negedge clk) begin
-    fall_parity_error <= ^{fall_data, fall_parity[1]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      row_checked <= 1'b0;
-    else
-      row_checked <= rise_valid;
-  end
+  // Even parity of each half: bit 0 of the falling half covers the rising one
+  assign parity_error = ^{rise_data, srx_ctl[0]} | ^{srx_data, srx_ctl[1]};
 
   // Toggle once for each error event
-  always_ff @(posedge clk) begin
+  always_ff @(negedge clk) begin
     if (!rst_n) begin
       overflow_toggle <= 1'b0;
       length_toggle <= 1'b0;
@@ -104,7 +81,7 @@ module swi_srx_capture
     end else begin
       overflow_toggle <= overflow_toggle ^ overflow;
       length_toggle <= length_toggle ^ length_error;
-      parity_toggle <= parity_toggle ^ (row_checked & (rise_parity_error | fall_parity_error));
+      parity_toggle <= parity_toggle ^ (rise_valid & parity_error);
     end
   end
 

@@ -92,9 +92,9 @@ reason = "an entry's flags and row are loaded only once the synchronized write p
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "srx_rst_n"]
+from = ["core_rst_n", "srx_rst_n", "u_srx_rst_sync.stage2", "u_srx_flush_sync.stage2"]
 to = ["u_srx_flush_sync.stage1", "u_srx_flush_sync.stage2", "u_core_flush_sync.stage1", "u_core_flush_sync.stage2", "u_srx_rst_sync.stage1", "u_srx_rst_sync.stage2"]
-reason = "asynchronous assertion, release through the two-flop reset synchronizers"
+reason = "asynchronous assertion, release through the two-flop reset synchronizers; the SRX side's reset holds the core-side flush"
 
 # Clock gate edges and lane reports, seen by probes bound to the gate cells and the lanes
 [[extra_bench]]
