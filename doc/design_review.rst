@@ -80,8 +80,9 @@ First review
        leading lane every plane.
      - medium
      - 32-row FIFOs. The specification states 16 rows of skew and 40 ns of
-       TREADY stall at the peak; beyond them the loss is flagged and the
-       windows restart.
+       TREADY stall at the peak; beyond them the loss is flagged, and the
+       windows restart at the first plane start that every active lane holds
+       once the lead or stall is back within its figure.
      - ``test=skew``, ``test=stall``
      - passes
    * - F7
@@ -206,6 +207,31 @@ Found in the design
      - Output steps issued in the 8 cycles before a flush is seen leave with
        their completion flags cleared.
      - ``test=rst_srx``
+     - passes
+   * - D3
+     - A lane clock that stops low after a row: the row was written into the
+       FIFO, and its overflow, length and parity events raised, only at a
+       later rising edge, so the last row before the stop was not stepped
+       (``STEP_COUNT`` 2303 of 2304 after nine planes), and a sensor reset
+       while stopped lost it.
+     - high
+     - The row is written, its write pointer moved and its events toggled at
+       the falling edge that ends it, with the falling half taken from the
+       pins.
+     - ``test=stop_row``, ``test=stop_row_srx``
+     - passes
+   * - D4
+     - A core reset while the lane clocks are stopped reset the core side
+       alone: the sensor side kept its write pointer and error toggles, so
+       the next plane was lost with no error bit after 150 or 200 rows since
+       the last flush, and ``PARITY_COUNT`` and ``ERR`` showed events from
+       before the reset.
+     - high
+     - The core-side flush of each lane follows the sensor side's reset,
+       whichever reset causes it, and ends two core cycles after the sensor
+       side has left its reset at its own edges; error pulses stay masked
+       for one more cycle.
+     - ``test=rst_core_stopped``, ``test=rst_core_events``
      - passes
 
 Outline review

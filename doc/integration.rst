@@ -310,8 +310,8 @@ Reset            Domain       Minimum  Clock that must run   Effect when asserte
 ``cfg_rst_n``    CFG_CLK      20 ns    ``core_clk``          The control registers return to their
                                                              defaults, and ``RUN`` = 0 is taken as a
                                                              control change.
-``srx_rst_n``    SRX_CLK,     20 ns    ``srx0_clk`` to       The SRX side of every lane resets and drops
-                 all 8 lanes           ``srx7_clk``          rows up to its next plane start. The FIFOs
+``srx_rst_n``    SRX_CLK,     20 ns    none                  The SRX side of every lane resets and drops
+                 all 8 lanes                                 rows up to its next plane start. The FIFOs
                                                              are flushed, and the windows restart.
 ================ ============ ======== ===================== ===========================================
 
@@ -319,8 +319,11 @@ All three resets are active low and asserted asynchronously, and each is
 released through a synchronizer in its domain. Registers reset synchronously
 behind the synchronizers, and you must therefore keep the clocks in the table
 running while a reset is asserted. CFG_CLK is made from ``core_clk``, which is
-why ``cfg_rst_n`` needs ``core_clk`` too. The 20 ns minimum covers 27
-CORE_CLK, 13 CFG_CLK and 10 SRX_CLK cycles.
+why ``cfg_rst_n`` needs ``core_clk`` too. A sensor lane's clock may stop
+during any reset. The lane's SRX side then resets at the first edges of its
+clock after the release, and the core side of its FIFO stays flushed until the
+clock has given two rising edges, so no row or error from before the reset is
+taken. The 20 ns minimum covers 27 CORE_CLK, 13 CFG_CLK and 10 SRX_CLK cycles.
 
 No order is required. Each reset can be asserted alone or with the others at
 any time, and what each does alone is specified in *Rorqual-SWI
@@ -361,30 +364,33 @@ constraints hold the sensor clock pins at 0, so no sensor clock reaches a
 register in this mode. The lane's shift-mode constraints drop the hold check
 from the sensor pins to the D pins of the rising-edge capture flops, because
 ``scan_en`` keeps those scan flops on their scan input through every shift.
-The falling-edge capture flops keep their hold check. This exception is only
-valid while ``scan_en`` stays at 1 at every shift edge, which the scan shift
-check asserts.
+The falling-edge registers that take the sensor pins (the FIFO entries and the
+parity toggle) keep their hold check, which they meet by half a period. This
+exception is only valid while ``scan_en`` stays at 1 at every shift edge,
+which the scan shift check asserts.
 
 The scan shift check shifted a pattern through every chain of the layout
-netlist of route-r17 and got it back after the latency of each chain, with
+netlist of route-r25 and got it back after the latency of each chain, with
 the sensor clocks at 0, the sensor pins and bus inputs at 0 and the three
 resets held low. Every scan flop of the kit has only an inverted output, and
 a chain with an odd number of flops returns the complement of what it took
-in.
+in. The SRX chains lead with their falling-edge flops: a bit enters the first
+of them, and passes from the last of them to the first rising-edge flop, half
+a cycle after the edge before, so such a chain returns the pattern one cycle
+before its flop count.
 
 ================================= ======== ============= ================== ============
 Chains                            Flops    Latency       ``scan_out``       Registers
                                            (cycles)
 ================================= ======== ============= ================== ============
-``4k`` (lane ``k``)               1,107    1,106         inverted           SRX side
-``4k+1`` (lane ``k``)             1,107    1,107         inverted           SRX side
-``4k+2`` (lane ``k``)             1,418    1,418         true               core side
-``4k+3`` (lane ``k``)             1,417    1,417         inverted           core side
-32, 33                            976      976           true               top core
-34                                975      975           inverted           top core
-35, 37                            948      948           true               ring halves
-36, 38                            949      949           inverted           ring halves
-39                                1,038    1,038         true               gather, then CFG_CLK
+``4k`` (lane ``k``)               1,110    1,109         true               SRX side
+``4k+1`` (lane ``k``)             1,111    1,110         inverted           SRX side
+``4k+2``, ``4k+3`` (lane ``k``)   1,437    1,437         inverted           core side
+32, 33                            1,022    1,022         true               top core
+34                                1,023    1,023         inverted           top core
+35, 36, 38                        973      973           inverted           ring halves
+37                                974      974           true               ring halves
+39                                1,076    1,076         true               gather, then CFG_CLK
                                                                             registers
 ================================= ======== ============= ================== ============
 

@@ -33,14 +33,25 @@ without it. Parity is even: the XOR of the 32 data bits and the parity bit
 is 0. A row whose parity fails is used as received and counted in
 ``PARITY_COUNT``. The lanes need not be in phase; each has its own clock.
 
-A lane's clock may stop low between rows, also while ``srx_rst_n`` is low,
-but it must give at least one rising edge while ``srx_rst_n`` is low (the
-20 ns minimum gives ten at the sensor's rate). That edge resets the lane's
-sensor side. Without it the sensor side keeps its old write pointer, and the
-core side can take stale rows once the reset ends. The rows on the rising
-edges in the reset and on the first two after the release are dropped, and a
-parity error in such a row is not counted. The lane then drops rows up to its
-next plane start.
+A row is written into the lane's FIFO, and its error events are raised, at the
+falling edge that ends it. A lane's clock may therefore stop low after any
+row, also while ``srx_rst_n`` or ``core_rst_n`` is low, and no reset needs an
+edge of it. The lane's sensor side resets at its own clock edges and leaves a
+sensor reset at the second rising edge after ``srx_rst_n`` is released, and a
+core reset at the second rising edge after the third ``core_clk`` rising edge
+that follows the release of ``core_rst_n``. Until two ``core_clk`` cycles
+after that, the lane's core side stays flushed and takes no row or error
+event. The rows on the rising edges in the reset and up to that edge are
+dropped, and a parity error in such a row is not counted. These are the first
+two edges after the release of ``srx_rst_n``, two to four after the release of
+``core_rst_n`` at the sensor's rate, and the first two after the clock resumes
+if it was stopped through the release. The lane then drops rows up to its next
+plane start.
+
+A row's parity, overflow and length events are lost when ``srx_rst_n`` is
+asserted up to 1.48 ns after the row's falling edge, and counted when it is
+asserted 2.23 ns or more after it, at 1.35 GHz and any lane rate. The third
+``core_clk`` rising edge after the falling edge decides.
 
 AXI4-Stream to the ISP
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -66,8 +77,9 @@ lane ``k``'s counter word (pixel ``i`` of the lane at bits ``12i+11`` to
 same on every beat of a row. The plane sequence number counts the planes that
 the sequencer has stepped since the core reset, starting at 0. Window ``W`` is
 complete when at least ``W`` planes, the current one included, have been
-stepped since the windows restarted; a row whose step was in flight when a
-lane's FIFO was flushed leaves with all three flags cleared.
+stepped since the windows restarted. A row whose output step issued less
+than five ``core_clk`` cycles before ``srx_rst_n`` is asserted, or later,
+leaves with all three flags cleared, and its counts are not defined.
 
 Once ``m_axis_tvalid`` is high, it and TDATA, TLAST and TUSER hold until
 ``m_axis_tready`` is high at a rising edge of ``core_clk``. ``m_axis_tlast``
@@ -108,12 +120,14 @@ Port                      Dir   Description
 
 A write is accepted when ``awvalid`` and ``wvalid`` are both high and no write
 response is waiting: ``awready`` and ``wready`` are then high together for one
-cycle, and the response follows on the next cycle. A read is accepted when
-``arvalid`` is high and no read response is waiting, and the data follow on
-the next cycle. One write and one read can be outstanding at once. While the
-CFG_CLK domain or the core domain is in reset, ``awready``, ``wready``,
-``arready``, ``bvalid`` and ``rvalid`` are low. ``bresp`` and ``rresp`` are 00
-while their valid is low.
+cycle, starting in the next cycle, and the response follows in the cycle after
+that. A read is accepted when ``arvalid`` is high and no read response is
+waiting: ``arready`` is then high in the next cycle, and the data follow in
+the cycle after that. One write and one read can be outstanding at once. While
+the CFG_CLK domain or the core domain is in reset, ``awready``, ``wready``,
+``arready``, ``bvalid`` and ``rvalid`` are low, from the assertion of either
+reset, without waiting for a clock edge. ``bresp`` and ``rresp`` are 00 while
+their valid is low.
 A core reset alone does not reset the AXI4-Lite slave: a write response or
 read data that is waiting when it asserts is held and delivered after it. A
 cfg reset drops a waiting write response or read data, which is never
@@ -154,8 +168,10 @@ Name              Offset   Access Reset        Fields
 ``CTRL``          0x004    RW     0x00000000   [0] RUN
 ``ROI_LANES``     0x008    RW     0x000000FF   [7:0] lane ``k`` active when bit ``k`` is 1
 ``STATUS``        0x00C    RO     0x00000000   [0] RUN taken; [1] aligning; [2] windows
-                                               full (16 planes since the restart);
-                                               [15:8] lanes taken as active
+                                               full (16 planes since the restart),
+                                               in RUN from n = 15, 0 in IDLE and
+                                               ALIGN; [15:8] lanes taken as active
+                                               (0 while RUN taken is 0)
 ``ERR``           0x010    W1C    0x00000000   [7:0] OVERFLOW per lane; [15:8] LENGTH per
                                                lane; [16] ALIGN; [17] SKEW
 ``PARITY_COUNT``  0x014    RO/WC  0x00000000   [15:0] rows with a parity error,
@@ -200,8 +216,16 @@ the CFG_CLK edge after the one that transfers the write (``awready`` and
 whose address is transferred at that CFG_CLK edge returns either the count
 from before the clear or 0.
 
-A row is counted in ``ROW_COUNT`` once its TLAST beat has been transferred.
-A row whose TLAST beat is held by a low TREADY is not counted yet.
+A read of any other register returns the register as it stands at the
+CFG_CLK rising edge that transfers the read address. As for ``STALL_COUNT``,
+a change at the CORE_CLK edge that coincides with that edge is seen in a
+zero-delay simulation and not in the timed layout. A step counts in
+``STEP_COUNT`` at the CORE_CLK edge that issues it (edge ``E`` under `Lane
+partition boundary`_). A row counts in ``ROW_COUNT`` at the CORE_CLK edge
+after the one that transfers its TLAST beat, so a row whose TLAST beat is held
+by a low TREADY is not counted yet. A row's overflow or length error sets its
+``ERR`` bit at the sixth CORE_CLK rising edge after the row's falling edge,
+and a parity error counts in ``PARITY_COUNT`` at the seventh.
 
 ``CTRL``, ``ROI_LANES`` and the write side of ``ERR``, ``PARITY_COUNT`` and
 ``STALL_COUNT`` are reset by ``cfg_rst_n``. ``STATUS``, ``ERR``,
@@ -260,10 +284,11 @@ A core reset while a row is on the stream   TVALID falls at once and the row end
                                             without TLAST.
 A cfg reset while a write response or read  The response is dropped. The write has
 data waits                                  taken effect.
-A sensor reset while the sensor clocks are  The rows on that edge and on the first two
-stopped, with one rising edge in it         edges after the release are dropped in
-                                            reset, and the windows restart at the next
-                                            plane start.
+A sensor or core reset while the sensor     Each lane's core side stays flushed until
+clocks are stopped, with or without a       its clock has given two rising edges after
+rising edge in it                           the release. The rows on those edges are
+                                            dropped, and the windows restart at the
+                                            next plane start.
 A ``PARITY_COUNT`` write with neither       Nothing is cleared, and the response is
 ``wstrb[0]`` nor ``wstrb[1]`` set           OKAY.
 A stall edge in the cycle in which a write  The counter ends at 0 (the clear wins).
@@ -322,7 +347,9 @@ Port                      Dir   Description
 ``rpt_rd[5:0]``           out   FIFO read pointer, mod 64
 ``rpt_start[3:0]``        out   plane-start flag of FIFO entries ``rd`` to ``rd+3``
 ``rpt_lost[3:0]``         out   lost flag of the same entries
-``rpt_flush``             out   either side of the FIFO is in reset
+``rpt_flush``             out   the FIFO is flushed: the core side is in reset, or the
+                                sensor side is in reset or left it less than three
+                                cycles ago
 ``rpt_overflow``          out   one-cycle pulse for each row lost to a full FIFO
 ``rpt_length``            out   one-cycle pulse for each plane-length error
 ``rpt_parity``            out   one-cycle pulse for each row with a parity error

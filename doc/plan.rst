@@ -241,7 +241,9 @@ value is taken:
 * at the next plane start that a step in ``RUN`` issues,
 * at once when the sequencer is in ``IDLE`` or ``ALIGN``,
 * at once when the sequencer in ``RUN`` has waited 4096 cycles for a row with
-  a change pending (a lane that has gone silent),
+  a change pending (a lane that has gone silent). The cycles are counted from
+  the start of the wait, so a change written later in a longer wait is taken
+  at once,
 
 and every change that is taken restarts the windows at the next plane start
 that every active lane holds (``ALIGN``). A change taken at a plane start
@@ -262,7 +264,14 @@ The next plane start that it accepts carries the lost flag, so the windows
 restart at the first plane whose rows are all present in that lane. A parity
 error on either half of a row is counted in ``PARITY_COUNT`` and the row is
 used. Parity is counted for every valid row taken outside reset, including
-rows that are then dropped.
+rows that are then dropped, except when a sensor reset follows the row
+closely. A row's parity, overflow and length events are raised at its falling
+edge and reach the lane's report flop at the third CORE_CLK rising edge after
+it. A sensor reset asserted before that edge flushes the core side and drops
+the event. At 1.35 GHz, and at any lane rate, an event is therefore lost when
+``srx_rst_n`` falls up to 1.48 ns after the row's falling edge and counted
+when it falls 2.23 ns or more after it. In between, the phase of the two
+clocks decides.
 
 The sequencer sets ``ERR.SKEW`` in ``RUN`` when it waits for a row in one
 active lane while another active lane's FIFO is full. A lane that overflows
@@ -291,10 +300,12 @@ The FIFO holds 32 rows. The credit loop (report, link and command flops) keeps
 up to 7 rows in flight at the peak. With TREADY high and all lanes at the
 peak, a lane may lead another by up to 16 rows (31.2 ns) with no row lost.
 With equal lanes, TREADY may stay low for up to 40 ns at any point of the
-output order with no row lost. Beyond either figure, rows may be lost; the
-error is flagged and the windows restart as above. Alignment relies on a
-lane FIFO, the rows in flight and the largest lead together holding less than
-a plane (32 + 7 + 16 rows, against 256).
+output order with no row lost. Beyond either figure, rows may be lost and the
+error is flagged, and the windows restart at the first plane start that every
+active lane holds once the lead or stall is back within its figure. A lead
+beyond the FIFO's 25 free entries that lasts loses every plane until then.
+Alignment relies on a lane FIFO, the rows in flight and the largest lead
+together holding less than a plane (32 + 7 + 16 rows, against 256).
 
 The protocol models that check these rules, their sizes and what they leave
 out are described in :doc:`models`.
@@ -406,13 +417,20 @@ longest path that a reset must clear: the two-stage synchronizer, the two
 extra CORE_CLK flops ahead of the divider clear, the eight-cycle step pipeline,
 and the flush flag into the other side of every FIFO.
 
-A reset of either side of a lane FIFO flushes both sides. The other side sees
-an asynchronously asserted, synchronized flush flag before any pointer moves
-(the SRX pointers reset synchronously after it). While the flag is up the core
-side holds its read pointer at zero, reports a write count of zero, and the
-sequencer holds its popped count for that lane at zero and enters ``ALIGN``.
-Output steps that were in flight when a flush is seen leave with their
-completion flags cleared.
+A reset of either side of a lane FIFO flushes both sides. A core reset reaches
+the SRX side through a flush synchronizer on the lane clock. The SRX side's
+reset, from either cause, asserts the core side's flush flag asynchronously.
+The SRX side's registers (pointers, row count and error toggles) are cleared
+at the lane clock's own edges, and it leaves its reset at the second rising
+edge after the release. The flag falls two CORE_CLK cycles later, so the core
+side never takes a row or an error event that the SRX side has not written
+since its reset. With the lane clock stopped, the core side stays flushed
+until the clock has given two rising edges, and the rows on those edges are
+dropped. While the flag is up the core side holds its read pointer at zero,
+reports a write count of zero, and the sequencer holds its popped count for
+that lane at zero and enters ``ALIGN``. Error pulses are masked while the flag
+is up and for one CORE_CLK cycle after it falls. Output steps that were in
+flight when a flush is seen leave with their completion flags cleared.
 
 The CFG_CLK divider is cleared synchronously on CORE_CLK while the core domain
 is in reset, so CFG_CLK stops low and never gives a short pulse. The clear
@@ -665,12 +683,12 @@ lane's routing needs.
 FIFO depth and tolerances
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the sensor's peak a row arrives every 1.953 ns, 2.64 core cycles. A row
-written at an SRX edge is seen by the sequencer after the Gray-pointer
-synchronizer (2 cycles), the lane's report flop and the link flop (2 cycles),
-and its step then pops it 3 cycles later, so about 8 core cycles (6 ns, about
-3 rows) pass between a write and its pop. Up to 7 rows are counted for this
-loop, which leaves 25 of the 32 entries for skew and stalls.
+At the sensor's peak a row arrives every 1.953 ns, 2.64 core cycles. A row is
+written at the falling edge that ends it and is seen by the sequencer after
+the Gray-pointer synchronizer (2 cycles), the lane's report flop and the link
+flop (2 cycles), and its step then pops it 3 cycles later, so about 8 core
+cycles (6 ns, about 3 rows) pass between a write and its pop. Up to 7 rows are
+counted for this loop, which leaves 25 of the 32 entries for skew and stalls.
 
 * Lane-to-lane skew: the leading lane holds the rows that the lagging lane
   has not yet delivered. 16 rows (31.2 ns) are stated, with 9 rows of margin.
