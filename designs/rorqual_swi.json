@@ -114,12 +114,10 @@
       "+test=stall,stall_count",
       "+test=skew",
       "+test=length",
-      "+test=rst_core,stall_rst_core",
+      "+test=rst_core,stall_rst_core,rst_core_stopped,rst_core_events",
       "+test=rst_cfg,stall_rst_cfg",
-      "+test=rst_srx,stall_rst_srx",
+      "+test=rst_srx,stall_rst_srx,stop_row,stop_row_srx",
       "+test=rst_all",
-      "+test=stop_row,stop_row_srx",
-      "+test=rst_core_stopped,rst_core_events",
       "+test=test_mode"
     ]
   },

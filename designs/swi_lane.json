@@ -70,12 +70,10 @@
       "+test=stall",
       "+test=skew",
       "+test=length",
-      "+test=rst_core",
+      "+test=rst_core,rst_core_stopped,rst_core_events",
       "+test=rst_cfg",
-      "+test=rst_srx",
+      "+test=rst_srx,stop_row,stop_row_srx",
       "+test=rst_all",
-      "+test=stop_row,stop_row_srx",
-      "+test=rst_core_stopped,rst_core_events",
       "+test=test_mode"
     ]
   },
