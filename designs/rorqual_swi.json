@@ -113,7 +113,7 @@
       "+test=silent,stall_clear",
       "+test=stall,stall_count",
       "+test=skew",
-      "+test=length",
+      "+test=length,lost_lookahead",
       "+test=rst_core,stall_rst_core,rst_core_stopped,rst_core_events",
       "+test=rst_cfg,stall_rst_cfg",
       "+test=rst_srx,stall_rst_srx,stop_row,stop_row_srx",

@@ -69,7 +69,7 @@
       "+test=silent",
       "+test=stall",
       "+test=skew",
-      "+test=length",
+      "+test=length,lost_lookahead",
       "+test=rst_core,rst_core_stopped,rst_core_events",
       "+test=rst_cfg",
       "+test=rst_srx,stop_row,stop_row_srx",

@@ -2388,6 +2388,45 @@ module rorqual_swi_tb;
     expect_err(ERR_LENGTH, '1, "after the FIFO entry sweep");
   endtask
 
+  // Lost start queued behind an unstepped plane start
+
+  // Lane 0 leads by 12 rows from plane 2 on, and every lane cuts plane 2 to
+  // 7 rows. Lane 0 then holds the start of plane 2 in FIFO entry 0 and the
+  // lost start of plane 3 in entry 7 while the sequencer waits for the other
+  // lanes' start of plane 2, with no step in flight. Only the flags of entry 0
+  // may decide that step, so the run goes on through plane 2.
+  localparam int LOOKAHEAD_CUT = 7;
+
+  task automatic test_lost_lookahead();
+    bring_up();
+    begin_traffic(0);
+
+    note($sformatf("lane 0 leads by 12 rows, plane 2 of %0d rows in every lane", LOOKAHEAD_CUT));
+    lead_lanes(8'h01, 12, 2);
+    for (int k = 0; k < 8; k++) begin
+      cut_plane[k] = 2;
+      cut_len[k] = LOOKAHEAD_CUT;
+    end
+    open_restarts(8'hFF);
+    wait_pos(3, 60);
+    close_restarts();
+    expect_restarts("lost start behind the lead", 3, 3);
+    if (restarts[$].old_start != 0)
+      fail($sformatf("lost start behind the lead: run before plane 3 began at plane %0d, expected 0",
+                     restarts[$].old_start));
+    steps_uncertain();
+    expect_err(ERR_LENGTH, '1, "after a plane cut behind the lead");
+    expect_row_count("after a plane cut behind the lead");
+    clear_err();
+
+    note("lanes aligned again");
+    lead_lanes(8'hFE, 12, 5);
+    wait_pos(6, 60);
+    expect_err(32'h0, '1, "after lanes aligned again");
+    finish_traffic(6, "lost lookahead");
+    expect_counts("after the lost lookahead");
+  endtask
+
   // Resets in mid-traffic
 
   // Arrival of row r of plane p in the last of the given lanes
@@ -3481,6 +3520,7 @@ module rorqual_swi_tb;
       "stall":    test_stall();
       "skew":     test_skew();
       "length":   test_length();
+      "lost_lookahead": test_lost_lookahead();
       "rst_core": test_reset(1, 0, 0);
       "rst_cfg":  test_reset(0, 1, 0);
       "rst_srx":  test_reset(0, 0, 1);
