@@ -359,17 +359,17 @@ route-r23 the latest registers of a top region sat up to 35 ps over the
 region's mean once routed, against 25 ps of skew when the tree was built.
 
 ==================================== ====================== ==================
-Part of the path, SS                 Budget                 Route-r24
+Part of the path, SS                 Budget                 Route-r25
 ==================================== ====================== ==================
-Trunk to a lane's ``core_clk`` pin   about 320 ps, matched  323 to 330 ps
+Trunk to a lane's ``core_clk`` pin   about 320 ps, matched  312 to 323 ps
                                      within 30 ps
-Lane pin to its registers            at most 290 ps         260 to 279 ps
-Latest lane register                 at most 631 ps         609 ps
-Trunk to a gate or core tap          at least 300 ps        304 to 382 ps
-Top registers                        mean of the lanes'     581 to 612 ps
+Lane pin to its registers            at most 290 ps         259 to 276 ps
+Latest lane register                 at most 631 ps         599 ps
+Trunk to a gate or core tap          at least 300 ps        307 to 390 ps
+Top registers                        mean of the lanes'     576 to 625 ps
                                      registers
-Latest register of either level      at most 631 ps         612 ps
-Clock pin slew, both modes           at most 65 ps          59.4 ps
+Latest register of either level      at most 631 ps         625 ps
+Clock pin slew, both modes           at most 65 ps          60.0 ps
 ==================================== ====================== ==================
 
 The lane's own part is set by its entry buffer and its taps and trees, built
@@ -381,7 +381,8 @@ mean of the lanes' registers with no lead of their own, and a region whose
 tree comes later than that stays later rather than lifting the others. The
 gate taps are padded to 315 ps before the trees are built: the 300 ps floor,
 the 8 ps tolerance of the balancing and the 7 ps by which a tap came earlier
-once routed. Figures are from the flat timing of route-r24 at SS, read late.
+once routed. Figures are from the flat timing of route-r25 at SS, read late
+(``runs/trunk_table_route-r25.rst``); the output gather's tree comes latest.
 
 Trees built to 55 ps of slew at the top, for fewer levels, left the repair on
 global routes 119 ps short (trial E of route-r24), so the trees of both levels

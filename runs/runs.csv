@@ -54,3 +54,5 @@ route-r24c3-lane,2026-12-27,810c7dd,swi_lane,10_final,39.3,0.0,15.4,0,0,3506,68.
 route-r24c3-top,2026-12-27,810c7dd,rorqual_swi,10_final,18.2,0.0,15.2,0,0,11440,64.7,60.2
 route-r24-lane,2026-12-27,11399c6,swi_lane,10_final,39.3,0.0,15.4,0,0,3506,68.4,64.0
 route-r24-top,2026-12-27,11399c6,rorqual_swi,10_final,6.2,0.0,15.4,0,0,11847,65.0,60.2
+route-r25-lane,2026-12-27,b36d622,swi_lane,10_final,31.7,0.0,15.1,0,0,3457,68.2,64.0
+route-r25-top,2026-12-27,b36d622,rorqual_swi,10_final,24.4,0.0,4.5,0,0,11466,64.7,60.2
