@@ -4,7 +4,8 @@ route-r25
 The layout of the lane mend of commit b36d622: each sensor row is written
 into the lane FIFO, with its error events, at the falling edge that ends it,
 and the core-side flush of each lane follows the sensor side's reset. The
-top's RTL is unchanged; its layout was redone on the new lane views. Both
+top's RTL is unchanged; its synthesis reads the lane's timing views and gives
+26,665 cells (route-r24: 26,701), and its layout was redone on them. Both
 levels were laid out by ``make final-top views-lane`` with eight threads, in a
 checkout whose design files equal those of b36d622.
 
