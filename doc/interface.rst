@@ -236,7 +236,9 @@ not touch it.
 ``RUN`` and ``ROI_LANES`` act through the sequencer's control change rules
 (specification, `Control changes`): a new value is taken at the next plane
 start, or at once while the sequencer is idle or aligning or has waited 4096
-cycles for a row; ``STATUS`` shows what was taken. For eight CORE_CLK cycles
+cycles for a row, counted from the start of the wait, so that a change
+written later in a longer wait is taken at once; ``STATUS`` shows what was
+taken. For eight CORE_CLK cycles
 after a core reset ends, the sequencer takes both as 0, because CFG_CLK is
 stopped during the reset and the registers are defined only after its first
 edge.
@@ -267,8 +269,9 @@ start                                       accepted up to 3 ns after the plane 
 written back to the value in force before   restart. Only the value held when the
 it is taken                                 sequencer takes a change counts.
 ``RUN`` or ``ROI_LANES`` written while an   The new value is taken once the sequencer
-active lane is silent                       has waited 4096 cycles for a row; the lanes
-                                            that are then active restart at their next
+active lane is silent                       has waited 4096 cycles for a row, counted
+                                            from the start of the wait; the lanes that
+                                            are then active restart at their next
                                             common plane start.
 ``ROI_LANES`` written to 0                  Taken at the next plane start; every lane's
                                             rows are then dropped and no row is sent.
