@@ -116,7 +116,7 @@
       "+test=length,lost_lookahead",
       "+test=rst_core,stall_rst_core,rst_core_stopped,rst_core_events",
       "+test=rst_cfg,stall_rst_cfg",
-      "+test=rst_srx,stall_rst_srx,stop_row,stop_row_srx",
+      "+test=rst_srx,stall_rst_srx,stop_row,stop_row_srx,rst_srx_no_edge",
       "+test=rst_all",
       "+test=test_mode"
     ]

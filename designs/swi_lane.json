@@ -72,7 +72,7 @@
       "+test=length,lost_lookahead",
       "+test=rst_core,rst_core_stopped,rst_core_events",
       "+test=rst_cfg",
-      "+test=rst_srx,stop_row,stop_row_srx",
+      "+test=rst_srx,stop_row,stop_row_srx,rst_srx_no_edge",
       "+test=rst_all",
       "+test=test_mode"
     ]

@@ -2795,6 +2795,73 @@ module rorqual_swi_tb;
     expect_err(32'h0, '1, what);
   endtask
 
+  // Pulse the sensor reset with every sensor clock stopped and no edge in
+  // it, with one lane active at a time. The reset must flush that lane's core
+  // side at once, and STATUS shows aligning before the clocks start again.
+  // The next lane is written while the sequencer aligns. It is taken at once
+  // there, and each lane costs one plane.
+  task automatic test_reset_no_edge();
+    string what;
+    logic [7:0] lanes;
+    logic [7:0] next_lanes;
+    int p;
+    int row;
+    bring_up();
+    lanes = 8'h01;
+    begin_traffic(0, lanes);
+    p = 1;
+    for (int k = 0; k < 8; k++) begin
+      row = 64 + 21 * k;
+      next_lanes = (k < 7) ? lanes << 1 : lanes;
+      what = $sformatf("sensor reset with no sensor clock edge, lane %0d active", k);
+      note(what);
+
+      // Send one parity error in every lane
+      for (int j = 0; j < 8; j++) begin
+        parity_plane[j] = p;
+        parity_row[j] = 20 + j;
+      end
+
+      // Stop the clocks after the row, clear of the last events
+      stop_sensor(p, row, 0);
+      note($sformatf("sensor clocks stopped low after row %0d of plane %0d", row, p));
+      wait_until(now() + 10.0);
+      expect_status(1, 0, 0, lanes, {what, ", before the reset"});
+
+      // Pulse the reset with the clocks stopped
+      open_restarts(next_lanes);
+      pulse_resets(now(), 0, 0, 1);
+
+      // Check the registers with the clocks still stopped
+      wait_until(now() + 20.0);
+      expect_status(1, 1, 0, lanes, what);
+      expect_err(32'h0, '1, what);
+      expect_parity(what);
+
+      // Take the next lane while aligning
+      if (next_lanes != lanes) begin
+        reg_write(REG_ROI, next_lanes);
+        expect_status(1, 1, 0, next_lanes, {what, ", next lane written"});
+      end
+
+      // Resume the clocks and restart at the next plane
+      note("sensor clocks running again");
+      srx_hold = 0;
+      wait_pos(p + 1, 60);
+      close_restarts();
+      expect_restarts(what, p + 1, p + 1);
+      steps_uncertain();
+      expect_err(32'h0, '1, what);
+      expect_row_count(what);
+      lanes = next_lanes;
+      p = p + 1;
+    end
+    finish_traffic(p, "sensor resets with no sensor clock edge");
+    expect_counts("after sensor resets with no sensor clock edge");
+    expect_parity("after sensor resets with no sensor clock edge");
+    expect_status(1, 0, 0, lanes, "after sensor resets with no sensor clock edge");
+  endtask
+
   // Stop the sensor clocks after the given rows of plane p + 2 and one idle
   // cycle, and reset the core with them stopped. The clocks resume after
   // resume_ns with 200 idle cycles, the rest of the plane from row 200 and
@@ -3527,6 +3594,7 @@ module rorqual_swi_tb;
       "rst_all":  test_reset(1, 1, 1);
       "stop_row":         test_stop_row(0);
       "stop_row_srx":     test_stop_row(1);
+      "rst_srx_no_edge":  test_reset_no_edge();
       "rst_core_stopped": test_core_reset_stopped();
       "rst_core_events":  test_core_reset_events();
       "test_mode":
