@@ -104,3 +104,16 @@ ports, up to +281.5 ps at SS and +185.0 ps at FF (route-r24: 48 ports,
 +179.7 ps at FF (route-r24: +238.6 / +147.5 ps); ``srx_rst_n`` now reaches
 the core-side flush synchronizer through the sensor side's reset
 synchronizer, inside the same bound.
+
+Sign-off
+--------
+
+Both levels were signed off under the release bars (``runs/release-1.5.rst``):
+the lane with setup +25.5 ps at SS and hold +12.8 ps (signoff-lane-r16), the
+top with setup +20.9 ps at SS, hold +13.0 ps in shift mode at SS, every
+register proved equal and the lanes' minimum period met at 709.0 ps
+(signoff-top-r15). At the top the flow's setup at SS lies 3.5 ps above the
+sign-off's (+24.4 against +20.9 ps) and its hold 8.5 ps below (+4.5 against
++13.0 ps in shift mode), on the safe side; at the lane the flow reads setup
+6.2 ps above (+31.7 against +25.5 ps). The top's static drop on VDD is 1.86%,
+at lane 7's pins (see the release record).
