@@ -173,12 +173,18 @@ def utilization(check, values, facts, start):
     check("utilization", met or listed, detail + (", listed as open)" if listed else ")"))
 
 
-def pending_keys(path=Path("signoff/pending")):
-    """Keys of the open items, NAME:CHECK or NAME:CHECK:ITEM or a check's own, one a row."""
+def pending_items(path=Path("signoff/pending")):
+    """Open items by key (NAME:CHECK, NAME:CHECK:ITEM or a check's own), each with its text."""
     if not path.exists():
-        return []
-    return [line.split()[0] for line in path.read_text().splitlines()
-            if line.strip() and not line.lstrip().startswith("#")]
+        return {}
+    rows = (line.split(None, 1) for line in path.read_text().splitlines()
+            if line.strip() and not line.lstrip().startswith("#"))
+    return {row[0]: row[1] if len(row) > 1 else "" for row in rows}
+
+
+def pending_keys(path=Path("signoff/pending")):
+    """Keys of the open items."""
+    return list(pending_items(path))
 
 
 def check_lane(check, facts, values, cells, macros, start):

@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import Check, inside, overlap, pending_keys
+from check_floorplan import Check, inside, overlap, pending_items
 
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
@@ -29,17 +29,6 @@ def is_pending(keys, level, check, item):
 
 def count_markers(path):
     return sum(1 for line in path.read_text().splitlines() if line.startswith("violation type:"))
-
-
-def pending_text(path, key):
-    """Text of the open item KEY, or None."""
-    if not path.exists():
-        return None
-    for line in path.read_text().splitlines():
-        words = line.split(None, 1)
-        if words and words[0] == key:
-            return words[1] if len(words) > 1 else ""
-    return None
 
 
 def listed_endpoints(text):
@@ -78,7 +67,8 @@ def main():
     except (OSError, ValueError) as error:
         print(f"check: cannot read the layout of {args.level}: {error}")
         sys.exit(2)
-    keys = pending_keys(Path(args.pending))
+    items = pending_items(Path(args.pending))
+    keys = list(items)
 
     # Wiring and supplies
     check("stage", facts.get("stage") == "10_final", f"({facts.get('stage')})")
@@ -107,7 +97,7 @@ def main():
                               or is_pending(keys, args.level, "constrained", f"clock/{mode}")):
                 check(name, True, f"({count} unconstrained, listed as open)")
                 continue
-            text = pending_text(Path(args.pending), f"check_layout.{args.level}.{mode}.unconstrained")
+            text = items.get(f"check_layout.{args.level}.{mode}.unconstrained")
             if count == 0 or text is None:
                 check(name, count == 0, f"({count} unconstrained)")
                 continue
